@@ -27,8 +27,8 @@ bnk-image:
 .PHONY: bnk-cts bnk-grt bnk-route bnk-final bnk-route-image bnk-signoff
 bnk-cts:
 	$(call orfs,imc_bnk) do-cts
-	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bnk_cts_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report
-	cat $(BUILD)/imc_bnk/reports/asap7/imc_bnk/base/4_bnk_clock.rpt
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report
+	cat $(BUILD)/imc_bnk/reports/asap7/imc_bnk/base/4_clock.rpt
 
 bnk-grt:
 	$(call orfs,imc_bnk) do-grt

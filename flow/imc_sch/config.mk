@@ -30,6 +30,7 @@ export SCH_CONTROL_EDGE = 42
 # scan: swap after the floorplan, stitch once the flops are placed
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_ORDER_BY_BRANCH = 1
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -36,6 +36,12 @@ sch-early: sch-synth
 .PHONY: sch-cts sch-grt sch-route sch-final
 sch-cts:
 	$(sch_orfs) do-cts
+	$(MAKE) sch-cts-report
+
+.PHONY: sch-cts-report
+sch-cts-report:
+	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report
+	cat $(BUILD)/imc_sch/reports/asap7/imc_sch/base/4_clock.rpt
 
 sch-grt:
 	$(sch_orfs) do-grt

@@ -14,11 +14,14 @@ estimate_parasitics -placement
 # runs out of buffers on the scan and port paths; they are freed for it alone
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set cells_before [llength [[ord::get_db_block] getInsts]]
+# CTS_REPAIR_ARGS bound setup repair alone; hold repair runs after it
+# without a cap, since a capped hold repair leaves scan and port inputs short
 set repair_args {}
 if {[info exists ::env(CTS_REPAIR_ARGS)]} {
   set repair_args $::env(CTS_REPAIR_ARGS)
 }
-repair_timing_helper {*}$repair_args
+repair_timing_helper -setup {*}$repair_args
+repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_connect

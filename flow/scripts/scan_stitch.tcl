@@ -68,6 +68,32 @@ proc serpentine {members direction band_height} {
   return $ordered
 }
 
+# with SCAN_ORDER_BY_BRANCH = 1 the chain keeps each clock branch together:
+# the flops of one clock net (the root or one clock gate's output) follow
+# each other in the placement order, and the branches come in the order in
+# which that placement order first meets them. After the tree, gated
+# branches arrive tens of ps apart, so a chain that steps between them on
+# every flop needs a hold buffer on nearly every scan input; kept together,
+# it steps between branches once per branch.
+set by_branch [expr {[info exists ::env(SCAN_ORDER_BY_BRANCH)] && $::env(SCAN_ORDER_BY_BRANCH)}]
+
+proc branch_order {order} {
+  set branches {}
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 935 "[$inst getName] has no clock net"
+    }
+    dict lappend branches [$net getName] $inst
+  }
+  set ordered {}
+  dict for {name members} $branches {
+    lappend ordered {*}$members
+  }
+  utl::info FLW 936 "[dict size $branches] clock branches in a chain of [llength $order] flops"
+  return $ordered
+}
+
 # a port buffer goes inside the core next to its pin
 proc place_at_pin {inst bterm} {
   set core [[ord::get_db_block] getCoreArea]
@@ -91,6 +117,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set middle [expr {[llength $strip] / 2}]
   set order [concat [serpentine [lrange $strip 0 [expr {$middle - 1}]] up $band_height] \
                     [serpentine [lrange $strip $middle end] down $band_height]]
+  if {$by_branch} {
+    set order [branch_order $order]
+  }
 
   # scan input through a buffer at its pin
   set in_net [port_net "scan_in\[$chain\]"]

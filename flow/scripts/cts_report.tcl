@@ -11,7 +11,7 @@ sta::worst_slack_cmd max
 set block [ord::get_db_block]
 
 # latency of a clock pin's rising edge at one corner, in ps
-proc bnk_arrival {pin corner} {
+proc clock_arrival {pin corner} {
   set vertex [lindex [$pin vertices] 0]
   set found ""
   set paths [$vertex path_iterator rise max]
@@ -25,12 +25,37 @@ proc bnk_arrival {pin corner} {
   return $found
 }
 
-proc bnk_flop {inst} {
+proc clock_flop {inst} {
   return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
 }
 
-proc bnk_clock_pin {inst} {
+proc clock_pin {inst} {
   return [sta::find_pin "[$inst getName]/CLK"]
+}
+
+# the clock gate above a clock net, through the tree's buffers and inverters
+proc clock_branch {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return root
 }
 
 # port registers: the first flops behind each data input and ahead of each
@@ -48,7 +73,7 @@ foreach bterm [$block getBTerms] {
         if {[[$inst getMaster] isBlock]} continue
         if {[$bterm getIoType] eq "INPUT"} {
           if {![$iterm isInputSignal]} continue
-          if {[bnk_flop $inst]} {
+          if {[clock_flop $inst]} {
             dict set port_flops [$inst getName] $inst
             continue
           }
@@ -59,7 +84,7 @@ foreach bterm [$block getBTerms] {
           }
         } else {
           if {![$iterm isOutputSignal]} continue
-          if {[bnk_flop $inst]} {
+          if {[clock_flop $inst]} {
             dict set port_flops [$inst getName] $inst
             continue
           }
@@ -75,19 +100,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/4_bnk_clock.rpt w]
+set report [open $::env(REPORTS_DIR)/4_clock.rpt w]
 foreach corner {slow fast} {
   set flops {}
   set memories {}
   foreach inst [$block getInsts] {
-    if {[bnk_flop $inst]} {
-      lappend flops [bnk_arrival [bnk_clock_pin $inst] $corner]
+    if {[clock_flop $inst]} {
+      lappend flops [clock_arrival [clock_pin $inst] $corner]
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
   set ports {}
   dict for {name inst} $port_flops {
-    lappend ports [bnk_arrival [bnk_clock_pin $inst] $corner]
+    lappend ports [clock_arrival [clock_pin $inst] $corner]
   }
   set port_mean [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
   puts $report [format "%s: %d flops, insertion %.1f ps mean, %.1f to %.1f" $corner [llength $flops] \
@@ -98,15 +123,31 @@ foreach corner {slow fast} {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-      set arrival [bnk_arrival [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] $corner]
+      set arrival [clock_arrival [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] $corner]
       lappend memories [expr {$mean - $arrival}]
       puts $report [format "%s: %s/%s %.1f ps, lead %.1f ps" $corner [$inst getName] \
         [[$iterm getMTerm] getName] $arrival [expr {$mean - $arrival}]]
     }
   }
-  puts $report [format "%s: memory lead %.1f ps mean, %.1f to %.1f" $corner \
-    [expr {[tcl::mathop::+ {*}$memories] / [llength $memories]}] \
-    [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]
+  if {[llength $memories] > 0} {
+    puts $report [format "%s: memory lead %.1f ps mean, %.1f to %.1f" $corner \
+      [expr {[tcl::mathop::+ {*}$memories] / [llength $memories]}] \
+      [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]
+  }
+
+  # branches: the flops behind each clock gate, and those behind none
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![clock_flop $inst]} continue
+    dict lappend branches [clock_branch [[$inst findITerm CLK] getNet]] \
+      [clock_arrival [clock_pin $inst] $corner]
+  }
+  dict for {branch arrivals} $branches {
+    set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $report [format "%s: branch %s, %d flops, %.1f ps mean (%+.1f from all flops), %.1f to %.1f" \
+      $corner $branch [llength $arrivals] $branch_mean [expr {$branch_mean - $mean}] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
 }
 
 # repair after the tree
