@@ -11,8 +11,11 @@ bnk-floorplan: bnk-synth
 bnk-global-place: bnk-floorplan
 	$(call orfs,imc_bnk) $(call results,imc_bnk)/3_3_place_gp.odb
 
+# the flow hands the tree 3_place.odb, a copy made ahead of the repair
+# after placement, so the repaired database takes its place
 bnk-place: bnk-floorplan
 	$(call orfs,imc_bnk) place place_repair_timing
+	cp $(call results,imc_bnk)/3_6_place_repair_timing.odb $(call results,imc_bnk)/3_place.odb
 	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_7_place_report
 

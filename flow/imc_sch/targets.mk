@@ -14,8 +14,11 @@ sch-floorplan: sch-synth $(BUILD)/imc_top/views/imc_bnk_slow.lib
 sch-global-place: sch-floorplan
 	$(sch_orfs) $(call results,imc_sch)/3_3_place_gp.odb
 
+# the flow hands the tree 3_place.odb, a copy made ahead of the repair
+# after placement, so the repaired database takes its place
 sch-place: sch-floorplan
 	$(sch_orfs) place place_repair_timing
+	cp $(call results,imc_sch)/3_6_place_repair_timing.odb $(call results,imc_sch)/3_place.odb
 	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_7_place_report
 

@@ -36,8 +36,11 @@ top-synth: top-views
 top-floorplan: top-synth
 	$(top_orfs) floorplan
 
+# the flow hands the tree 3_place.odb, a copy made ahead of the repair
+# after placement, so the repaired database takes its place
 top-place: top-floorplan
 	$(top_orfs) place place_repair_timing
+	cp $(call results,imc_top)/3_6_place_repair_timing.odb $(call results,imc_top)/3_place.odb
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_7_place_report
 
