@@ -64,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
+
+# SCH alone, with the BNK side and the descriptor lanes driven by the bench
+[[extra_bench]]
+top = "imc_sch_tb"
+files = ["tb/imc_sch_tb.sv"]
+plusargs = ["+test=drain", "+test=moves", "+test=shared", "+test=ranks"]

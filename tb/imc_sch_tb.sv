@@ -1,0 +1,786 @@
+module imc_sch_tb;
+  import imc_pkg::*;
+
+  localparam int HANDED = 1;
+  localparam int WRITTEN = 2;
+  localparam int HISTORY = 8;
+  localparam int MAX_LENGTH = 16383;
+
+  typedef struct packed {
+    logic                 valid;
+    logic                 sop;
+    logic                 eop;
+    logic [BYTES_W-1:0]   bytes;
+    logic                 mirror;
+    logic [SESSION_W-1:0] session;
+    logic [15:0]          serial;
+    logic [7:0]           index;
+  } cell_t;
+
+  logic clk;
+  logic rst_n;
+  real  period_ns;
+  int   edge_count = 0;
+  int   cycle = 0;
+
+  // ports of SCH
+  logic [3:0]                  scan_out;
+  logic [PORTS-1:0]            ing_valid;
+  logic [PORTS-1:0]            ing_sop;
+  logic [PORTS-1:0]            ing_eop;
+  logic [PORTS*BYTES_W-1:0]    ing_bytes;
+  logic [PORTS*DATA_W-1:0]     ing_data;
+  logic [PORTS*QUEUE_W-1:0]    ing_queue;
+  logic [PORTS-1:0]            ing_mirror;
+  logic [PORTS*SESSION_W-1:0]  ing_session;
+
+  logic [7:0]                  wr_valid;
+  logic [7:0][BANK_W-1:0]      wr_bank;
+  logic [7:0][INDEX_W-1:0]     wr_index;
+  logic [7:0][DATA_W-1:0]      wr_data;
+  logic [7:0][LINK_W-1:0]      wr_link;
+  logic [BNKS-1:0][BANKS-1:0]  fp_req;
+  logic [BNKS-1:0][1:0]        fp_valid;
+  logic [BNKS-1:0][2*ADDR_W-1:0] fp_addr;
+  logic [BNKS-1:0][LEVEL_W-1:0]  fp_level;
+  logic [BNKS-1:0][BANKS-1:0]  crd_return;
+
+  logic [DSC_LANES-1:0]        dsc_valid;
+  logic [DSC_LANES*DSC_W-1:0]  dsc_data;
+  logic [DSC_LANES-1:0]        dsc_credit;
+
+  logic [PORTS-1:0]            evt_admit;
+  logic [PORTS-1:0]            evt_drop;
+  logic [PORTS-1:0]            evt_orig_cell;
+  logic [PORTS-1:0]            evt_orig_trunc;
+  logic [PORTS-1:0]            evt_orig_full;
+  logic [PORTS-1:0]            evt_copy_start;
+  logic [PORTS-1:0]            evt_copy_skip;
+  logic [PORTS-1:0]            evt_copy_trunc;
+  logic [PORTS-1:0]            evt_copy_full;
+  logic [PORTS*SESSION_W-1:0]  evt_session;
+
+  logic                        rb_valid;
+  logic                        rb_we;
+  logic [SESSION_W-1:0]        rb_addr;
+  logic [REG_DATA_W-1:0]       rb_wdata;
+  logic                        rb_ack;
+  logic [REG_DATA_W-1:0]       rb_rdata;
+
+  imc_sch dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (4'b0000),
+    .scan_out       (scan_out),
+    .ing_valid      (ing_valid),
+    .ing_sop        (ing_sop),
+    .ing_eop        (ing_eop),
+    .ing_bytes      (ing_bytes),
+    .ing_data       (ing_data),
+    .ing_queue      (ing_queue),
+    .ing_mirror     (ing_mirror),
+    .ing_session    (ing_session),
+    .b0_wr0_valid   (wr_valid[0]),
+    .b0_wr0_bank    (wr_bank[0]),
+    .b0_wr0_index   (wr_index[0]),
+    .b0_wr0_data    (wr_data[0]),
+    .b0_wr0_link    (wr_link[0]),
+    .b0_wr1_valid   (wr_valid[1]),
+    .b0_wr1_bank    (wr_bank[1]),
+    .b0_wr1_index   (wr_index[1]),
+    .b0_wr1_data    (wr_data[1]),
+    .b0_wr1_link    (wr_link[1]),
+    .b0_fp_req      (fp_req[0]),
+    .b0_fp_valid    (fp_valid[0]),
+    .b0_fp_addr     (fp_addr[0]),
+    .b0_fp_level    (fp_level[0]),
+    .b0_crd_return  (crd_return[0]),
+    .b1_wr0_valid   (wr_valid[2]),
+    .b1_wr0_bank    (wr_bank[2]),
+    .b1_wr0_index   (wr_index[2]),
+    .b1_wr0_data    (wr_data[2]),
+    .b1_wr0_link    (wr_link[2]),
+    .b1_wr1_valid   (wr_valid[3]),
+    .b1_wr1_bank    (wr_bank[3]),
+    .b1_wr1_index   (wr_index[3]),
+    .b1_wr1_data    (wr_data[3]),
+    .b1_wr1_link    (wr_link[3]),
+    .b1_fp_req      (fp_req[1]),
+    .b1_fp_valid    (fp_valid[1]),
+    .b1_fp_addr     (fp_addr[1]),
+    .b1_fp_level    (fp_level[1]),
+    .b1_crd_return  (crd_return[1]),
+    .b2_wr0_valid   (wr_valid[4]),
+    .b2_wr0_bank    (wr_bank[4]),
+    .b2_wr0_index   (wr_index[4]),
+    .b2_wr0_data    (wr_data[4]),
+    .b2_wr0_link    (wr_link[4]),
+    .b2_wr1_valid   (wr_valid[5]),
+    .b2_wr1_bank    (wr_bank[5]),
+    .b2_wr1_index   (wr_index[5]),
+    .b2_wr1_data    (wr_data[5]),
+    .b2_wr1_link    (wr_link[5]),
+    .b2_fp_req      (fp_req[2]),
+    .b2_fp_valid    (fp_valid[2]),
+    .b2_fp_addr     (fp_addr[2]),
+    .b2_fp_level    (fp_level[2]),
+    .b2_crd_return  (crd_return[2]),
+    .b3_wr0_valid   (wr_valid[6]),
+    .b3_wr0_bank    (wr_bank[6]),
+    .b3_wr0_index   (wr_index[6]),
+    .b3_wr0_data    (wr_data[6]),
+    .b3_wr0_link    (wr_link[6]),
+    .b3_wr1_valid   (wr_valid[7]),
+    .b3_wr1_bank    (wr_bank[7]),
+    .b3_wr1_index   (wr_index[7]),
+    .b3_wr1_data    (wr_data[7]),
+    .b3_wr1_link    (wr_link[7]),
+    .b3_fp_req      (fp_req[3]),
+    .b3_fp_valid    (fp_valid[3]),
+    .b3_fp_addr     (fp_addr[3]),
+    .b3_fp_level    (fp_level[3]),
+    .b3_crd_return  (crd_return[3]),
+    .dsc_valid      (dsc_valid),
+    .dsc_data       (dsc_data),
+    .dsc_credit     (dsc_credit),
+    .evt_admit      (evt_admit),
+    .evt_drop       (evt_drop),
+    .evt_orig_cell  (evt_orig_cell),
+    .evt_orig_trunc (evt_orig_trunc),
+    .evt_orig_full  (evt_orig_full),
+    .evt_copy_start (evt_copy_start),
+    .evt_copy_skip  (evt_copy_skip),
+    .evt_copy_trunc (evt_copy_trunc),
+    .evt_copy_full  (evt_copy_full),
+    .evt_session    (evt_session),
+    .rb_valid       (rb_valid),
+    .rb_we          (rb_we),
+    .rb_addr        (rb_addr),
+    .rb_wdata       (rb_wdata),
+    .rb_ack         (rb_ack),
+    .rb_rdata       (rb_rdata)
+  );
+
+  string test;
+  int errors = 0;
+  int watchdog_cycles = 20000;
+  bit running;
+  bit trace = 0;
+
+  // ingress
+  cell_t cell_queue [PORTS][$];
+  int serial [PORTS];
+  bit flood [PORTS];
+  int flood_session;
+
+  // BNK side: pointer supply, credits and free levels
+  bit supply [BNKS][BANKS];
+  int spare [BNKS][BANKS];
+  bit hold_credit [BNKS][BANKS];
+  int requested [BNKS][BANKS];
+  int next_index [BNKS][BANKS];
+  int owed [BNKS][BANKS];
+  int returning [BNKS][BANKS];
+  int status [1 << PTR_W];
+  int level [BNKS];
+  int pushed [BNKS][BANKS][HISTORY];
+  int level_zero [HISTORY];
+
+  // descriptor lanes
+  bit hold_lane [DSC_LANES];
+  int lane_owed [DSC_LANES];
+
+  // cache fill as SCH holds it at the round that ends at the current edge
+  int fill [BNKS][BANKS];
+
+  // chains, c < 4 the original of port c
+  bit          expect_valid [8];
+  logic [11:0] expect_ptr [8];
+  int          expect_serial [8];
+  int          expect_index [8];
+
+  // what the runs look at
+  int last_slot [8];
+  int last_ptr [8];
+  int writes_of [8];
+  int copy_starts [PORTS];
+  int copy_skips [PORTS];
+  int early_ends = 0;
+  int full_ends = 0;
+  int lone_cache_ends = 0;
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 30) $display("ERROR edge %0d: %s", edge_count, msg);
+  endfunction
+
+  function automatic logic [31:0] tag(int p, int ser, int k);
+    return {8'(p), 16'(ser), 8'(k)};
+  endfunction
+
+  function automatic logic [DATA_W-1:0] cell_data(int p, int ser, int k);
+    logic [DATA_W-1:0] d;
+    for (int w = 0; w < 8; w++) d[32*w +: 32] = tag(p, ser, k) ^ (32'(w) * 32'h9e37_79b9);
+    return d;
+  endfunction
+
+  function automatic void push_cell(int p, bit sop, bit eop, int byte_count, bit mirror, int session, int k);
+    cell_t c;
+    c.valid = 1;
+    c.sop = sop;
+    c.eop = eop;
+    c.bytes = BYTES_W'(byte_count);
+    c.mirror = mirror;
+    c.session = SESSION_W'(session);
+    c.serial = 16'(serial[p]);
+    c.index = 8'(k);
+    cell_queue[p].push_back(c);
+  endfunction
+
+  function automatic void push_packet(int p, int cells, bit mirror, int session);
+    for (int k = 0; k < cells; k++) push_cell(p, k == 0, k == cells - 1, (k == cells - 1) ? 20 : CELL_BYTES, mirror, session, k);
+    serial[p]++;
+  endfunction
+
+  function automatic void push_spaced(int p, int cells, int gap);
+    for (int k = 0; k < cells; k++) begin
+      push_cell(p, k == 0, k == cells - 1, (k == cells - 1) ? 20 : CELL_BYTES, 0, 0, k);
+      push_gap(p, gap);
+    end
+    serial[p]++;
+  endfunction
+
+  function automatic void push_gap(int p, int n);
+    cell_t c;
+    c = '0;
+    for (int k = 0; k < n; k++) cell_queue[p].push_back(c);
+  endfunction
+
+  function automatic logic [11:0] pointer(int k, int b, int i);
+    return {2'(k), 2'(b), 8'(i)};
+  endfunction
+
+  // reset state of the buffer as the specification gives it
+  function automatic void clear_state();
+    for (int a = 0; a < (1 << PTR_W); a++) status[a] = 0;
+    for (int k = 0; k < BNKS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        requested[k][b] = 0;
+        owed[k][b] = 0;
+        returning[k][b] = 0;
+        fill[k][b] = 4;
+        next_index[k][b] = (b < 2) ? 5 : 4;
+        for (int i = 0; i < 4; i++) status[pointer(k, b, ((b < 2) ? 1 : 0) + i)] = HANDED;
+        for (int h = 0; h < HISTORY; h++) pushed[k][b][h] = 0;
+      end
+      status[pointer(k, 0, 0)] = HANDED;
+      status[pointer(k, 1, 0)] = HANDED;
+    end
+    for (int h = 0; h < HISTORY; h++) level_zero[h] = 0;
+    for (int c = 0; c < 8; c++) begin
+      expect_valid[c] = 0;
+      last_slot[c] = -1;
+      last_ptr[c] = -1;
+      writes_of[c] = 0;
+    end
+    for (int l = 0; l < DSC_LANES; l++) lane_owed[l] = 0;
+  endfunction
+
+  // write ports
+  function automatic void observe_writes();
+    bit seen [8];
+    for (int c = 0; c < 8; c++) seen[c] = 0;
+    for (int s = 0; s < 8; s++) begin
+      logic [11:0] ptr;
+      logic [11:0] next;
+      logic [31:0] t;
+      logic [LINK_W-1:0] link;
+      int p;
+      int c;
+      int ser;
+      int k;
+      string where;
+      if (!wr_valid[s]) continue;
+      link = wr_link[s];
+      ptr = pointer(s / 2, wr_bank[s], wr_index[s]);
+      t = wr_data[s][31:0];
+      p = t[31:24];
+      ser = t[23:8];
+      k = t[7:0];
+      if (t[31:24] > 3) begin
+        fail($sformatf("slot %0d at %03h: data is no cell of any port", s, ptr));
+        continue;
+      end
+      c = p + (link[LINK_COPY] ? 4 : 0);
+      next = link[LINK_NEXT_LSB +: PTR_W];
+      where = $sformatf("slot %0d chain %0d cell %0d.%0d at %03h", s, c, ser, k, ptr);
+      if (wr_data[s] != cell_data(p, ser, k)) fail($sformatf("%s: data is no cell of port %0d", where, p));
+      if (^link != 1'b0) fail($sformatf("%s: link %h has bad parity", where, link));
+      if (seen[c]) fail($sformatf("%s: chain writes twice in one cycle", where));
+      seen[c] = 1;
+      if (status[ptr] != HANDED) fail($sformatf("%s: pointer %s", where, status[ptr] == WRITTEN ? "written twice" : "never handed out"));
+      status[ptr] = WRITTEN;
+      if (link[LINK_START]) begin
+        if (expect_valid[c]) fail($sformatf("%s: new packet before the last one ended", where));
+        if (k != 0) fail($sformatf("%s: start flag on a later cell", where));
+      end else begin
+        if (!expect_valid[c]) fail($sformatf("%s: cell outside a packet", where));
+        else if (ptr != expect_ptr[c]) fail($sformatf("%s: expected at %03h, the next pointer of the cell before", where, expect_ptr[c]));
+        else if (ser != expect_serial[c] || k != expect_index[c]) fail($sformatf("%s: expected cell %0d.%0d", where, expect_serial[c], expect_index[c]));
+      end
+      if (!link[LINK_END]) begin
+        if (status[next] != HANDED) fail($sformatf("%s: next pointer %03h is not a free pointer", where, next));
+        expect_valid[c] = 1;
+        expect_ptr[c] = next;
+        expect_serial[c] = ser;
+        expect_index[c] = k + 1;
+      end else begin
+        if (next != 0 && status[next] != HANDED) fail($sformatf("%s: next pointer %03h of a last cell is not a free pointer", where, next));
+        expect_valid[c] = 0;
+      end
+      if (trace) $display("WRITE %0d %s next %03h end %0b trunc %0b fills %p", edge_count, where, next, link[LINK_END], link[LINK_TRUNC], fill);
+      last_slot[c] = s;
+      last_ptr[c] = ptr;
+      writes_of[c]++;
+    end
+  endfunction
+
+  // an early end is a buffer-full end exactly when every level is 0 and every cache is empty
+  function automatic void observe_ends();
+    bit any_cache;
+    bit only_lone;
+    bit want_full;
+    any_cache = 0;
+    only_lone = 1;
+    for (int k = 0; k < BNKS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (fill[k][b] < 0 || fill[k][b] > 4) fail($sformatf("cache of BNK %0d bank %0d tracked at %0d pointers", k, b, fill[k][b]));
+        if (fill[k][b] != 0) begin
+          any_cache = 1;
+          if (k != 0 || b != 3) only_lone = 0;
+        end
+      end
+    end
+    want_full = level_zero[2] && !any_cache;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        bit trunc;
+        bit full;
+        trunc = copy ? evt_copy_trunc[p] : evt_orig_trunc[p];
+        full = copy ? evt_copy_full[p] : evt_orig_full[p];
+        if (!trunc && !full) continue;
+        early_ends++;
+        if (full) full_ends++;
+        if (level_zero[2] && any_cache && only_lone) lone_cache_ends++;
+        if (trunc == full || full != want_full) begin
+          string chain;
+          string cause;
+          string levels;
+          string caches;
+          chain = copy ? "copy" : "original";
+          cause = (trunc && full) ? "both causes" : full ? "buffer full" : "conflict truncation";
+          levels = level_zero[2] ? "0" : "above 0";
+          caches = any_cache ? "a cache holding pointers" : "every cache empty";
+          fail($sformatf("port %0d %s ended as %s with levels %s and %s", p, chain, cause, levels, caches));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void observe_events();
+    for (int p = 0; p < PORTS; p++) begin
+      if (evt_copy_start[p]) copy_starts[p]++;
+      if (evt_copy_skip[p]) copy_skips[p]++;
+    end
+  endfunction
+
+  // pointer requests and fills: a take shows as fp_req two edges later, a fill counts once SCH has registered it
+  function automatic void bnk_side();
+    for (int k = 0; k < BNKS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (fp_req[k][b]) begin
+          requested[k][b]++;
+          fill[k][b]--;
+        end
+        fill[k][b] += pushed[k][b][2];
+        for (int h = HISTORY - 1; h > 0; h--) pushed[k][b][h] = pushed[k][b][h-1];
+        pushed[k][b][0] = 0;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (wr_valid[s]) returning[s/2][wr_bank[s]]++;
+    end
+    for (int k = 0; k < BNKS; k++) begin
+      int lane;
+      fp_valid[k] = '0;
+      fp_addr[k] = '0;
+      lane = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        crd_return[k][b] = owed[k][b] > 0 && !hold_credit[k][b];
+        if (crd_return[k][b]) owed[k][b]--;
+        owed[k][b] += returning[k][b];
+        returning[k][b] = 0;
+        if (lane < 2 && (supply[k][b] || spare[k][b] > 0) && requested[k][b] > 0) begin
+          logic [11:0] ptr;
+          if (!supply[k][b]) spare[k][b]--;
+          ptr = pointer(k, b, next_index[k][b]);
+          if (status[ptr] != 0) fail($sformatf("BNK %0d bank %0d has no fresh index left", k, b));
+          status[ptr] = HANDED;
+          fp_valid[k][lane] = 1;
+          fp_addr[k][ADDR_W*lane +: ADDR_W] = {2'(b), 8'(next_index[k][b])};
+          next_index[k][b]++;
+          requested[k][b]--;
+          pushed[k][b][0] = 1;
+          lane++;
+        end
+      end
+      fp_level[k] = LEVEL_W'(level[k]);
+    end
+    for (int h = HISTORY - 1; h > 0; h--) level_zero[h] = level_zero[h-1];
+    level_zero[0] = (level[0] == 0 && level[1] == 0 && level[2] == 0 && level[3] == 0);
+  endfunction
+
+  function automatic void lanes();
+    for (int l = 0; l < DSC_LANES; l++) begin
+      dsc_credit[l] = lane_owed[l] > 0 && !hold_lane[l];
+      if (dsc_credit[l]) lane_owed[l]--;
+      if (dsc_valid[l]) lane_owed[l]++;
+    end
+  endfunction
+
+  function automatic void drive_ingress();
+    for (int p = 0; p < PORTS; p++) begin
+      cell_t c;
+      c = '0;
+      if (cell_queue[p].size() != 0) begin
+        c = cell_queue[p][0];
+        cell_queue[p].delete(0);
+      end else if (flood[p]) begin
+        c.valid = 1;
+        c.sop = 1;
+        c.eop = 1;
+        c.bytes = 24;
+        c.mirror = 1;
+        c.session = SESSION_W'(flood_session);
+        c.serial = 16'(serial[p]);
+        serial[p]++;
+      end
+      ing_valid[p] = c.valid;
+      ing_sop[p] = c.sop;
+      ing_eop[p] = c.eop;
+      ing_bytes[p*BYTES_W +: BYTES_W] = c.bytes;
+      ing_queue[p*QUEUE_W +: QUEUE_W] = QUEUE_W'(p);
+      ing_mirror[p] = c.mirror;
+      ing_session[p*SESSION_W +: SESSION_W] = c.session;
+      ing_data[p*DATA_W +: DATA_W] = cell_data(p, c.serial, c.index);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog at cycle %0d", cycle);
+      $display("BENCH FAIL test=%s watchdog", test);
+      $finish;
+    end
+    if (running) begin
+      bnk_side();
+      observe_writes();
+      observe_ends();
+      observe_events();
+      lanes();
+      drive_ingress();
+    end
+  end
+
+  initial begin
+    real low_ns;
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #((period_ns - low_ns) * 1ns);
+      clk = 1;
+      #(low_ns * 1ns);
+      clk = 0;
+    end
+  end
+
+  task automatic run_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_queues_empty(int limit);
+    int start;
+    start = cycle;
+    while (cell_queue[0].size() + cell_queue[1].size() + cell_queue[2].size() + cell_queue[3].size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail("ingress queues did not empty");
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_session(int s, bit enable, int length, int queue);
+    @(negedge clk);
+    rb_valid = 1;
+    rb_we = 1;
+    rb_addr = SESSION_W'(s);
+    rb_wdata = {enable, 9'b0, 6'(queue), 2'b0, 14'(length)};
+    @(negedge clk);
+    rb_valid = 0;
+    rb_we = 0;
+    run_cycles(4);
+  endtask
+
+  task automatic reset_block();
+    running = 0;
+    rst_n = 0;
+    ing_valid = '0;
+    fp_valid = '0;
+    crd_return = '0;
+    dsc_credit = '0;
+    run_cycles(6);
+    clear_state();
+    rst_n = 1;
+    running = 1;
+    run_cycles(6);
+  endtask
+
+  // every BNK runs out of pointers while bank 3 of BNK 0 keeps one without a credit, so the last
+  // early ends see one cache holding a pointer and all levels at 0
+  task automatic run_drain();
+    for (int k = 0; k < BNKS; k++) begin
+      level[k] = 0;
+      for (int b = 0; b < BANKS; b++) supply[k][b] = 0;
+    end
+    hold_credit[0][3] = 1;
+    reset_block();
+    for (int n = 0; n < 4; n++) push_spaced(0, 40, 2);
+    wait_queues_empty(2000);
+    run_cycles(20);
+
+    // two-cell packets on every port use up what the exclusions of the other slot left, and end early once it is gone
+    for (int n = 0; n < 8; n++) begin
+      for (int p = 0; p < PORTS; p++) push_spaced(p, 2, 8);
+    end
+    wait_queues_empty(1000);
+    run_cycles(20);
+    if (lone_cache_ends == 0) fail("no early end came with bank 3 of BNK 0 as the only cache holding pointers");
+  endtask
+
+  // the original of port 1 leaves a BNK without pointers twice: first into the slot of its own idle copy,
+  // the only quiet chain, and then, among idle copies that are not calm, into the slot whose BNK holds that
+  // copy, ahead of a BNK with a higher free level
+  task automatic run_moves();
+    int from;
+    int start;
+    for (int k = 0; k < BNKS; k++) begin
+      level[k] = (k == 0) ? 7 : 2;
+      for (int b = 0; b < BANKS; b++) supply[k][b] = (k != 1);
+    end
+    hold_lane[0] = 1;
+    hold_lane[2] = 1;
+    hold_lane[3] = 1;
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+    flood_session = 1;
+
+    // lanes 0, 2 and 3 run out of credits, then their ports offer first cells that are never admitted
+    for (int k = 0; k < DSC_FIFO_DEPTH; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != 1) begin
+          push_packet(p, 1, 0, 0);
+          push_gap(p, 1);
+        end
+      end
+    end
+    wait_queues_empty(200);
+    run_cycles(10);
+    flood[0] = 1;
+    flood[2] = 1;
+    flood[3] = 1;
+    run_cycles(4);
+
+    from = writes_of[1];
+    push_packet(1, 120, 0, 0);
+    start = cycle;
+    while ((writes_of[1] == from || last_slot[1] == 2) && cycle - start < 200) @(negedge clk);
+    if (last_slot[1] != 7) fail($sformatf("the original of port 1 left slot 2 for slot %0d, not for the slot of its quiet copy", last_slot[1]));
+    if (writes_of[1] - from < 8) fail($sformatf("the original of port 1 left BNK 1 after %0d cells", writes_of[1] - from));
+    for (int b = 0; b < BANKS; b++) supply[3][b] = 0;
+
+    start = cycle;
+    while (last_slot[1] == 7 && cycle - start < 200) @(negedge clk);
+    if (last_slot[1] != 3) fail($sformatf("the original of port 1 left slot 7 for slot %0d, not for slot 3 beside a copy", last_slot[1]));
+    else if (last_ptr[1] != pointer(1, 1, 0)) fail($sformatf("the original of port 1 took %03h in slot 3, not the pointer of the copy there", last_ptr[1]));
+    wait_queues_empty(400);
+    run_cycles(20);
+  endtask
+
+  // the originals of ports 0 and 2 share BNK 2, which gets one pointer at a time, and neither port is
+  // ever calm: a mover that does not continue displaces only a calm chain, so neither changes slot
+  task automatic run_shared();
+    int taken [PORTS];
+    for (int k = 0; k < BNKS; k++) begin
+      level[k] = 5;
+      for (int b = 0; b < BANKS; b++) supply[k][b] = (k != 0);
+    end
+    hold_lane[1] = 1;
+    hold_lane[3] = 1;
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+    flood_session = 1;
+
+    // lanes 1 and 3 run out of credits, then their ports offer first cells that are never admitted
+    for (int k = 0; k < DSC_FIFO_DEPTH; k++) begin
+      push_packet(1, 1, 0, 0);
+      push_gap(1, 1);
+      push_packet(3, 1, 0, 0);
+      push_gap(3, 1);
+    end
+    wait_queues_empty(200);
+    run_cycles(10);
+    flood[1] = 1;
+    flood[3] = 1;
+    run_cycles(4);
+
+    // the original of port 0 leaves BNK 0 for the slot of its quiet copy in BNK 2
+    push_packet(0, 30, 0, 0);
+    wait_queues_empty(200);
+    run_cycles(10);
+    if (last_slot[0] != 5) fail($sformatf("the original of port 0 ended its packet in slot %0d, not in slot 5", last_slot[0]));
+
+    // both ports write whenever their original holds a pointer, until BNK 2 has none left
+    for (int b = 0; b < BANKS; b++) supply[2][b] = 0;
+    flood[0] = 1;
+    flood[2] = 1;
+    run_cycles(150);
+
+    for (int p = 0; p < PORTS; p++) taken[p] = writes_of[p];
+
+    // thirteen cycles apart, so that the rotating order puts either original first
+    for (int n = 0; n < 24; n++) begin
+      spare[2][2]++;
+      run_cycles(13);
+      if (last_slot[0] != 5 || last_slot[2] != 4) begin
+        fail($sformatf("the originals of ports 0 and 2 wrote through slots %0d and %0d, not 5 and 4", last_slot[0], last_slot[2]));
+        break;
+      end
+    end
+    if (writes_of[0] - taken[0] < 2 || writes_of[2] - taken[2] < 2) begin
+      fail($sformatf("ports 0 and 2 wrote %0d and %0d cells from the single pointers", writes_of[0] - taken[0], writes_of[2] - taken[2]));
+    end
+    for (int p = 0; p < PORTS; p++) flood[p] = 0;
+    run_cycles(20);
+  endtask
+
+  // idle copies in slots 1 and 3 hold pointers in BNKs whose banks keep no credit back: BNK 0 has no bank
+  // left for an original beside the one of slot 0, BNK 1 one bank with a single credit; an exchange between
+  // two quiet copies goes to the slot of the BNK whose best bank has more credits
+  task automatic run_ranks();
+    int from;
+    int start;
+    for (int k = 0; k < BNKS; k++) begin
+      level[k] = 4;
+      for (int b = 0; b < BANKS; b++) hold_credit[k][b] = (k < 2);
+    end
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+
+    // the copies of ports 2 and 3 and the originals of ports 0 and 1 use up the credits in turn
+    for (int k = 0; k < 2; k++) begin
+      push_packet(2 + k, 1, 1, 1);
+      push_gap(2 + k, 6);
+      wait_queues_empty(100);
+      for (int n = 0; n < 4; n++) begin
+        push_packet(k, 1, 0, 0);
+        push_gap(k, 6);
+      end
+      wait_queues_empty(100);
+
+      // one copy fewer in BNK 1 leaves its bank 2 with a single credit
+      for (int n = 0; n < 4 - k; n++) begin
+        push_packet(2 + k, 1, 1, 1);
+        push_gap(2 + k, 6);
+      end
+      wait_queues_empty(100);
+    end
+    run_cycles(10);
+
+    // port 2 runs out of pointers in BNK 2 while ports 2 and 3 are both inside packets
+    for (int b = 0; b < BANKS; b++) supply[2][b] = 0;
+    from = writes_of[2];
+    push_packet(3, 100, 0, 0);
+    push_gap(2, 2);
+    push_packet(2, 60, 0, 0);
+    start = cycle;
+    while ((writes_of[2] == from || last_slot[2] == 4) && cycle - start < 200) @(negedge clk);
+    if (last_slot[2] != 3) fail($sformatf("the original of port 2 left slot 4 for slot %0d, not for slot 3", last_slot[2]));
+    else if (last_ptr[2] != pointer(1, 1, 2)) fail($sformatf("the original of port 2 took %03h in slot 3, not the pointer of the copy there", last_ptr[2]));
+    wait_queues_empty(400);
+    run_cycles(20);
+  endtask
+
+  initial begin
+    running = 0;
+    if (!$value$plusargs("test=%s", test)) test = "drain";
+    if ($test$plusargs("trace")) trace = 1;
+    rst_n = 0;
+    rb_valid = 0;
+    rb_we = 0;
+    rb_addr = '0;
+    rb_wdata = '0;
+    ing_valid = '0;
+    ing_sop = '0;
+    ing_eop = '0;
+    ing_bytes = '0;
+    ing_data = '0;
+    ing_queue = '0;
+    ing_mirror = '0;
+    ing_session = '0;
+    fp_valid = '0;
+    fp_addr = '0;
+    fp_level = '0;
+    crd_return = '0;
+    dsc_credit = '0;
+    flood_session = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      serial[p] = 0;
+      flood[p] = 0;
+      copy_starts[p] = 0;
+      copy_skips[p] = 0;
+    end
+    for (int k = 0; k < BNKS; k++) begin
+      level[k] = 7;
+      for (int b = 0; b < BANKS; b++) begin
+        supply[k][b] = 1;
+        spare[k][b] = 0;
+        hold_credit[k][b] = 0;
+      end
+    end
+    for (int l = 0; l < DSC_LANES; l++) hold_lane[l] = 0;
+
+    case (test)
+      "drain": run_drain();
+      "moves": run_moves();
+      "shared": run_shared();
+      "ranks": run_ranks();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("INFO early ends %0d, buffer full %0d, with one cache left %0d; copies started %0d %0d %0d %0d, skipped %0d %0d %0d %0d",
+             early_ends, full_ends, lone_cache_ends, copy_starts[0], copy_starts[1], copy_starts[2], copy_starts[3],
+             copy_skips[0], copy_skips[1], copy_skips[2], copy_skips[3]);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL test=%s errors=%0d", test, errors);
+    $finish;
+  end
+
+endmodule

@@ -31,7 +31,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
 | egress read latency | at most 7 cycles | 5 | as above |
 | bench runs | all pass | 12 of 12, and from random starts on the BNK netlists | as above; gatesim in a scratch run after e6c9b03 |
-| mutants | 26 of 30 and 14 of 20 caught | BNK and top pass; SCH 23 of 30, open in signoff/pending | `signoff --only mutants` (e830372) |
+| mutants | 26 of 30 and 14 of 20 caught | BNK and top pass (e830372); SCH 28 of 30 with its own bench, passed | `signoff --only mutants` (commit of this row) |
 | coverage, lines and branches | 90% each, in CI from RTL freeze | BNK 100% and 100%, SCH 100% and 100%, top 99.8% and 99.4% | `signoff --only coverage` (6e2daa8) |
 | cells, BNK | about 22,000 (estimate) | 25,906 after the scan swap; 35,933 routed with the clock tree and repair | bnk-route-1 |
 | cells, SCH | about 22,000 (estimate) | 45,644 after the scan swap, 51,532 placed | sch-place-3 |
@@ -54,7 +54,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
 - SCH: the sustained run writes every copy on its standard seed; on seeds 4, 6, 7 and 8 it still loses one or two copies (review row P1).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
-- Mutants at SCH: 23 of 30 caught, below the bar of 26 (signoff/pending gives the survivors). They change only which legal slot a mover takes, the slot merit when a best bank has no credit, the count of an early end in a nearly full buffer as full or as a conflict truncation, and a clock gate in front of registers that reach no pin while idle. The top bench cannot tell these from the specified behaviour without a model of SCH's bank tables and slots.
+- Mutants at SCH: 28 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 23, and sign-off counts only the top bench at a release. The two survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
 - Mutant survivors at the top: `u_alloc.slot_calm` stuck at 0 in the move choice and `u_pointer.rotate[1]` of a BNK stuck at 0 change only choices and refill timing, and the inverted `fill` compare of one pointer cache acts only on a push into a full cache, which the request count rules out.
 - The planted fault of review finding R16 (clock gate closed during reset) is caught only through the egress read-data registers, which the bench requires to read zero from E5 of a clk reset until the first read; the interface does not state that value yet. The gated registers in SCH reach no pin while their valid is low, so the reset term of their gates is not observed.
 
