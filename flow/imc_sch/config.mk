@@ -49,8 +49,19 @@ export LEVEL_CONSTRAINTS = $(SDC_FILE)
 # iterations, so it stops after 300
 export TNS_END_PERCENT = 5
 export SETUP_SLACK_MARGIN = 10
+
+# hold repair at the common 25 ps margin put a delay cell on nearly every
+# scan input, 9,012 endpoints; 12 ps covers the 4 to 6 ps that flat timing
+# loses against the block alone and the fast corner's read of the SPEF
+export HOLD_SLACK_MARGIN = 12
 export CTS_REPAIR_ARGS = -max_iterations 300
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(SCH_FLOW)/route_pre.tcl
+
+# after the tree the route kept 6 overflowed edges after 30 extra rounds
+# (sch-cts-10), which detailed routing can take; repair in this stage is
+# left out as at BNK
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

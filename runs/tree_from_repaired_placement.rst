@@ -1,0 +1,68 @@
+Clock trees on the repaired placement, and the top's route over the partitions
+=============================================================================
+
+Placement repair lost before the tree
+-------------------------------------
+
+The flow writes ``3_place.odb`` as a copy of the detail-placed database, before the repair after placement (``3_6_place_repair_timing.odb``), and builds the tree from that copy.
+Every tree so far was therefore built on an unrepaired placement.
+For SCH the gap was large: the same database timed with placement parasitics read -213.4 ps, where the repaired one reads -3.3 ps in the placement report::
+
+   0* |  0 |    0 |   0 | 0 |   0 | +0.0% | -213.399 | -29881.7 | -110720.6 | 1090 | u_alloc.has_ptr\[7\]$_SDFFE_PN1P_/D
+   final | 17 | 2889 | 122 | 7 | 238 | +0.5% | 0.305 | -5500.0 | 0.0 | 0 | g_slot\[1\].u_write.wr_link\[5\]$_DFF_P_/D
+
+A tree built without the repair (run sch-cts-probe) was well balanced, so skew was not the cause of the earlier non-convergence (sch-cts-8): the 12 gated branches lay within -16.5 to +8.9 ps of the mean flop latency of 349.7 ps at SS, and the worst path, ``u_alloc.has_ptr[5]`` to ``g_slot[1].u_write.wr_link[31]``, lost only 69 ps to skew against 1,094 ps of logic.
+Each level's place target now copies the repaired database over ``3_place.odb`` (commit f19b684).
+With that, repair after SCH's tree started at -55.7 ps instead of -247.7 ps (runs sch-cts-10 and sch-cts-8 at the same settings).
+
+SCH after the tree
+------------------
+
+SCH's chains now keep each clock-gate branch together (``SCAN_ORDER_BY_BRANCH``), so that a chain changes branch 5 to 13 times instead of at nearly every flop.
+At the common hold margin of 25 ps, hold repair still found 9,012 endpoints short, since a direct scan connection of two neighbouring flops has less than 25 ps of hold at FF, and it added one delay cell an endpoint at 120 endpoints a minute.
+SCH's hold margin is now 12 ps, which covers the 4 to 6 ps that a block loses in flat timing and the fast corner's read of the extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sch-cts-8 (earlier)
+     - sch-cts-10
+   * - setup before repair, SS
+     - -216 ps (-247.7 ps in a rerun at 49ed008)
+     - -55.7 ps
+   * - setup after repair (300 iterations), SS
+     - -93.4 ps
+     - -27.5 ps, -32.5 ps after hold repair
+   * - endpoints short of the hold margin
+     - 8,997 (25 ps)
+     - 3,118 (12 ps)
+   * - cells added after the tree
+     - not recorded
+     - 3,032, of them 2,993 delay cells
+   * - hold at FF after repair
+     - -59.5 ps
+     - +8.8 ps
+   * - flop latency at SS, mean (range)
+     - not recorded
+     - 311.1 ps (282.2 to 372.9)
+   * - detailed placement after repair
+     - failed (DPL-0036)
+     - passed
+
+BNK
+---
+
+BNK was built again from the repaired placement (run bnk-flow-7, 8 threads).
+Its repair after the tree starts from the clock-gate enables, whose gates sit at the root of their branch and so see the clock about 100 ps before the flops (-136.8 ps at ``g_bank[0].u_bank.g_entry[1].u_gate.u_icg/ENA``); after repair, setup stood at -30.2 ps at SS and hold at -0.2 ps at FF, with 7,715 delay cells.
+Chains ordered by branch were tried at BNK too (run bnk-br) and dropped: they cut the delay cells to 5,619 but left setup at -75.2 ps after the tree, on header inputs behind 250 ps hold cells, and the global route overflowed by 3,071 against 811, since each chain crosses its strip once a branch.
+
+Top: M7 over the partitions
+---------------------------
+
+The top's global route had sent five repeater nets straight across the BNK row on M3, where the partitions leave no track, and left M7 unused (top-place-6).
+Gcell usage written by the router showed M7 full over every partition although neither the abstracts nor the top's obstructions cover M7.
+The router takes a layer as blocked where the layer below it is blocked and the layer above lies outside the routing range, and M8 lay outside the top's range of M2 to M7.
+Two nets routed alone still overflowed by 478 cells each on M3.
+Global routing now runs to M8 with no capacity there, and detailed routing goes back to M2 to M7 (commit 1c798dc).
+On the placed top of this session (placed partition views), the overflow fell from 4,326 (M3 3,640, M6 686) to 0, with M7 at 0.83% use.
