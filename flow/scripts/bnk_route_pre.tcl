@@ -15,3 +15,5 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+source $::env(FLOW_SCRIPTS)/grt_keep_congestion.tcl
