@@ -63,7 +63,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bnk_route_pre.tcl
 # congested; detailed routing takes those guides as they are
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# repair inside the global route stage spent over 50 minutes in one
-# incremental reroute of the congested cells (bnk-flow-7) and was stopped;
-# setup and hold are repaired after the tree only
-export SKIP_INCREMENTAL_REPAIR = 1
+# the flow's repair inside the global route stage spent over 50 minutes in
+# one incremental reroute of the congested cells (bnk-flow-7), so the stage
+# is the project's own route alone, and timing is repaired after the tree

@@ -34,7 +34,7 @@ bnk-cts:
 	cat $(BUILD)/imc_bnk/reports/asap7/imc_bnk/base/4_clock.rpt
 
 bnk-grt:
-	$(call orfs,imc_bnk) do-grt
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 bnk-route:
 	$(call orfs,imc_bnk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -60,8 +60,6 @@ export CTS_REPAIR_ARGS = -max_iterations 300
 export PRE_GLOBAL_ROUTE_TCL = $(SCH_FLOW)/route_pre.tcl
 
 # after the tree the route kept 6 overflowed edges after 30 extra rounds
-# (sch-cts-10), which detailed routing can take; repair in this stage is
-# left out as at BNK
+# (sch-cts-10), which detailed routing can take
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

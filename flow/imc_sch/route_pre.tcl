@@ -5,5 +5,3 @@ set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
-
-source $::env(FLOW_SCRIPTS)/grt_keep_congestion.tcl

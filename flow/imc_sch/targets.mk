@@ -47,7 +47,7 @@ sch-cts-report:
 	cat $(BUILD)/imc_sch/reports/asap7/imc_sch/base/4_clock.rpt
 
 sch-grt:
-	$(sch_orfs) do-grt
+	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 sch-route:
 	$(sch_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

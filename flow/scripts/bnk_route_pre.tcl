@@ -15,5 +15,3 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-
-source $::env(FLOW_SCRIPTS)/grt_keep_congestion.tcl
