@@ -14,3 +14,8 @@ sch-place-3,imc_sch,972b001,placed,-4.8,-59.3,,137,,,,partitions_outline_grid.rs
 top-place-6,imc_top,d0100be,placed,-2.9,-3.3,,4711,,,,partitions_outline_grid.rst
 sch-cts-8,imc_sch,1dc89c0,clock tree (FAIL: detailed placement),-93.4,-18246.5,-849,,,,60837,partitions_outline_grid.rst
 bnk-flow-5,imc_bnk,dca4b8d,global route (detailed route not reached),-2.0,,1.5,795,,,,partitions_outline_grid.rst
+sch-cts-probe,imc_sch,49ed008,clock tree without repair (trial),-278.0,-144910.6,-44.7,,,,,tree_from_repaired_placement.rst
+sch-cts-10,imc_sch,6424d71,clock tree,-32.5,-1372.0,8.8,,,,,tree_from_repaired_placement.rst
+bnk-flow-7,imc_bnk,f19b684,global route (stopped in repair),-30.2,-53.0,-0.2,811,,,,tree_from_repaired_placement.rst
+bnk-br,imc_bnk,f19b684,global route (dropped),-75.2,-1943.1,10.1,3071,,,,tree_from_repaired_placement.rst
+top-place-7,imc_top,1c798dc,placed (placed partition views),,,,0,,,,tree_from_repaired_placement.rst

@@ -13,7 +13,7 @@ For SCH the gap was large: the same database timed with placement parasitics rea
 
 A tree built without the repair (run sch-cts-probe) was well balanced, so skew was not the cause of the earlier non-convergence (sch-cts-8): the 12 gated branches lay within -16.5 to +8.9 ps of the mean flop latency of 349.7 ps at SS, and the worst path, ``u_alloc.has_ptr[5]`` to ``g_slot[1].u_write.wr_link[31]``, lost only 69 ps to skew against 1,094 ps of logic.
 Each level's place target now copies the repaired database over ``3_place.odb`` (commit f19b684).
-With that, repair after SCH's tree started at -55.7 ps instead of -247.7 ps (runs sch-cts-10 and sch-cts-8 at the same settings).
+With that, repair after SCH's tree started at -55.7 ps instead of -247.7 ps (run sch-cts-10 at commit 6424d71, whose tree settings it shares with f19b684 apart from the hold margin, against a rerun of sch-cts-8 at 49ed008).
 
 SCH after the tree
 ------------------
@@ -66,3 +66,45 @@ The router takes a layer as blocked where the layer below it is blocked and the 
 Two nets routed alone still overflowed by 478 cells each on M3.
 Global routing now runs to M8 with no capacity there, and detailed routing goes back to M2 to M7 (commit 1c798dc).
 On the placed top of this session (placed partition views), the overflow fell from 4,326 (M3 3,640, M6 686) to 0, with M7 at 0.83% use.
+
+Global route stage
+------------------
+
+The flow's global route stage could not serve either partition.
+Told to keep congestion, it still stopped at its first incremental reroute, which takes no such flag (bnk-route-7)::
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With the flag added to those calls, the reroutes passed but left no routes behind for the parasitic estimate (bnk-route-8, sch-route-12)::
+
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Its repair between the reroutes had already spent over 50 minutes in one incremental reroute of BNK's congested cells (bnk-flow-7).
+The partitions' stage is now the project's own (``flow/scripts/global_route.tcl``, commit a81962f): the main route with its overflow, the parasitic estimate, a timing report and the database for detailed routing, without repair.
+On the routes' own parasitics both partitions read far worse than on placement parasitics after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - BNK
+     - SCH
+   * - overflow after 30 extra rounds
+     - 811 (M5 651, M3 157, M4 3)
+     - 6 (M5 5, M3 1)
+   * - setup at SS, after the tree (placement parasitics)
+     - -30.2 ps
+     - -32.5 ps
+   * - setup at SS, global route parasitics
+     - -174.9 ps, TNS -28,139.8 ps
+     - -177.2 ps, TNS -41,739.9 ps
+   * - hold at FF, global route parasitics
+     - -22.6 ps
+     - -11.3 ps
+   * - route time
+     - 23.5 minutes
+     - 24 minutes
+
+The cause of the gap is not yet read from the paths; detailed routing was started on these routes to see how much of it the extracted parasitics keep.

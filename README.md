@@ -9,8 +9,9 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 The partitions' outlines are fixed at 52% of their cores: BNK 130 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
-BNK has been routed and run through the whole sign-off once, at its earlier outline; at the fixed outlines both partitions are placed and have clock trees, and their routing is under way.
-The top is placed; its clock tree, routing, sign-off and the flat timing are open.
+BNK has been routed and run through the whole sign-off once, at its earlier outline.
+At the fixed outlines both partitions have clock trees built on their repaired placements and global routes kept with their overflow, and their detailed routing is under way.
+The top is placed on placed partition views, with a global route free of overflow; its clock tree, routing, sign-off and the flat timing are open.
 
 ## Targets and results
 
@@ -19,9 +20,10 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed: setup -41.7 ps (29 endpoints), hold at FF -22.9 ps (236 endpoints); at the fixed outline +10.1 ps at placement | bnk-route-1 (1d13c5b), bnk-flow-4 (7750c9f) |
-| main clock at SS, SCH | as above | -4.8 ps, TNS -59.3 ps at placement, fixed outline | sch-place-3 (972b001) |
+| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at the earlier outline: setup -41.7 ps (29 endpoints), hold at FF -22.9 ps (236 endpoints). Fixed outline: -30.2 ps after the tree (placement parasitics), -174.9 ps on the global route's parasitics, hold -22.6 ps | bnk-route-1 (1d13c5b); bnk-flow-7 (f19b684) and its global route at a81962f |
+| main clock at SS, SCH | as above | -32.5 ps after the tree (placement parasitics), hold at FF +8.8 ps; -177.2 ps on the global route's parasitics, hold -11.3 ps | sch-cts-10 (6424d71) and its global route at a81962f |
 | main clock at SS, top | as above | -2.9 ps at placement, on the routed BNK views of bnk-route-1 | top-place-6 (d0100be) |
+| global route overflow | none left to detailed routing | BNK 811 (M5 651, M3 157), SCH 6, top 0 on placed partition views | bnk-flow-7, sch-cts-10 routes at a81962f; top-place-7 (1c798dc) |
 | port-register skew, clock slew | sign-off's bars | 39.9 ps and 52.3 ps at SS, passed | bnk-route-1 |
 | static IR, BNK | 0.5% per partition | 3.24% on VDD, 1.86% on VSS, at 7.776 um strap pitch; straps are now 3.888 um apart | bnk-route-1 |
 | static IR, top | 2.5%, bumps every 40 um per rail | feed points written (`signoff/imc_top_bumps.toml`); not run | |
@@ -31,7 +33,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
 | egress read latency | at most 7 cycles | 5 | as above |
 | bench runs | all pass | 12 of 12, and from random starts on the BNK netlists | as above; gatesim in a scratch run after e6c9b03 |
-| mutants | 26 of 30 and 14 of 20 caught | BNK and top pass (e830372); SCH 28 of 30 with its own bench, passed | `signoff --only mutants` (commit of this row) |
+| mutants | 26 of 30 and 14 of 20 caught | BNK and top pass (e830372); SCH 28 of 30 with its own bench, passed | `signoff --only mutants` (e830372; SCH at 6dbf240) |
 | coverage, lines and branches | 90% each, in CI from RTL freeze | BNK 100% and 100%, SCH 100% and 100%, top 99.8% and 99.4% | `signoff --only coverage` (6e2daa8) |
 | cells, BNK | about 22,000 (estimate) | 25,906 after the scan swap; 35,933 routed with the clock tree and repair | bnk-route-1 |
 | cells, SCH | about 22,000 (estimate) | 45,644 after the scan swap, 51,532 placed | sch-place-3 |
@@ -46,9 +48,9 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 ## What is open
 
-- Routing, GDS and the full `signoff run` at the fixed outlines. BNK's global route after the tree still overflows by 795 (runs/partitions_outline_grid.rst). SCH's repair after the tree does not converge, its scan inputs miss hold by up to 60 ps across gated clock branches, and its detailed placement then failed.
+- Routing, GDS and the full `signoff run` at the fixed outlines. Until this session every tree was built on the unrepaired placement, since the flow hands the tree a copy made ahead of the repair after placement; that is fixed (runs/tree_from_repaired_placement.rst). The global routes still read about -175 ps of setup at both partitions on their own parasitics, against about -30 ps after the tree on placement parasitics, and BNK's keeps 811 overflowed edges. The flow's repair in the global route stage is left out, since its incremental reroutes of the congested cells did not finish in 50 minutes and then stopped on the kept congestion.
 - Hand-off views of the routed partitions at the fixed outlines, the top's clock tree, routing and sign-off, the flat timing and the budget record, which need them. The scripts stand (`flow/scripts/partition_views.tcl`, `flow/imc_top/cts_post.tcl`, `make flat-timing`, `make budget-record`).
-- Top: the global route of the placement overflows by 4,711, mostly seven repeater nets that the router keeps on M3 over the BNK row instead of M7.
+- Top: the global route of the placed top is free of overflow once global routing may count M8, at no capacity, as the layer above M7; detailed routing stays on M2 to M7. Shown only on placed partition views (top-place-7).
 - BNK sign-off misses of the first routed run (bnk-route-1): setup -41.7 ps, hold -22.9 ps at FF, slew on long read-data nets and a drop of 3.24%; the flow's margins and the denser straps against them are not yet shown on a routed block.
 - The memory clock branches of BNK miss their 60 ps lead by up to 30 ps, and each correction round moves away from the target.
 - Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
