@@ -107,4 +107,15 @@ On the routes' own parasitics both partitions read far worse than on placement p
      - 23.5 minutes
      - 24 minutes
 
-The cause of the gap is not yet read from the paths; detailed routing was started on these routes to see how much of it the extracted parasitics keep.
+SCH's worst path on the route's parasitics (``u_alloc.slot_owner[37]`` to ``g_slot[1].u_write.wr_link[3]``) shows two causes::
+
+   1  33.7   54.5   24.3 1250.7 ^ place11907/Y (BUFx6f_ASAP7_75t_SL)
+             224.8   74.3 1325.0 ^ g_slot[1].u_write.wr_link[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   ...
+                             334.6 ^ u_alloc.slot_owner[37]$_SDFFE_PN0P_/CLK
+                            1216.6 ^ g_slot[1].u_write.wr_link[3]$_DFF_P_/CLK
+
+The last net, from the slot logic to the write-port register, is a 34 fF wire with 225 ps of slew and 74 ps of delay, where placement estimated a few ps, and the capture flop on its slot's gated branch is clocked 61 ps before the launching flop on the root branch.
+The tree builder treats the 12 clock gates as macros and delays the whole register tree behind three buffers at its root to balance them (``delaybuf_3_clk`` to ``delaybuf_5_clk``), and on the route's parasitics that balance no longer holds.
+The next SCH run needs the gated branches balanced against the root on routed clock nets, and the write-port registers placed by their slot logic.
+Detailed routing was started on these routes to see how much of the gap the extracted parasitics keep.
