@@ -44,9 +44,9 @@ bnk-final:
 	$(call orfs,imc_bnk) do-gds
 
 bnk-route-image:
-	QT_QPA_PLATFORM=offscreen $(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bnk_route_image.tcl \
-	  RUN_LOG_NAME_STEM=6_route_image IMAGE=$(BUILD)/imc_bnk/imc_bnk_route_full.png
-	convert $(BUILD)/imc_bnk/imc_bnk_route_full.png -resize 600x -colors 64 doc/images/imc_bnk_route.png
+	IMAGE_ODB=$(call results,imc_bnk)/6_final.odb IMAGE_SVG=$(BUILD)/imc_bnk/imc_bnk_route.svg \
+	  openroad -no_init -no_splash -exit flow/imc_top/layout_image.tcl
+	convert $(BUILD)/imc_bnk/imc_bnk_route.svg -resize 600x -dither None -colors 12 PNG8:doc/images/imc_bnk_route.png
 
 bnk-signoff:
 	signoff run signoff/imc_bnk.toml --only timing,layout --out build/imc_bnk/signoff_tl -j $(NUM_CORES)
