@@ -19,3 +19,4 @@ sch-cts-10,imc_sch,6424d71,clock tree,-32.5,-1372.0,8.8,,,,,tree_from_repaired_p
 bnk-flow-7,imc_bnk,f19b684,global route (stopped in repair),-30.2,-53.0,-0.2,811,,,,tree_from_repaired_placement.rst
 bnk-br,imc_bnk,f19b684,global route (dropped),-75.2,-1943.1,10.1,3071,,,,tree_from_repaired_placement.rst
 top-place-7,imc_top,1c798dc,placed (placed partition views),,,,0,,,,tree_from_repaired_placement.rst
+bnk-route-9,imc_bnk,a81962f,routed and signed off (FAIL),-175.1,-28491,-35.3,811,0,5780,,tree_from_repaired_placement.rst

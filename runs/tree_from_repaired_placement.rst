@@ -119,3 +119,59 @@ The last net, from the slot logic to the write-port register, is a 34 fF wire wi
 The tree builder treats the 12 clock gates as macros and delays the whole register tree behind three buffers at its root to balance them (``delaybuf_3_clk`` to ``delaybuf_5_clk``), and on the route's parasitics that balance no longer holds.
 The next SCH run needs the gated branches balanced against the root on routed clock nets, and the write-port registers placed by their slot logic.
 Detailed routing was started on these routes to see how much of the gap the extracted parasitics keep.
+
+BNK routed at its fixed outline
+-------------------------------
+
+Detailed routing of that route (run bnk-route-9, commit a81962f, 10 threads from detailed routing on) ended clean in 25 minutes, from 21,193 violations after the first pass and 4,006 after the second::
+
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 25:21.73[h:]min:sec. CPU time: user 13143.53 sys 465.12 (894%).
+
+The flow's final report on the extracted parasitics reads setup -175.1 ps and TNS -28,659 ps at SS, the same as the global route's estimate, so the routes' own parasitics, not their estimate, carry the miss.
+The worst path runs from ``g_bank[0].u_free_list.head[1]`` through a buffer that drives 67 loads, whose net reaches one of them 97.6 ps late with 295 ps of slew, to an ``AOI211x1`` that drives 18 fF with 290 ps of slew into ``allocated_bits[146]``.
+These are the nets that repair after the global route would have buffered and resized, and that stage was left out.
+The views written from the routed block give a register clock latency of 437.1 ps at SS, 334.1 ps at TT and 277.3 ps at FF.
+The whole sign-off of this database (``signoff run signoff/imc_bnk.toml -j 4``, 32 minutes) ends in FAIL with 23 checks passed, DRC, LVS, equivalence, gatesim, mutants and coverage among them::
+
+   FAIL  clocks       7 of 10 items passed, 1640 s
+           fail port_skew/func/SS/clk: 0.081214 ns (at most 0.04715), u_read.rd_data_link[27]$_DFF_P_/CLK at 0.3829, mean 0.4641; 56 of 1330 port registers over
+   OPEN  ir           0 of 2 items passed, 1259 s
+           fail drop/VDD: 1.181 % (at most 0.5), 8.27 mV at g_bank[2].u_free_list.u_fifo.u_macro (54.886, 214.8)
+   SIGNOFF FAIL imc_bnk (not signed off): 23 passed; failed: clocks; open: ir, slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bnk-route-1 (earlier outline)
+     - bnk-route-9
+   * - setup at SS
+     - -41.7 ps
+     - -175.1 ps, 745 endpoints
+   * - hold at FF
+     - -22.9 ps, 236 endpoints
+     - -35.3 ps, 243 endpoints
+   * - slew, worst
+     - 0.447 ns
+     - 0.605 ns, 278 pins at SS
+   * - skew at port registers, SS
+     - 39.9 ps, passed
+     - 81.2 ps, against 47.15 ps
+   * - static drop, VDD and VSS
+     - 3.24% and 1.86%
+     - 1.18% and 1.12%
+   * - DRC, LVS
+     - clean
+     - clean
+   * - cell area
+     - not recorded
+     - 5,779.7 um2 of standard cells
+
+Setup, slew and hold follow from the missing repair after the global route; the next BNK run needs that repair in a form that does not reroute incrementally, or an ECO on the routed block.
+The drop fell with the denser straps but still stands at more than twice the partition's share, at the free-list memories.
+Port-register skew needs the port registers balanced as a group.
+The sign-off was run without ``--record``, so runs/signoff.csv has no row yet.
+
+.. image:: ../doc/images/imc_bnk_route.png

@@ -9,8 +9,8 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 The partitions' outlines are fixed at 52% of their cores: BNK 130 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
-BNK has been routed and run through the whole sign-off once, at its earlier outline.
-At the fixed outlines both partitions have clock trees built on their repaired placements and global routes kept with their overflow, and their detailed routing is under way.
+BNK is routed at its fixed outline and has run through the whole sign-off (SIGNOFF FAIL, run bnk-route-9): DRC, LVS, equivalence and gatesim pass, and setup, hold, slew, port-register skew and static drop miss.
+SCH has its clock tree on the repaired placement and a global route, and its detailed routing is under way.
 The top is placed on placed partition views, with a global route free of overflow; its clock tree, routing, sign-off and the flat timing are open.
 
 ## Targets and results
@@ -20,14 +20,14 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at the earlier outline: setup -41.7 ps (29 endpoints), hold at FF -22.9 ps (236 endpoints). Fixed outline: -30.2 ps after the tree (placement parasitics), -174.9 ps on the global route's parasitics, hold -22.6 ps | bnk-route-1 (1d13c5b); bnk-flow-7 (f19b684) and its global route at a81962f |
+| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at the fixed outline: setup -175.1 ps (745 endpoints), hold at FF -35.3 ps (243 endpoints); -30.2 ps after the tree on placement parasitics | bnk-route-9 (a81962f), bnk-flow-7 (f19b684) |
 | main clock at SS, SCH | as above | -32.5 ps after the tree (placement parasitics), hold at FF +8.8 ps; -177.2 ps on the global route's parasitics, hold -11.3 ps | sch-cts-10 (6424d71) and its global route at a81962f |
 | main clock at SS, top | as above | -2.9 ps at placement, on the routed BNK views of bnk-route-1 | top-place-6 (d0100be) |
 | global route overflow | none left to detailed routing | BNK 811 (M5 651, M3 157), SCH 6, top 0 on placed partition views | bnk-flow-7, sch-cts-10 routes at a81962f; top-place-7 (1c798dc) |
-| port-register skew, clock slew | sign-off's bars | 39.9 ps and 52.3 ps at SS, passed | bnk-route-1 |
-| static IR, BNK | 0.5% per partition | 3.24% on VDD, 1.86% on VSS, at 7.776 um strap pitch; straps are now 3.888 um apart | bnk-route-1 |
+| port-register skew, clock slew | sign-off's bars | BNK port-register skew 81.2 ps at SS against 47.15 ps (56 of 1,330 over); 39.9 ps and 52.3 ps at the earlier outline | bnk-route-9; bnk-route-1 |
+| static IR, BNK | 0.5% per partition | 1.18% on VDD, 1.12% on VSS at 3.888 um strap pitch (3.24% and 1.86% at 7.776 um) | bnk-route-9; bnk-route-1 |
 | static IR, top | 2.5%, bumps every 40 um per rail | feed points written (`signoff/imc_top_bumps.toml`); not run | |
-| DRC, LVS, antennas | clean | BNK: 0 DRC markers judged, LVS passed, no antenna rules in the kit | bnk-route-1 |
+| DRC, LVS, antennas | clean | BNK: DRC and LVS passed, no antenna rules in the kit | bnk-route-9 |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
@@ -44,14 +44,14 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | SLVT share | at most 32% of cells | BNK 9.6% (routed), SCH 10.5% and top 15.2% (placed), whole design 10.7% | `make check-vt-mix` on bnk-route-1, sch-place-3, top-place-6 |
 | scan chains | 24, every one flushes | 4 in BNK, 4 in SCH and 4 of the top's own flush at their traced lengths | `make scan-shift` |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
-| sign-off | SIGNOFF PASS at every level | BNK FAIL (bnk-route-1): slack, electrical, ir, structure and gatesim, each fixed in the flow or the RTL since; SCH and top not run | bnk-route-1 |
+| sign-off | SIGNOFF PASS at every level | BNK FAIL: 23 checks passed, clocks failed, slack, electrical, ir and record open; SCH and top not run | bnk-route-9 (a81962f) |
 
 ## What is open
 
 - Routing, GDS and the full `signoff run` at the fixed outlines. Until this session every tree was built on the unrepaired placement, since the flow hands the tree a copy made ahead of the repair after placement; that is fixed (runs/tree_from_repaired_placement.rst). The global routes still read about -175 ps of setup at both partitions on their own parasitics, against about -30 ps after the tree on placement parasitics, and BNK's keeps 811 overflowed edges. The flow's repair in the global route stage is left out, since its incremental reroutes of the congested cells did not finish in 50 minutes and then stopped on the kept congestion.
 - Hand-off views of the routed partitions at the fixed outlines, the top's clock tree, routing and sign-off, the flat timing and the budget record, which need them. The scripts stand (`flow/scripts/partition_views.tcl`, `flow/imc_top/cts_post.tcl`, `make flat-timing`, `make budget-record`).
 - Top: the global route of the placed top is free of overflow once global routing may count M8, at no capacity, as the layer above M7; detailed routing stays on M2 to M7. Shown only on placed partition views (top-place-7).
-- BNK sign-off misses of the first routed run (bnk-route-1): setup -41.7 ps, hold -22.9 ps at FF, slew on long read-data nets and a drop of 3.24%; the flow's margins and the denser straps against them are not yet shown on a routed block.
+- BNK sign-off misses at the fixed outline (bnk-route-9): setup -175.1 ps and slew up to 0.605 ns on long routed nets that the left-out repair after the global route would have buffered, hold -35.3 ps at FF on write-data staging entries, port-register skew 81.2 ps and a static drop of 1.18%. BNK needs a repair stage on the global route that does not reroute incrementally, or an ECO on the routed block.
 - The memory clock branches of BNK miss their 60 ps lead by up to 30 ps, and each correction round moves away from the target.
 - Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
 - SCH: the sustained run writes every copy on its standard seed; on seeds 4, 6, 7 and 8 it still loses one or two copies (review row P1).
