@@ -118,7 +118,7 @@ SCH's worst path on the route's parasitics (``u_alloc.slot_owner[37]`` to ``g_sl
 The last net, from the slot logic to the write-port register, is a 34 fF wire with 225 ps of slew and 74 ps of delay, where placement estimated a few ps, and the capture flop on its slot's gated branch is clocked 61 ps before the launching flop on the root branch.
 The tree builder treats the 12 clock gates as macros and delays the whole register tree behind three buffers at its root to balance them (``delaybuf_3_clk`` to ``delaybuf_5_clk``), and on the route's parasitics that balance no longer holds.
 The next SCH run needs the gated branches balanced against the root on routed clock nets, and the write-port registers placed by their slot logic.
-Detailed routing was started on these routes to see how much of the gap the extracted parasitics keep.
+Detailed routing of SCH was started on its route (60,333 violations after the first pass at 4 threads) and had not finished at the end of this record.
 
 BNK routed at its fixed outline
 -------------------------------

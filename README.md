@@ -10,7 +10,7 @@ The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 The partitions' outlines are fixed at 52% of their cores: BNK 130 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
 BNK is routed at its fixed outline and has run through the whole sign-off (SIGNOFF FAIL, run bnk-route-9): DRC, LVS, equivalence and gatesim pass, and setup, hold, slew, port-register skew and static drop miss.
-SCH has its clock tree on the repaired placement and a global route, and its detailed routing is under way.
+SCH has its clock tree on the repaired placement and a global route; its detailed routing was started and has not finished.
 The top is placed on placed partition views, with a global route free of overflow; its clock tree, routing, sign-off and the flat timing are open.
 
 ## Targets and results
