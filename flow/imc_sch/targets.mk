@@ -1,6 +1,8 @@
-# imc_sch flow, on four threads
+# imc_sch flow, on four threads unless SCH_CORES says otherwise; a run repeats
+# exactly only at the same count, so the run record names it
 
-sch_orfs = $(call orfs,imc_sch) NUM_CORES=4
+SCH_CORES ?= 4
+sch_orfs = $(call orfs,imc_sch) NUM_CORES=$(SCH_CORES)
 
 .PHONY: sch-synth sch-floorplan sch-global-place sch-place sch-image
 sch-synth:
@@ -36,7 +38,7 @@ sch-early: sch-synth
 	  --out build/imc_sch/signoff_early
 
 # clock tree, routing and GDS restart from the database of the stage before
-.PHONY: sch-cts sch-grt sch-route sch-final
+.PHONY: sch-cts sch-grt sch-route sch-eco sch-final
 sch-cts:
 	$(sch_orfs) do-cts
 	$(MAKE) sch-cts-report
@@ -52,6 +54,15 @@ sch-grt:
 sch-route:
 	$(sch_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the timing ECO on the routed block, repair on its extracted parasitics
+# and the route again, takes the place of the flow's copy from
+# 5_route.odb to 6_1_fill.odb (the platform has no density fill)
+sch-eco:
+	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+
 sch-final:
-	$(sch_orfs) do-finish
+	$(sch_orfs) do-6_1_fill.sdc do-6_final.sdc
+	$(MAKE) sch-eco
+	$(sch_orfs) do-6_report
 	$(sch_orfs) do-gds
