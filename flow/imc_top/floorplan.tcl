@@ -12,20 +12,26 @@ set bnk_height [expr {[$bnk_master getHeight] / double($dbu)}]
 set sch_width [expr {[$sch_master getWidth] / double($dbu)}]
 set sch_height [expr {[$sch_master getHeight] / double($dbu)}]
 
-# BNK row, abutted in R0
+# BNK row in R0. The copies stand 0.432 um apart in x, the least common
+# multiple of the site (0.054) and the vertical tracks (M3 0.036, M5 0.048),
+# so that every copy's pins meet the top's tracks: at the abutted pitch of
+# 130 um the second and third copies' clock pins, 24 nm wide on M5, lay
+# between tracks, and the router found no access point (DRT-0073). That
+# leaves 32 nm between neighbours.
 set west_strip $::env(TOP_WEST_STRIP)
 set south_strip $::env(TOP_SOUTH_STRIP)
 set channel $::env(TOP_CHANNEL)
 set bnk_y [expr {$south_strip + $sch_height + $channel}]
+set bnk_pitch [expr {ceil($bnk_width / 0.432 - 1e-6) * 0.432}]
 for {set k 0} {$k < 4} {incr k} {
-  place_macro -macro_name u_bnk$k -location [list [expr {$west_strip + $k * $bnk_width}] $bnk_y] \
+  place_macro -macro_name u_bnk$k -location [list [expr {$west_strip + $k * $bnk_pitch}] $bnk_y] \
     -orientation R0 -exact
 }
 
 # SCH under the middle of the row
 # Its origin stays on the 0.432 um grid of site and M5 pitch, so that its
 # M5 pins meet the top's tracks.
-set row_centre [expr {$west_strip + 2 * $bnk_width}]
+set row_centre [expr {$west_strip + 2 * $bnk_pitch}]
 set sch_x [expr {round(($row_centre - $sch_width / 2) / 0.432) * 0.432}]
 place_macro -macro_name u_sch -location [list $sch_x $south_strip] -orientation R0 -exact
 
@@ -48,7 +54,7 @@ foreach name {u_bnk0 u_bnk1 u_bnk2 u_bnk3 u_sch} {
 }
 
 # strips and channel at most 12 um
-set east_strip [expr {$die_x1 - $west_strip - 4 * $bnk_width}]
+set east_strip [expr {$die_x1 - $west_strip - 3 * $bnk_pitch - $bnk_width}]
 set north_strip [expr {$die_y1 - $bnk_y - $bnk_height}]
 foreach {name width} [list west $west_strip east $east_strip south $south_strip \
                         north $north_strip channel $channel] {
