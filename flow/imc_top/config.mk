@@ -58,6 +58,18 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# the tree builder leaves the top's registers spread over about 300 ps at
+# SS (registers behind the 48 clock gates from 713 to 1,020 ps mean, the
+# gates' clock pins from 593 to 891 ps, in a scratch report of the tree
+# before repair), so hold repair ran out of buffers (RSZ-0060 at 9,213
+# hold buffers, still -237.5 ps at FF). Until the tree balances its gated
+# branches, the top is routed without hold repair, and its hold misses
+# stand at sign-off. Setup repair stops after 300 iterations, since in the
+# flow's mode test_mode is free and its paths into the register clock's
+# domain, which sign-off's modes hold constant, lead the list.
+export TOP_HOLD_REPAIR = 0
+export TOP_SETUP_REPAIR_ARGS = -max_iterations 300
 export LEVEL_CONSTRAINTS = $(SDC_FILE)
 
 # routing and the final report, which needs a resistance on M8 and M9

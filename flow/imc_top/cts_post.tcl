@@ -175,7 +175,12 @@ estimate_parasitics -placement
 # the platform bars the delay cells (HB*), and without them hold repair
 # runs out of buffers on the scan and port paths; they are freed for it alone
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+repair_timing_helper -setup {*}$::env(TOP_SETUP_REPAIR_ARGS)
+if {$::env(TOP_HOLD_REPAIR)} {
+  repair_timing_helper -hold
+} else {
+  utl::warn FLW 997 "hold repair after the tree is left out (TOP_HOLD_REPAIR = 0)"
+}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_connect
