@@ -32,8 +32,14 @@ dict for {vt count} $counts {
 puts $vt_file "cells total $total"
 close $vt_file
 
-# congestion from a global route of the placed cells; the clock is left
-# out, since it has no tree yet and one net of 2,500 pins takes most of the run
-source $::env(FASTROUTE_TCL)
+# congestion from a global route of the placed cells, with the layer
+# settings of the level's own global route stage where it has them; the
+# clock is left out, since it has no tree yet and one net of 2,500 pins
+# takes most of the run
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+} else {
+  source $::env(FASTROUTE_TCL)
+}
 global_route -congestion_iterations 10 -allow_congestion -skip_large_fanout_nets 1000 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/3_7_place_congestion.rpt
