@@ -27,7 +27,7 @@ bnk-image:
 
 # the later stages restart from the database of the stage before, and are
 # not rebuilt from synthesis when a constraint or script changes
-.PHONY: bnk-cts bnk-grt bnk-route bnk-final bnk-route-image bnk-signoff
+.PHONY: bnk-cts bnk-grt bnk-route bnk-eco bnk-final bnk-route-image bnk-signoff
 bnk-cts:
 	$(call orfs,imc_bnk) do-cts
 	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_report.tcl RUN_LOG_NAME_STEM=4_2_clock_report
@@ -39,8 +39,17 @@ bnk-grt:
 bnk-route:
 	$(call orfs,imc_bnk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the timing ECO on the routed block, repair on its extracted parasitics
+# and the route again, takes the place of the flow's copy from
+# 5_route.odb to 6_1_fill.odb (the platform has no density fill)
+bnk-eco:
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+
 bnk-final:
-	$(call orfs,imc_bnk) do-finish
+	$(call orfs,imc_bnk) do-6_1_fill.sdc do-6_final.sdc
+	$(MAKE) bnk-eco
+	$(call orfs,imc_bnk) do-6_report
 	$(call orfs,imc_bnk) do-gds
 
 bnk-route-image:

@@ -1,0 +1,35 @@
+# Timing ECO on the routed partition, second half: the repaired block,
+# 5_4_eco.odb with no signal wires, is routed again as the route stages
+# route it (the level's global route settings, then detailed routing with
+# antenna repair and fill), to 6_1_fill.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+source_step_tcl PRE GLOBAL_ROUTE
+set_propagated_clock [all_clocks]
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_guides $::env(RESULTS_DIR)/eco_route.guide
+
+source_step_tcl PRE DETAIL_ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 971 "the ECO's route left nets unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
