@@ -28,8 +28,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # stage reads them
 source_step_tcl PRE GLOBAL_ROUTE
 set_propagated_clock [all_clocks]
+# the flow's stages bar these cells each for itself; without it, repair
+# took weak delay cells (HB1xp67) as wire buffers, and one drove a 28 fF
+# net at 658 ps of slew
+set_dont_use $::env(DONT_USE_CELLS)
 
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# nets that repair makes have no extracted figures, and are timed as
+# unloaded wires until the route again, hence the setup margin
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 # sign-off holds port registers within 5% of the period of their mean
 # clock arrival (47.15 ps at SS); the ECO moves those beyond this, in ps
