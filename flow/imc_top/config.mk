@@ -74,5 +74,6 @@ export LEVEL_CONSTRAINTS = $(SDC_FILE)
 
 # routing and the final report, which needs a resistance on M8 and M9
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/droute_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

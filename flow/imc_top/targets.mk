@@ -75,8 +75,11 @@ top-early: top-synth-rtl
 top-cts:
 	$(top_orfs) do-cts
 
+# the project's own global route stage, as at the partitions: the flow's
+# repair after the route spent its buffers on the hold misses that the
+# tree's spread leaves (hold repair after the tree is left out)
 top-grt:
-	$(top_orfs) do-grt
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-route:
 	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
