@@ -97,7 +97,8 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make ci` | the CI checks above |
 | `make bnk-place`, `make sch-place`, `make top-place` | a level's flow through placement, with its timing and congestion report |
 | `make model` | builds and runs the Murphi models (outside CI) |
-| `make bnk-cts`, `bnk-grt`, `bnk-route`, `bnk-final` (and `sch-`, `top-` alike) | the later stages, each from the database of the stage before, to GDS |
+| `make bnk-cts`, `bnk-grt`, `bnk-route`, `bnk-final` (and `sch-`, `top-` alike) | the later stages, each from the database of the stage before, to GDS; `bnk-final` and `sch-final` run the timing ECO first |
+| `make bnk-eco`, `make sch-eco` | the timing ECO on the routed partition: repair on its extracted parasitics, port registers moved to a clock leaf nearer their mean, and the block routed again (`flow/scripts/eco_route.tcl`, `eco_reroute.tcl`) |
 | `make bnk-views`, `make sch-views` | a routed partition's Liberty views, one corner a session, with its abstract, netlist and register clock latency, into `build/imc_top/views` |
 | `make top-bumps` | the top's supply feed points at the bump sites, into `signoff/imc_top_bumps.toml` (generated, committed) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level and the project's checks; hours, outside CI, and its failures are the next work |
