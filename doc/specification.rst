@@ -481,6 +481,7 @@ Placement, repair and the clock tree add cells after the outlines are fixed, so 
 
 At RTL freeze the outlines are drawn from the netlists themselves: the synthesized cells after the scan swap, macros included, over the core, as ``make check-utilization`` measures them on the floorplan database.
 Each width is kept, each height is rounded up to the 2.16 um grid on which the top places partitions, and 1.08 um margins keep the core on the row and site grid.
+The BNK width is then rounded up to a multiple of 0.432 um, the least common multiple of the site and of the vertical track pitches (M3 0.036 um, M5 0.048 um), so that the pins of all four abutted copies meet the top's tracks; at 130 um the clock pins of the second and third copies lay between M5 tracks.
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1
@@ -493,10 +494,10 @@ Each width is kept, each height is rounded up to the 2.16 um grid on which the t
      - die_area_um2
    * - BNK
      - 25,906 cells and 16 macros, 17,930 um2
-     - 127.818 x 270.0 um
+     - 127.872 x 270.0 um
      - 51.9%
-     - 130 x 272.16 um
-     - 35,380.8
+     - 130.032 x 272.16 um
+     - 35,389.5
    * - SCH
      - 45,644 cells, 6,466 um2
      - 181.656 x 69.12 um

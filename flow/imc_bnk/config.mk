@@ -9,13 +9,15 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/common/imc_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/imc_bnk.sdc
 
 # floorplan: the cells and memories after the scan swap (17,930 um2) fill
-# 52% of the core at 130 um wide, which takes 1,000 rows. Bands and rows
+# 52% of the core at 130.032 um wide, which takes 1,000 rows. Bands and rows
 # follow the specification's floorplan; of the height above the plan's
 # 244 um, the south band, where the write ports and staging meet the
 # macro row, takes most. 1.08 um margins keep the core on the row and
 # site grid, and the height on the 2.16 um grid that the top needs.
-export DIE_AREA = 0 0 130.0 272.16
-export CORE_AREA = 1.08 1.08 128.92 271.08
+# The width is a multiple of 0.432 um (site and vertical track pitches),
+# so that the four abutted copies' pins all meet the top's tracks.
+export DIE_AREA = 0 0 130.032 272.16
+export CORE_AREA = 1.08 1.08 128.952 271.08
 export BNK_EDGE_MARGIN = 5.2
 export BNK_SOUTH_ROW = 57.34
 export BNK_MIDDLE_BAND = 14

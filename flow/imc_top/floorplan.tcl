@@ -12,17 +12,22 @@ set bnk_height [expr {[$bnk_master getHeight] / double($dbu)}]
 set sch_width [expr {[$sch_master getWidth] / double($dbu)}]
 set sch_height [expr {[$sch_master getHeight] / double($dbu)}]
 
-# BNK row in R0. The copies stand 0.432 um apart in x, the least common
-# multiple of the site (0.054) and the vertical tracks (M3 0.036, M5 0.048),
-# so that every copy's pins meet the top's tracks: at the abutted pitch of
-# 130 um the second and third copies' clock pins, 24 nm wide on M5, lay
-# between tracks, and the router found no access point (DRT-0073). That
-# leaves 32 nm between neighbours.
+# BNK row, abutted in R0, neighbours pin to pin. Each copy's pins must
+# meet the top's tracks, so the BNK width is a multiple of 0.432 um, the
+# least common multiple of the site (0.054) and the vertical tracks (M3
+# 0.036, M5 0.048): at 130 um the second and third copies' clock pins, 24 nm
+# wide on M5, lay between tracks and the router found no access point
+# (DRT-0073), and 32 nm gaps between the copies left the header bus, which
+# crosses from pin to pin, with 9,469 violations on M6 and M7.
 set west_strip $::env(TOP_WEST_STRIP)
 set south_strip $::env(TOP_SOUTH_STRIP)
 set channel $::env(TOP_CHANNEL)
 set bnk_y [expr {$south_strip + $sch_height + $channel}]
-set bnk_pitch [expr {ceil($bnk_width / 0.432 - 1e-6) * 0.432}]
+set bnk_grid [expr {round($bnk_width * $dbu) % round(0.432 * $dbu)}]
+if {$bnk_grid != 0} {
+  utl::error FLW 953 [format "the BNK width %.3f um is not a multiple of 0.432 um, so its copies' pins miss the top's tracks" $bnk_width]
+}
+set bnk_pitch $bnk_width
 for {set k 0} {$k < 4} {incr k} {
   place_macro -macro_name u_bnk$k -location [list [expr {$west_strip + $k * $bnk_pitch}] $bnk_y] \
     -orientation R0 -exact

@@ -8,10 +8,10 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
-The partitions' outlines are fixed at 52% of their cores: BNK 130 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
+The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um (130 x 272.16 um in the runs of this README, before the width was set on the 0.432 um grid), SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
 BNK is routed at its fixed outline and has run through the whole sign-off (SIGNOFF FAIL, run bnk-route-9): DRC, LVS, equivalence and gatesim pass, and setup, hold, slew, port-register skew and static drop miss.
-SCH has its clock tree on the repaired placement and a global route; its detailed routing was started and has not finished.
-The top is placed on placed partition views, with a global route free of overflow; its clock tree, routing, sign-off and the flat timing are open.
+SCH has its clock tree on the repaired placement and a global route; its detailed routing ran nine passes (3 hours at 10 threads) and was stopped at 2,573 violations, so SCH has no routed database yet (sch-route-14).
+The top is placed, has its clock tree and a global route free of overflow, on the routed BNK views and on SCH views written from SCH's tree stage; its tree leaves the registers behind its 48 clock gates about 300 ps apart, so hold repair is left out at the top until that is solved (runs/routed_eco_top_tree.rst). Its sign-off and the flat timing are open.
 
 ## Targets and results
 
@@ -21,11 +21,11 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at the fixed outline: setup -175.1 ps (745 endpoints), hold at FF -35.3 ps (243 endpoints); -30.2 ps after the tree on placement parasitics | bnk-route-9 (a81962f), bnk-flow-7 (f19b684) |
-| main clock at SS, SCH | as above | -32.5 ps after the tree (placement parasitics), hold at FF +8.8 ps; -177.2 ps on the global route's parasitics, hold -11.3 ps | sch-cts-10 (6424d71) and its global route at a81962f |
-| main clock at SS, top | as above | -2.9 ps at placement, on the routed BNK views of bnk-route-1 | top-place-6 (d0100be) |
-| global route overflow | none left to detailed routing | BNK 811 (M5 651, M3 157), SCH 6, top 0 on placed partition views | bnk-flow-7, sch-cts-10 routes at a81962f; top-place-7 (1c798dc) |
+| main clock at SS, SCH | as above | -32.5 ps after the tree (placement parasitics), hold at FF +8.8 ps; -177.2 ps on the global route's parasitics, hold -11.3 ps; detailed routing stopped at 2,573 violations after nine passes | sch-cts-10 (6424d71) and its global route at a81962f; sch-route-14 |
+| main clock at SS, top | as above | 0.0 ps at placement (worst +0.2 ps); after the tree, without hold repair, -438.9 ps setup on paths from `test_mode`, which sign-off's modes hold constant, and -387.1 ps hold at FF on the global route's parasitics | top-place-9 (95cc277), on the routed BNK views of bnk-route-9 and SCH's tree-stage views |
+| global route overflow | none left to detailed routing | BNK 811 (M5 651, M3 157), 860 when routed again after the ECO; SCH 6; top 0 | bnk-flow-7, sch-cts-10 routes at a81962f; bnk-eco-8; top-place-9 |
 | port-register skew, clock slew | sign-off's bars | BNK port-register skew 81.2 ps at SS against 47.15 ps (56 of 1,330 over); 39.9 ps and 52.3 ps at the earlier outline | bnk-route-9; bnk-route-1 |
-| static IR, BNK | 0.5% per partition | 1.18% on VDD, 1.12% on VSS at 3.888 um strap pitch (3.24% and 1.86% at 7.776 um) | bnk-route-9; bnk-route-1 |
+| static IR, BNK | 0.5% per partition | 1.18% on VDD, 1.12% on VSS at 3.888 um strap pitch (3.24% and 1.86% at 7.776 um); the worst nodes are the four free-list register files (8.3 mV), each drawing 8.8 mW (typical-only model: an estimate) through the few M4-M5 vias where two strap pairs cross its 8.36 um width | bnk-route-9; bnk-route-1 |
 | static IR, top | 2.5%, bumps every 40 um per rail | feed points written (`signoff/imc_top_bumps.toml`); not run | |
 | DRC, LVS, antennas | clean | BNK: DRC and LVS passed, no antenna rules in the kit | bnk-route-9 |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
@@ -48,10 +48,11 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 ## What is open
 
-- Routing, GDS and the full `signoff run` at the fixed outlines. Until this session every tree was built on the unrepaired placement, since the flow hands the tree a copy made ahead of the repair after placement; that is fixed (runs/tree_from_repaired_placement.rst). The global routes still read about -175 ps of setup at both partitions on their own parasitics, against about -30 ps after the tree on placement parasitics, and BNK's keeps 811 overflowed edges. The flow's repair in the global route stage is left out, since its incremental reroutes of the congested cells did not finish in 50 minutes and then stopped on the kept congestion.
-- Hand-off views of the routed partitions at the fixed outlines, the top's clock tree, routing and sign-off, the flat timing and the budget record, which need them. The scripts stand (`flow/scripts/partition_views.tcl`, `flow/imc_top/cts_post.tcl`, `make flat-timing`, `make budget-record`).
-- Top: the global route of the placed top is free of overflow once global routing may count M8, at no capacity, as the layer above M7; detailed routing stays on M2 to M7. Shown only on placed partition views (top-place-7).
-- BNK sign-off misses at the fixed outline (bnk-route-9): setup -175.1 ps and slew up to 0.605 ns on long routed nets that the left-out repair after the global route would have buffered, hold -35.3 ps at FF on write-data staging entries, port-register skew 81.2 ps and a static drop of 1.18%. BNK needs a repair stage on the global route that does not reroute incrementally, or an ECO on the routed block.
+- BNK timing: the routed block misses setup on nets that detour through the congested mouths of the memory channels (global route overflow 811, M5 and M3). Repair on the extracted parasitics of the routed block closes setup on placement parasitics (+7.8 ps), but the route again takes most of it back (-108.2 ps on the new global route's parasitics, bnk-eco-8); the placement and the channels have to relieve the congestion (runs/routed_eco_top_tree.rst). Putting only the changed nets back on the routed block failed three ways (GRT-0703, new nets without guides, 918,893 violations over kept wires), so the ECO routes the whole block again.
+- BNK static drop at the free-list register files (1.18%): their supply needs more vias than two strap pairs give; that changes the grid and so every later stage.
+- SCH: detailed routing does not converge in a session (2,573 violations after nine passes, sch-route-14); SCH has no GDS, views or sign-off. Its global route's setup miss (-177.2 ps) comes from a long write-port wire and 61 ps of gated-branch skew behind the tree builder's root delay buffers.
+- Top: the tree builder leaves the registers behind the 48 clock gates about 300 ps apart (the `g_ingress[0]` cell gate's registers at 1,020 ps against 714 to 734 ps for the other three), hold repair ran out of buffers on it and is left out; the gated branches need balancing by the project's own clock script. The top's detailed routing, GDS, sign-off, the flat timing and the budget record wait for that and for a routed SCH.
+- The BNK copies stand 130.032 um apart (32 nm gaps) so that their M5 clock pins meet the top's tracks; whether the deck accepts the facing supply straps across those gaps is not yet shown (no top DRC run).
 - The memory clock branches of BNK miss their 60 ps lead by up to 30 ps, and each correction round moves away from the target.
 - Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
 - SCH: the sustained run writes every copy on its standard seed; on seeds 4, 6, 7 and 8 it still loses one or two copies (review row P1).
@@ -59,6 +60,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Mutants at SCH: 28 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 23, and sign-off counts only the top bench at a release. The two survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
 - Mutant survivors at the top: `u_alloc.slot_calm` stuck at 0 in the move choice and `u_pointer.rotate[1]` of a BNK stuck at 0 change only choices and refill timing, and the inverted `fill` compare of one pointer cache acts only on a push into a full cache, which the request count rules out.
 - The planted fault of review finding R16 (clock gate closed during reset) is caught only through the egress read-data registers, which the bench requires to read zero from E5 of a clk reset until the first read; the interface does not state that value yet. The gated registers in SCH reach no pin while their valid is low, so the reset term of their gates is not observed.
+- The top's scan scripts (`flow/imc_top/scan_swap.tcl`, `scan_stitch.tcl`) duplicate the shared ones for its asynchronous-reset flops, and `bnk_cts_post.tcl` keeps its own clock-arrival procedure beside `flow/scripts/clock_util.tcl`.
 
 ## Layout
 
