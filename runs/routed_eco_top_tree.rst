@@ -1,7 +1,7 @@
 Timing ECO on the routed BNK, SCH's detailed routing and the top's tree
 ======================================================================
 
-Runs of this record: bnk-eco-1 to bnk-eco-8 (commits 7b8dec4 and later, 4 threads), sch-route-14 (10 threads, from the global route of a81962f), top-place-8, top-cts-9 and top-route-11 (top on the routed BNK views of bnk-route-9 and on SCH views written from SCH's tree stage, since SCH has no routed database).
+Runs of this record: bnk-eco-1 to bnk-eco-8 (the last at commit 37fbc8f, 4 threads), sch-route-14 (10 threads, from the global route of a81962f), and at the top (4 threads to the global route, 10 for detailed routing) top-place-8 (abutted row, stopped in hold repair after the tree), top-place-9 (row with 32 nm gaps, placement, tree and global route at 95cc277) and top-route-9 (its detailed routing, stopped), all on the routed BNK views of bnk-route-9 and on SCH views written from SCH's tree stage, since SCH has no routed database.
 
 Timing ECO on the routed BNK
 ----------------------------
@@ -87,12 +87,21 @@ The top's global route stopped in pin access::
    [ERROR DRT-0073] No access point for u_bnk2/clk (imc_bnk).
 
 BNK's clock pin is a 24 nm wide M5 shape, and at the abutted pitch of 130 um the second and third copies lie 16 and 32 nm off the top's 48 nm M5 grid.
-The copies now stand 130.032 um apart, a multiple of 0.432 um (site 0.054 um, M3 0.036 um, M5 0.048 um), which leaves 32 nm between neighbours and an east strip of 11.858 um.
+The copies were first set 130.032 um apart, a multiple of 0.432 um (site 0.054 um, M3 0.036 um, M5 0.048 um), which left 32 nm between neighbours (top-place-9).
+Pin access then passed, but the header bus, whose pins meet from neighbour to neighbour, had to bridge each gap on M6, and detailed routing stalled after three passes at 9,469 violations, all at the four BNKs' edges (Rect Only 2,304 and shorts 1,876 on M6, eolKeepOut 1,404 and shorts 517 on M7; top-route-9, 10 threads, stopped)::
+
+   violation type: Lef58EolKeepOut
+           srcs: net:hdr_data\[1210\] net:hdr_data\[1212\]
+           bbox = (140.2400, 236.2880) - (140.2770, 236.3040) on Layer M6
+
+The plan abuts the copies pin to pin, so the row is abutted again, and the BNK outline itself is now 130.032 um wide (commit 2b16a2f): every copy then starts on the 0.432 um grid.
+The top's floorplan stops early on a BNK width off that grid.
+BNK has not yet been built at the new width, so the top waits for it.
 
 The top's tree
 ~~~~~~~~~~~~~~
 
-The tree builder leaves the top's registers far apart (scratch report on the tree before repair, top-cts-8)::
+The tree builder leaves the top's registers far apart (scratch report on the tree of top-place-8 before repair)::
 
    branch                                            registers   SS mean
    root (no clock gate)                                  4,289   681.6 ps (range to 986.1)
@@ -109,5 +118,5 @@ Repair after the tree then found 11,265 hold endpoints at FF, the worst -377.9 p
 
 Hold repair after the tree is left out at the top (``TOP_HOLD_REPAIR = 0``) until the tree balances its gated branches; the flow's global route stage, whose repair spent its buffers the same way, gave way to the project's own stage.
 The leading setup misses in the flow's mode are paths from ``test_mode`` into the register clock's domain (-438.9 ps), which the flow leaves free and sign-off's modes hold constant.
-With the root delayed by 6 buffers, the top's registers have a mean latency of 687.0 ps at SS against 677.2 to 690.5 ps at the partitions' registers (top-cts-9).
-The top's global route on the routed BNK views and SCH's tree-stage views has no overflow (setup -438.9 ps, hold -387.1 ps at FF on its parasitics).
+With the root delayed by 6 buffers, the top's registers have a mean latency of 687.0 ps at SS against 677.2 to 690.5 ps at the partitions' registers (top-place-9).
+The top's global route on the routed BNK views and SCH's tree-stage views has no overflow (setup -438.9 ps, hold -387.1 ps at FF on its parasitics, top-place-9).

@@ -11,7 +11,7 @@ RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, 
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um (130 x 272.16 um in the runs of this README, before the width was set on the 0.432 um grid), SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
 BNK is routed at its fixed outline and has run through the whole sign-off (SIGNOFF FAIL, run bnk-route-9): DRC, LVS, equivalence and gatesim pass, and setup, hold, slew, port-register skew and static drop miss.
 SCH has its clock tree on the repaired placement and a global route; its detailed routing ran nine passes (3 hours at 10 threads) and was stopped at 2,573 violations, so SCH has no routed database yet (sch-route-14).
-The top is placed, has its clock tree and a global route free of overflow, on the routed BNK views and on SCH views written from SCH's tree stage; its tree leaves the registers behind its 48 clock gates about 300 ps apart, so hold repair is left out at the top until that is solved (runs/routed_eco_top_tree.rst). Its sign-off and the flat timing are open.
+The top is placed, has its clock tree and a global route free of overflow, on the routed BNK views and on SCH views written from SCH's tree stage; its tree leaves the registers behind its 48 clock gates about 300 ps apart, so hold repair is left out at the top until that is solved (runs/routed_eco_top_tree.rst). Its detailed routing was stopped at 9,469 violations where the header bus had to bridge 32 nm gaps between BNK copies; BNK is now 130.032 um wide so that the row abuts on the tracks' grid, and the top waits for BNK at that width. Its sign-off and the flat timing are open.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at the fixed outline: setup -175.1 ps (745 endpoints), hold at FF -35.3 ps (243 endpoints); -30.2 ps after the tree on placement parasitics | bnk-route-9 (a81962f), bnk-flow-7 (f19b684) |
 | main clock at SS, SCH | as above | -32.5 ps after the tree (placement parasitics), hold at FF +8.8 ps; -177.2 ps on the global route's parasitics, hold -11.3 ps; detailed routing stopped at 2,573 violations after nine passes | sch-cts-10 (6424d71) and its global route at a81962f; sch-route-14 |
-| main clock at SS, top | as above | 0.0 ps at placement (worst +0.2 ps); after the tree, without hold repair, -438.9 ps setup on paths from `test_mode`, which sign-off's modes hold constant, and -387.1 ps hold at FF on the global route's parasitics | top-place-9 (95cc277), on the routed BNK views of bnk-route-9 and SCH's tree-stage views |
+| main clock at SS, top | as above | 0.0 ps at placement (worst +0.2 ps, top-place-8); after the tree, without hold repair, -438.9 ps setup on paths from `test_mode`, which sign-off's modes hold constant, and -387.1 ps hold at FF on the global route's parasitics; detailed routing stopped at 9,469 violations at the BNK edges of a row with 32 nm gaps | top-place-9, top-route-9 (95cc277), on the routed BNK views of bnk-route-9 and SCH's tree-stage views |
 | global route overflow | none left to detailed routing | BNK 811 (M5 651, M3 157), 860 when routed again after the ECO; SCH 6; top 0 | bnk-flow-7, sch-cts-10 routes at a81962f; bnk-eco-8; top-place-9 |
 | port-register skew, clock slew | sign-off's bars | BNK port-register skew 81.2 ps at SS against 47.15 ps (56 of 1,330 over); 39.9 ps and 52.3 ps at the earlier outline | bnk-route-9; bnk-route-1 |
 | static IR, BNK | 0.5% per partition | 1.18% on VDD, 1.12% on VSS at 3.888 um strap pitch (3.24% and 1.86% at 7.776 um); the worst nodes are the four free-list register files (8.3 mV), each drawing 8.8 mW (typical-only model: an estimate) through the few M4-M5 vias where two strap pairs cross its 8.36 um width | bnk-route-9; bnk-route-1 |
@@ -52,7 +52,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - BNK static drop at the free-list register files (1.18%): their supply needs more vias than two strap pairs give; that changes the grid and so every later stage.
 - SCH: detailed routing does not converge in a session (2,573 violations after nine passes, sch-route-14); SCH has no GDS, views or sign-off. Its global route's setup miss (-177.2 ps) comes from a long write-port wire and 61 ps of gated-branch skew behind the tree builder's root delay buffers.
 - Top: the tree builder leaves the registers behind the 48 clock gates about 300 ps apart (the `g_ingress[0]` cell gate's registers at 1,020 ps against 714 to 734 ps for the other three), hold repair ran out of buffers on it and is left out; the gated branches need balancing by the project's own clock script. The top's detailed routing, GDS, sign-off, the flat timing and the budget record wait for that and for a routed SCH.
-- The BNK copies stand 130.032 um apart (32 nm gaps) so that their M5 clock pins meet the top's tracks; whether the deck accepts the facing supply straps across those gaps is not yet shown (no top DRC run).
+- BNK is set to 130.032 um wide so that the four abutted copies' pins meet the top's tracks (at 130 um two copies' clock pins had no access point, and 32 nm gaps between copies left the header bus with 9,469 routing violations); BNK has not been built at that width yet, and every BNK figure here is from 130 um.
 - The memory clock branches of BNK miss their 60 ps lead by up to 30 ps, and each correction round moves away from the target.
 - Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
 - SCH: the sustained run writes every copy on its standard seed; on seeds 4, 6, 7 and 8 it still loses one or two copies (review row P1).
