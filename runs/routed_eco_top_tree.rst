@@ -62,6 +62,29 @@ The stage now bars the platform's cells as the flow's stages do (bnk-eco-8):
      - overflow 860 (M5 712, M3 148) against 811; setup -108.2 ps, TNS -19,337.7 ps, hold -50.8 ps on its parasitics
 
 The repair holds on placement parasitics, and the route again takes most of it back: the route detours through the same congested mouths of the memory channels (M5 and M3) as before.
+Detailed routing of the repaired block (4 threads) went from 21,507 violations after the first pass to 0, with no antenna violation, and the flow's final report on the extracted block reads (bnk-eco-8)::
+
+   tns max -30577.30
+   worst slack max -149.80
+   g_bank[2].u_bank.g_entry[2].data_q[152] hold at fast: -56.67 slack (VIOLATED)
+   max slew violation count 139 (worst _25128_/A2, 570.34 ps against 320)
+   Percentage drop  : 0.96 % (VDD), 0.91 % (VSS), the flow's own analysis
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bnk-route-9, sign-off
+     - bnk-eco-8, flow's final report
+   * - setup at SS
+     - -175.1 ps, TNS -28,659 ps
+     - -149.8 ps, TNS -30,577 ps
+   * - hold at FF
+     - -35.3 ps
+     - -56.7 ps
+   * - slew violations
+     - 278 pins, 0.605 ns
+     - 139 pins, 0.570 ns
 So BNK's setup miss is a matter of congestion, which the placement and the channels have to solve; repair on the routed block alone does not close it.
 
 SCH's detailed routing

@@ -20,7 +20,7 @@ bnk-flow-7,imc_bnk,f19b684,global route (stopped in repair),-30.2,-53.0,-0.2,811
 bnk-br,imc_bnk,f19b684,global route (dropped),-75.2,-1943.1,10.1,3071,,,,tree_from_repaired_placement.rst
 top-place-7,imc_top,1c798dc,placed (placed partition views),,,,0,,,,tree_from_repaired_placement.rst
 bnk-route-9,imc_bnk,a81962f,routed and signed off (FAIL),-175.1,-28491,-35.3,811,0,5780,,tree_from_repaired_placement.rst
-bnk-eco-8,imc_bnk,37fbc8f,ECO repair on extracted parasitics; global route again,-108.2,-19338,-50.8,860,,,,routed_eco_top_tree.rst
+bnk-eco-8,imc_bnk,37fbc8f,ECO repair on extracted parasitics and routed again (final report),-149.8,-30577,-56.7,860,0,,,routed_eco_top_tree.rst
 sch-route-14,imc_sch,a81962f,detailed route (stopped after nine passes),,,,6,2573,,,routed_eco_top_tree.rst
 top-place-8,imc_top,82c85d6,placed; tree stopped in hold repair (RSZ-0060),0.0,0.0,-237.5,,,,,routed_eco_top_tree.rst
 top-place-9,imc_top,95cc277,placed; tree without hold repair; global route,-438.9,-50435,-387.1,0,,,,routed_eco_top_tree.rst
