@@ -85,6 +85,17 @@ Detailed routing of the repaired block (4 threads) went from 21,507 violations a
    * - slew violations
      - 278 pins, 0.605 ns
      - 139 pins, 0.570 ns
+The whole sign-off of this database (``signoff run signoff/imc_bnk.toml -j 6 --record``, 28 minutes, figures in ``runs/signoff.csv``) ends in FAIL with 23 checks passed, DRC and LVS among them::
+
+   OPEN  slack        fail setup/func/SS: -0.1498 ns, ... 942 of 14595 endpoints miss
+                      fail hold/func/FF: -0.05747 ns, u_header.hdr_out_data[41]$_DFF_P_/QN to g_bank[2].u_bank.g_entry[2].data_q[152]$_DFF_P_/SI; 199 of 14595 endpoints miss
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.061888 ns (at most 0.04715), rd_valid_q$_SDFF_PN0_/CLK at 0.4319, mean 0.4938; 101 of 1330 port registers over
+   OPEN  ir           fail drop/VDD: 1.181 % (at most 0.5), 8.27 mV at g_bank[2].u_free_list.u_fifo.u_macro
+   OPEN  electrical   fail slew/func/SS: 139 pins over; worst _25128_/A2 0.5703 ns (at most 0.32)
+
+Port-register skew improved from 81.2 to 61.9 ps but now misses on 101 registers: the moves were judged on the routed tree, and the route again moved the mean from 464.1 to 493.8 ps, so the early read registers that were not moved fall out.
+The worst hold paths are scan paths out of the moved header registers.
+
 So BNK's setup miss is a matter of congestion, which the placement and the channels have to solve; repair on the routed block alone does not close it.
 
 SCH's detailed routing

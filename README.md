@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um (130 x 272.16 um in the runs of this README, before the width was set on the 0.432 um grid), SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
-BNK is routed at its fixed outline and has run through the whole sign-off (SIGNOFF FAIL, run bnk-route-9): DRC, LVS, equivalence and gatesim pass, and setup, hold, slew, port-register skew and static drop miss.
+BNK is routed at 130 um, repaired by the ECO on its routed block and routed again, and has run through the whole sign-off (SIGNOFF FAIL, run bnk-eco-8, recorded in runs/signoff.csv): DRC, LVS, equivalence and gatesim pass, and setup (-149.8 ps), hold (-57.5 ps), slew, port-register skew and static drop miss.
 SCH has its clock tree on the repaired placement and a global route; its detailed routing ran nine passes (3 hours at 10 threads) and was stopped at 2,573 violations, so SCH has no routed database yet (sch-route-14).
 The top is placed, has its clock tree and a global route free of overflow, on the routed BNK views and on SCH views written from SCH's tree stage; its tree leaves the registers behind its 48 clock gates about 300 ps apart, so hold repair is left out at the top until that is solved (runs/routed_eco_top_tree.rst). Its detailed routing was stopped at 9,469 violations where the header bus had to bridge 32 nm gaps between BNK copies; BNK is now 130.032 um wide so that the row abuts on the tracks' grid, and the top waits for BNK at that width. Its sign-off and the flat timing are open.
 
@@ -20,11 +20,11 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at the fixed outline: setup -175.1 ps (745 endpoints), hold at FF -35.3 ps (243 endpoints); -30.2 ps after the tree on placement parasitics | bnk-route-9 (a81962f), bnk-flow-7 (f19b684) |
+| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at 130 um: setup -175.1 ps (745 endpoints), hold at FF -35.3 ps (243 endpoints); after the ECO and the route again, setup -149.8 ps and hold -56.7 ps in the flow's final report; -30.2 ps after the tree on placement parasitics | bnk-route-9 (a81962f), bnk-eco-8 (37fbc8f), bnk-flow-7 (f19b684) |
 | main clock at SS, SCH | as above | -32.5 ps after the tree (placement parasitics), hold at FF +8.8 ps; -177.2 ps on the global route's parasitics, hold -11.3 ps; detailed routing stopped at 2,573 violations after nine passes | sch-cts-10 (6424d71) and its global route at a81962f; sch-route-14 |
 | main clock at SS, top | as above | 0.0 ps at placement (worst +0.2 ps, top-place-8); after the tree, without hold repair, -438.9 ps setup on paths from `test_mode`, which sign-off's modes hold constant, and -387.1 ps hold at FF on the global route's parasitics; detailed routing stopped at 9,469 violations at the BNK edges of a row with 32 nm gaps | top-place-9, top-route-9 (95cc277), on the routed BNK views of bnk-route-9 and SCH's tree-stage views |
 | global route overflow | none left to detailed routing | BNK 811 (M5 651, M3 157), 860 when routed again after the ECO; SCH 6; top 0 | bnk-flow-7, sch-cts-10 routes at a81962f; bnk-eco-8; top-place-9 |
-| port-register skew, clock slew | sign-off's bars | BNK port-register skew 81.2 ps at SS against 47.15 ps (56 of 1,330 over); 39.9 ps and 52.3 ps at the earlier outline | bnk-route-9; bnk-route-1 |
+| port-register skew, clock slew | sign-off's bars | BNK port-register skew 61.9 ps at SS against 47.15 ps (101 of 1,330 over) after the ECO moved 45 port registers, 81.2 ps (56 over) before; one clock pin at 75.8 ps of slew at TT against 60 ps | bnk-eco-8; bnk-route-9 |
 | static IR, BNK | 0.5% per partition | 1.18% on VDD, 1.12% on VSS at 3.888 um strap pitch (3.24% and 1.86% at 7.776 um); the worst nodes are the four free-list register files (8.3 mV), each drawing 8.8 mW (typical-only model: an estimate) through the few M4-M5 vias where two strap pairs cross its 8.36 um width | bnk-route-9; bnk-route-1 |
 | static IR, top | 2.5%, bumps every 40 um per rail | feed points written (`signoff/imc_top_bumps.toml`); not run | |
 | DRC, LVS, antennas | clean | BNK: DRC and LVS passed, no antenna rules in the kit | bnk-route-9 |
@@ -44,7 +44,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | SLVT share | at most 32% of cells | BNK 9.6% (routed), SCH 10.5% and top 15.2% (placed), whole design 10.7% | `make check-vt-mix` on bnk-route-1, sch-place-3, top-place-6 |
 | scan chains | 24, every one flushes | 4 in BNK, 4 in SCH and 4 of the top's own flush at their traced lengths | `make scan-shift` |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
-| sign-off | SIGNOFF PASS at every level | BNK FAIL: 23 checks passed, clocks failed, slack, electrical, ir and record open; SCH and top not run | bnk-route-9 (a81962f) |
+| sign-off | SIGNOFF PASS at every level | BNK FAIL: 23 checks passed (DRC, LVS, equivalence, gatesim, mutants, coverage among them), slack, clocks, electrical and ir open; figures in runs/signoff.csv; SCH and top not run | bnk-eco-8 (37fbc8f, `--record`); bnk-route-9 (a81962f) before the ECO |
 
 ## What is open
 
