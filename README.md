@@ -48,7 +48,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 ## What is open
 
-- BNK timing: the routed block misses setup on nets that detour through the congested mouths of the memory channels (global route overflow 811, M5 and M3). Repair on the extracted parasitics of the routed block closes setup on placement parasitics (+7.8 ps), but the route again takes most of it back (-108.2 ps on the new global route's parasitics, bnk-eco-8); the placement and the channels have to relieve the congestion (runs/routed_eco_top_tree.rst). Putting only the changed nets back on the routed block failed three ways (GRT-0703, new nets without guides, 918,893 violations over kept wires), so the ECO routes the whole block again.
+- BNK timing: the routed block misses setup on nets that detour through the congested mouths of the memory channels (global route overflow 811, M5 and M3). Repair on the extracted parasitics of the routed block closes setup on placement parasitics (+7.8 ps), but the route again takes most of it back (-108.2 ps on the new global route's parasitics and -149.8 ps at sign-off, bnk-eco-8); the placement and the channels have to relieve the congestion (runs/routed_eco_top_tree.rst). Putting only the changed nets back on the routed block failed three ways (GRT-0703, new nets without guides, 918,893 violations over kept wires), so the ECO routes the whole block again.
 - BNK static drop at the free-list register files (1.18%): their supply needs more vias than two strap pairs give; that changes the grid and so every later stage.
 - SCH: detailed routing does not converge in a session (2,573 violations after nine passes, sch-route-14); SCH has no GDS, views or sign-off. Its global route's setup miss (-177.2 ps) comes from a long write-port wire and 61 ps of gated-branch skew behind the tree builder's root delay buffers.
 - Top: the tree builder leaves the registers behind the 48 clock gates about 300 ps apart (the `g_ingress[0]` cell gate's registers at 1,020 ps against 714 to 734 ps for the other three), hold repair ran out of buffers on it and is left out; the gated branches need balancing by the project's own clock script. The top's detailed routing, GDS, sign-off, the flat timing and the budget record wait for that and for a routed SCH.
