@@ -54,6 +54,10 @@ export LEVEL_CONSTRAINTS = $(SDC_FILE)
 # at the common 25 ps margin they took 8,193 cells, so BNK keeps 20
 export HOLD_SLACK_MARGIN = 20
 
+# the ECO's route again moved hold at FF by up to 65 ps on the moved port
+# registers' scan paths (bnk-eco-8), so its hold repair keeps 25 ps
+export ECO_HOLD_MARGIN = 25
+
 # hand-off views
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

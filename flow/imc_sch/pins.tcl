@@ -175,15 +175,20 @@ proc aligned_tracks {layer_name low high targets} {
 lassign [bnk_south_pins $::env(SCH_BNK_LEF)] bnk_width bnk_pins
 
 # margin at the corners
+# The side groups and the ingress keep 12 um clear of the south corners,
+# since where they met there the corner's routes stalled detailed routing
+# (2,900 violations after five passes, half of them within 15 um of the
+# south-west corner).
 set margin 1.0
+set south_corner 12.0
 
 # outer BNKs on the side edges
 # Each group leaves sideways and turns north, so the pin nearest the BNK row
 # leads to the end of the BNK nearest SCH, and the routes do not cross.
 set group [lmap entry [bnk_group b0 $bnk_pins] {lindex $entry 1}]
-place_on_side $group west [expr {$die_y0 + $margin}] [expr {$die_y1 - $margin}]
+place_on_side $group west [expr {$die_y0 + $south_corner}] [expr {$die_y1 - $margin}]
 set group [lmap entry [bnk_group b3 $bnk_pins] {lindex $entry 1}]
-place_on_side [lreverse $group] east [expr {$die_y0 + $margin}] [expr {$die_y1 - $margin}]
+place_on_side [lreverse $group] east [expr {$die_y0 + $south_corner}] [expr {$die_y1 - $margin}]
 
 # inner BNKs on the north halves, each pin under its BNK pin
 # BNK 1 ends and BNK 2 begins over SCH's centre, so that the channel
@@ -219,7 +224,7 @@ set control [concat clk rst_n scan_en test_mode [bus_bits scan_in 4] [bus_bits s
 
 set split [expr {$die_x1 - $::env(SCH_CONTROL_EDGE)}]
 place_on_edge $ingress south M5 \
-  [spread_tracks M5 [expr {$die_x0 + $margin}] [expr {$split - $margin}] [llength $ingress]]
+  [spread_tracks M5 [expr {$die_x0 + $south_corner}] [expr {$split - $margin}] [llength $ingress]]
 place_on_edge $control south M5 \
   [spread_tracks M5 [expr {$split + $margin}] [expr {$die_x1 - $margin}] [llength $control]]
 

@@ -20,6 +20,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# free-list register files: pairs every 1.296 um over the 8.36 um width.
+# With the memories' pitch only two pairs crossed its east half, and its
+# 8.8 mW came up through 34 vias a net, which dropped 8.3 mV.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.296 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
 # memories: their M4 supply stripes take M5 straps every 3.888 um, so that
 # a narrow register file gets two pairs rather than one; with one, its
 # supply dropped 23 mV through the few vias under that pair
