@@ -62,4 +62,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SCH_FLOW)/route_pre.tcl
 # after the tree the route kept 6 overflowed edges after 30 extra rounds
 # (sch-cts-10), which detailed routing can take
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# detailed routing stops after ten passes and two antenna rounds, so that
+# the block reaches GDS and sign-off within a run even where it is not yet
+# clean; violations left stand in the run record
+export DETAILED_ROUTE_END_ITERATION = 10
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

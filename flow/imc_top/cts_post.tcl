@@ -7,6 +7,10 @@ repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# gated branches, before the root delay and the partitions' branches take
+# the top registers' mean as given
+source $::env(PROJECT_ROOT)/flow/imc_top/clock_balance.tcl
+
 # slow-corner arrival of a pin's rising clock edge, in ps
 proc slow_arrival {pin_name} {
   sta::worst_slack_cmd max
