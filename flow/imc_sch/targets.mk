@@ -61,8 +61,11 @@ sch-eco:
 	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
+# SCH_ECO = 0 takes the routed block to GDS as it is, where a second
+# detailed route would not fit in the run
+SCH_ECO ?= 1
 sch-final:
 	$(sch_orfs) do-6_1_fill.sdc do-6_final.sdc
-	$(MAKE) sch-eco
+	$(if $(filter 1,$(SCH_ECO)),$(MAKE) sch-eco,$(sch_orfs) do-6_1_fill)
 	$(sch_orfs) do-6_report
 	$(sch_orfs) do-gds

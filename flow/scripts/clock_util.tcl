@@ -56,33 +56,25 @@ proc port_flops {block} {
     set name [$bterm getName]
     if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|rst_n|scan_en|test_mode|scan_)} $name]} continue
     set nets [list [$bterm getNet]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      lassign {isInputSignal isOutputSignal} toward onward
+    } else {
+      lassign {isOutputSignal isInputSignal} toward onward
+    }
     for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
       set next {}
       foreach net $nets {
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
           if {[[$inst getMaster] isBlock]} continue
-          if {[$bterm getIoType] eq "INPUT"} {
-            if {![$iterm isInputSignal]} continue
-            if {[clock_flop $inst]} {
-              dict set port_flops [$inst getName] $inst
-              continue
-            }
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
-            }
-          } else {
-            if {![$iterm isOutputSignal]} continue
-            if {[clock_flop $inst]} {
-              dict set port_flops [$inst getName] $inst
-              continue
-            }
-            foreach input [$inst getITerms] {
-              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend next [$input getNet]
-              }
+          if {[$iterm $toward] ne 1} continue
+          if {[clock_flop $inst]} {
+            dict set port_flops [$inst getName] $inst
+            continue
+          }
+          foreach pin [$inst getITerms] {
+            if {[$pin $onward] eq 1 && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
             }
           }
         }
