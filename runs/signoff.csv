@@ -16,3 +16,20 @@ imc_bnk,setup_slack_ns,-0.243806
 imc_bnk,synth_cells,25587
 imc_bnk,timed_endpoints,30606
 imc_bnk,wire_length_um,760056
+imc_sch,bench_conflict_truncations,0
+imc_sch,bench_cycles,24744
+imc_sch,bench_egr_read_latency,5
+imc_sch,bench_hdr_stages,6
+imc_sch,bench_orig_cells_per_kcycle,3000
+imc_sch,cell_area_um2,7437.14
+imc_sch,core_area_um2,12556.1
+imc_sch,die_area_um2,13102.4
+imc_sch,excepted_endpoints,0
+imc_sch,exceptions,4
+imc_sch,hold_slack_ns,-0.071409
+imc_sch,period_ns,0.943
+imc_sch,power_mw,27.7252
+imc_sch,setup_slack_ns,-0.244599
+imc_sch,synth_cells,45102
+imc_sch,timed_endpoints,35974
+imc_sch,wire_length_um,643626

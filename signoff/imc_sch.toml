@@ -65,6 +65,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into four chains after global placement"
 
+# fields that the specification holds constant
+[[allow]]
+what = "constant_output"
+names = ["b*_wr*_link[22]", "b*_wr*_link[23]", "b*_wr*_link[24]", "b*_wr*_link[25]", "b*_wr*_link[26]", "b*_wr*_link[27]", "b*_wr*_link[28]", "b*_wr*_link[29]", "b*_wr*_link[30]"]
+reason = "link word bits 30:22 are zero (specification, Cells, pointers and chains, Link word)"
+
+[[allow]]
+what = "constant_output"
+names = ["dsc_data[41]", "dsc_data[42]", "dsc_data[43]", "dsc_data[45]", "dsc_data[46]", "dsc_data[47]", "dsc_data[89]", "dsc_data[90]", "dsc_data[91]", "dsc_data[93]", "dsc_data[94]", "dsc_data[95]", "dsc_data[137]", "dsc_data[138]", "dsc_data[139]", "dsc_data[141]", "dsc_data[142]", "dsc_data[143]", "dsc_data[185]", "dsc_data[186]", "dsc_data[187]", "dsc_data[189]", "dsc_data[190]", "dsc_data[191]"]
+reason = "lanes 0 to 3 carry their own port number and copy = 0 in descriptor bits 43:41, and bits 47:45 are zero (specification, Descriptor lanes, Descriptor)"
+
+[[allow]]
+what = "constant_output"
+names = ["rb_rdata[14]", "rb_rdata[15]", "rb_rdata[22]", "rb_rdata[23]", "rb_rdata[24]", "rb_rdata[25]", "rb_rdata[26]", "rb_rdata[27]", "rb_rdata[28]", "rb_rdata[29]", "rb_rdata[30]"]
+reason = "a session entry holds bit 31 enable, bits 21:16 copy queue and bits 13:0 truncation length, and its other bits read 0 (interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata[14]", "rb_wdata[15]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]"]
+reason = "the bits of a session entry outside its enable, copy queue and truncation length fields are not stored (interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "SCH has no reset synchronizer to bypass; the port keeps its edge of the plan so that every partition takes the same test pins"
+
 # SCH alone, with the BNK side and the descriptor lanes driven by the bench
 [[extra_bench]]
 top = "imc_sch_tb"

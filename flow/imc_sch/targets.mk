@@ -69,3 +69,9 @@ sch-final:
 	$(if $(filter 1,$(SCH_ECO)),$(MAKE) sch-eco,$(sch_orfs) do-6_1_fill)
 	$(sch_orfs) do-6_report
 	$(sch_orfs) do-gds
+
+.PHONY: sch-route-image
+sch-route-image:
+	IMAGE_ODB=$(call results,imc_sch)/6_final.odb IMAGE_SVG=$(BUILD)/imc_sch/imc_sch_route.svg \
+	  openroad -no_init -no_splash -exit flow/imc_top/layout_image.tcl
+	convert $(BUILD)/imc_sch/imc_sch_route.svg -resize 900x -dither None -colors 12 PNG8:doc/images/imc_sch_route.png
