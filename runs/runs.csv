@@ -25,3 +25,6 @@ sch-route-14,imc_sch,a81962f,detailed route (stopped after nine passes),,,,6,257
 top-place-8,imc_top,82c85d6,placed; tree stopped in hold repair (RSZ-0060),0.0,0.0,-237.5,,,,,routed_eco_top_tree.rst
 top-place-9,imc_top,95cc277,placed; tree without hold repair; global route,-438.9,-50435,-387.1,0,,,,routed_eco_top_tree.rst
 top-route-9,imc_top,95cc277,detailed route (stopped after three passes),,,,0,9469,,,routed_eco_top_tree.rst
+bnk-flow-10,imc_bnk,6db1b30,routed and signed off without the ECO (OPEN),-243.8,-84340,-33.9,742,0,5758,37824,grid_corners_gates.rst
+sch-flow-15,imc_sch,1c196c4,routed at the ten-pass limit and signed off (FAIL),-244.6,-48643,-71.4,0,378,7437,54676,grid_corners_gates.rst
+top-trial-10,imc_top,1c196c4,global route on the partitions' tree-stage views (trial),-418.8,-54682,-178.5,0,,,37385,grid_corners_gates.rst

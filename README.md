@@ -8,10 +8,10 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
-The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um (130 x 272.16 um in the runs of this README, before the width was set on the 0.432 um grid), SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
-BNK is routed at 130 um, repaired by the ECO on its routed block and routed again, and has run through the whole sign-off (SIGNOFF FAIL, run bnk-eco-8, recorded in runs/signoff.csv): DRC, LVS, equivalence and gatesim pass, and setup (-149.8 ps), hold (-57.5 ps), slew, port-register skew and static drop miss.
-SCH has its clock tree on the repaired placement and a global route; its detailed routing ran nine passes (3 hours at 10 threads) and was stopped at 2,573 violations, so SCH has no routed database yet (sch-route-14).
-The top is placed, has its clock tree and a global route free of overflow, on the routed BNK views and on SCH views written from SCH's tree stage; its tree leaves the registers behind its 48 clock gates about 300 ps apart, so hold repair is left out at the top until that is solved (runs/routed_eco_top_tree.rst). Its detailed routing was stopped at 9,469 violations where the header bus had to bridge 32 nm gaps between BNK copies; BNK is now 130.032 um wide so that the row abuts on the tracks' grid, and the top waits for BNK at that width. Its sign-off and the flat timing are open.
+The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
+BNK is routed clean at 130.032 um and has run through the whole sign-off (SIGNOFF OPEN, run bnk-flow-10, recorded in runs/signoff.csv): DRC, LVS, equivalence and gatesim pass, and setup (-243.8 ps), hold (-33.9 ps), slew, port-register skew and static drop (0.80%) are open; the timing ECO's repair of that block is not yet routed again.
+SCH is routed with 378 violations left at its ten-pass limit and has run through the whole sign-off (SIGNOFF FAIL, run sch-flow-15, recorded): static drop, equivalence and gatesim pass, and routing, DRC, LVS (27 shorts at the routing violations), setup (-244.6 ps), hold (-71.4 ps), port-register skew and slew fail.
+The top is placed, has its clock tree with the project's clock-gate balancing and a global route free of overflow on the partitions' tree-stage views, and pin access passes on the abutted row (top-trial-10); its gated egress branches and the registers north of the BNK row stay late, so hold repair is still left out, and its detailed routing, sign-off and the flat timing are open (runs/grid_corners_gates.rst).
 
 ## Targets and results
 
@@ -20,14 +20,14 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at 130 um: setup -175.1 ps (745 endpoints), hold at FF -35.3 ps (243 endpoints); after the ECO and the route again, setup -149.8 ps and hold -56.7 ps in the flow's final report; -30.2 ps after the tree on placement parasitics | bnk-route-9 (a81962f), bnk-eco-8 (37fbc8f), bnk-flow-7 (f19b684) |
-| main clock at SS, SCH | as above | -32.5 ps after the tree (placement parasitics), hold at FF +8.8 ps; -177.2 ps on the global route's parasitics, hold -11.3 ps; detailed routing stopped at 2,573 violations after nine passes | sch-cts-10 (6424d71) and its global route at a81962f; sch-route-14 |
-| main clock at SS, top | as above | 0.0 ps at placement (worst +0.2 ps, top-place-8); after the tree, without hold repair, -438.9 ps setup on paths from `test_mode`, which sign-off's modes hold constant, and -387.1 ps hold at FF on the global route's parasitics; detailed routing stopped at 9,469 violations at the BNK edges of a row with 32 nm gaps | top-place-9, top-route-9 (95cc277), on the routed BNK views of bnk-route-9 and SCH's tree-stage views |
-| global route overflow | none left to detailed routing | BNK 811 (M5 651, M3 157), 860 when routed again after the ECO; SCH 6; top 0 | bnk-flow-7, sch-cts-10 routes at a81962f; bnk-eco-8; top-place-9 |
-| port-register skew, clock slew | sign-off's bars | BNK port-register skew 61.9 ps at SS against 47.15 ps (101 of 1,330 over) after the ECO moved 45 port registers, 81.2 ps (56 over) before; one clock pin at 75.8 ps of slew at TT against 60 ps | bnk-eco-8; bnk-route-9 |
-| static IR, BNK | 0.5% per partition | 1.18% on VDD, 1.12% on VSS at 3.888 um strap pitch (3.24% and 1.86% at 7.776 um); the worst nodes are the four free-list register files (8.3 mV), each drawing 8.8 mW (typical-only model: an estimate) through the few M4-M5 vias where two strap pairs cross its 8.36 um width | bnk-route-9; bnk-route-1 |
+| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at 130.032 um without the ECO: setup -243.8 ps (1,311 endpoints), hold at FF -33.9 ps (455 endpoints); the ECO's repair reached +1.2 ps on the extracted block and is not yet routed again; at 130 um the ECO and the route again gave -149.8 ps | bnk-flow-10 (6db1b30); bnk-eco-8 (37fbc8f) |
+| main clock at SS, SCH | as above | routed without the ECO: setup -215.7 ps inside (829 endpoints) and -244.6 ps at the outputs, hold at FF -71.4 ps (100 endpoints); -29.3 ps after the tree on placement parasitics | sch-flow-15 (6db1b30, routed at 1c196c4) |
+| main clock at SS, top | as above | on the partitions' tree-stage views: -94.1 ps at placement on the fan-out of the core reset register; after the tree, without hold repair, -418.8 ps setup on paths from `test_mode`, which sign-off's modes hold constant, and -178.5 ps hold at FF on the global route's parasitics (-387.1 ps before the clock-gate balancing) | top-trial-10 (1c196c4); top-place-9 |
+| global route overflow | none left to detailed routing | BNK 742 (M5 597, M3 140); SCH 0; top 0 | bnk-flow-10, sch-flow-15, top-trial-10 |
+| port-register skew, clock slew | sign-off's bars | BNK 64.2 ps at SS against 47.15 ps (313 of 1,330 over), 9 clock pins up to 83.5 ps of slew at TT against 60 ps; SCH 176.9 ps (306 of 3,885 over, the registers of one write port's gate up to 464.7 ps against a mean of 287.8 ps) | bnk-flow-10, sch-flow-15 |
+| static IR, partitions | 0.5% per partition | BNK 0.80% on VDD, 0.70% on VSS (5.57 mV at a memory clock buffer; 1.18% before the free-list register files got their own grid); SCH within 0.5% | bnk-flow-10 (bnk-eco-8 before); sch-flow-15 |
 | static IR, top | 2.5%, bumps every 40 um per rail | feed points written (`signoff/imc_top_bumps.toml`); not run | |
-| DRC, LVS, antennas | clean | BNK: DRC and LVS passed, no antenna rules in the kit | bnk-route-9 |
+| DRC, LVS, antennas | clean | BNK: DRC and LVS passed; SCH: 378 routing violations, 35 DRC hits and 27 shorts where detailed routing stopped at its pass limit; no antenna rules in the kit | bnk-flow-10, sch-flow-15 |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
@@ -35,25 +35,24 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | bench runs | all pass | 12 of 12, and from random starts on the BNK netlists | as above; gatesim in a scratch run after e6c9b03 |
 | mutants | 26 of 30 and 14 of 20 caught | BNK and top pass (e830372); SCH 28 of 30 with its own bench, passed | `signoff --only mutants` (e830372; SCH at 6dbf240) |
 | coverage, lines and branches | 90% each, in CI from RTL freeze | BNK 100% and 100%, SCH 100% and 100%, top 99.8% and 99.4% | `signoff --only coverage` (6e2daa8) |
-| cells, BNK | about 22,000 (estimate) | 25,906 after the scan swap; 35,933 routed with the clock tree and repair | bnk-route-1 |
-| cells, SCH | about 22,000 (estimate) | 45,644 after the scan swap, 51,532 placed | sch-place-3 |
-| cells, top's own | about 10,000 (estimate) | 34,821 placed | top-place-6 |
-| outlines | rectangular, 52% utilization | BNK 51.95%, SCH 51.50% by `make check-utilization` on the floorplan databases | bnk-flow-4, sch-place-3 |
+| cells, BNK | about 22,000 (estimate) | 25,587 synthesized; 37,824 routed with the clock tree and repair | bnk-flow-10 |
+| cells, SCH | about 22,000 (estimate) | 45,102 synthesized; 54,676 routed | sch-flow-15 |
+| cells, top's own | about 10,000 (estimate) | 37,385 with the tree | top-trial-10 |
+| outlines | rectangular, 52% utilization | BNK 51.92%, SCH 51.12% by `make check-utilization` on the floorplan databases; 56.00% and 59.23% routed | bnk-flow-10, sch-flow-15 |
 | top channels and strips | at most 12 um | channel 9.70 um, strips 10.37 to 11.95 um | `make check-channels` on top-place-6 |
 | routing layers | partitions M1 to M6, top to M7 | as set in the flows; sign-off's routing check passed at BNK | bnk-route-1 |
-| SLVT share | at most 32% of cells | BNK 9.6% (routed), SCH 10.5% and top 15.2% (placed), whole design 10.7% | `make check-vt-mix` on bnk-route-1, sch-place-3, top-place-6 |
+| SLVT share | at most 32% of cells | BNK 9.5% and SCH 15.4% (routed), top 16.2% (with the tree), whole design 11.9% | `make check-vt-mix` on bnk-flow-10, sch-flow-15, top-trial-10 |
 | scan chains | 24, every one flushes | 4 in BNK, 4 in SCH and 4 of the top's own flush at their traced lengths | `make scan-shift` |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
-| sign-off | SIGNOFF PASS at every level | BNK FAIL: 23 checks passed (DRC, LVS, equivalence, gatesim, mutants, coverage among them), slack, clocks, electrical and ir open; figures in runs/signoff.csv; SCH and top not run | bnk-eco-8 (37fbc8f, `--record`); bnk-route-9 (a81962f) before the ECO |
+| sign-off | SIGNOFF PASS at every level | BNK OPEN: 23 checks passed (DRC, LVS, equivalence, gatesim, mutants, coverage among them), slack, clocks, electrical and ir open; SCH FAIL: 19 passed (ir, equivalence, gatesim among them), routing, DRC, LVS, slack, clocks and electrical fail, structure passes since (`--only structure`); figures in runs/signoff.csv; the top not run | bnk-flow-10 (`--record`), sch-flow-15 (`--record`) |
 
 ## What is open
 
-- BNK timing: the routed block misses setup on nets that detour through the congested mouths of the memory channels (global route overflow 811, M5 and M3). Repair on the extracted parasitics of the routed block closes setup on placement parasitics (+7.8 ps), but the route again takes most of it back (-108.2 ps on the new global route's parasitics and -149.8 ps at sign-off, bnk-eco-8); the placement and the channels have to relieve the congestion (runs/routed_eco_top_tree.rst). Putting only the changed nets back on the routed block failed three ways (GRT-0703, new nets without guides, 918,893 violations over kept wires), so the ECO routes the whole block again.
-- BNK static drop at the free-list register files (1.18%): their supply needs more vias than two strap pairs give; that changes the grid and so every later stage.
-- SCH: detailed routing does not converge in a session (2,573 violations after nine passes, sch-route-14); SCH has no GDS, views or sign-off. Its global route's setup miss (-177.2 ps) comes from a long write-port wire and 61 ps of gated-branch skew behind the tree builder's root delay buffers.
-- Top: the tree builder leaves the registers behind the 48 clock gates about 300 ps apart (the `g_ingress[0]` cell gate's registers at 1,020 ps against 714 to 734 ps for the other three), hold repair ran out of buffers on it and is left out; the gated branches need balancing by the project's own clock script. The top's detailed routing, GDS, sign-off, the flat timing and the budget record wait for that and for a routed SCH.
-- BNK is set to 130.032 um wide so that the four abutted copies' pins meet the top's tracks (at 130 um two copies' clock pins had no access point, and 32 nm gaps between copies left the header bus with 9,469 routing violations); BNK has not been built at that width yet, and every BNK figure here is from 130 um.
-- The memory clock branches of BNK miss their 60 ps lead by up to 30 ps, and each correction round moves away from the target.
+- BNK timing: the routed block misses setup on the read paths from the memories' select registers, which detour through the congested mouths of the memory channels (global route overflow 742, M5 and M3, bnk-flow-10). The timing ECO's repair on the extracted block reached +1.2 ps on its own figures, but routing it again waits for a session in which it can have the memory that SCH's route took in this one; at 130 um the route again took most of the repair back (bnk-eco-8), so the placement and the channels still have to relieve the congestion (runs/grid_corners_gates.rst).
+- BNK static drop (0.80%): the worst node is now a memory clock buffer at the foot of the south row's middle channel; the free-list register files' own grid took them off the top of the list.
+- SCH: 378 routing violations left at the ten-pass limit of detailed routing, where the ingress group begins on the south edge and on the west edge, with 35 DRC hits and 27 shorts there; further passes on the routed block stopped on a pin without access point (DRT-1231). Its setup (-244.6 ps), hold (-71.4 ps) and port-register skew (176.9 ps) wait for the ECO and for a tree that balances the write ports' gates.
+- Top: the tree builder takes the 48 clock gates for macros; `clock_balance.tcl` brings all but the egress gates to the ungated mean, but the egress gates and the registers north of the BNK row are reached only across a BNK or round the row, and hold repair still runs out of buffers, so it is left out. They need a clock trunk of their own up a side strip. Detailed routing (pin access passes on the abutted row), GDS, sign-off, the flat timing and the budget record are open.
+- The memory clock branches of BNK miss their 60 ps lead by up to 30.9 ps, and each correction round moves away from the target.
 - Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
 - SCH: the sustained run writes every copy on its standard seed; on seeds 4, 6, 7 and 8 it still loses one or two copies (review row P1).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
@@ -99,9 +98,10 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make ci` | the CI checks above |
 | `make bnk-place`, `make sch-place`, `make top-place` | a level's flow through placement, with its timing and congestion report |
 | `make model` | builds and runs the Murphi models (outside CI) |
-| `make bnk-cts`, `bnk-grt`, `bnk-route`, `bnk-final` (and `sch-`, `top-` alike) | the later stages, each from the database of the stage before, to GDS; `bnk-final` and `sch-final` run the timing ECO first |
+| `make bnk-cts`, `bnk-grt`, `bnk-route`, `bnk-final` (and `sch-`, `top-` alike) | the later stages, each from the database of the stage before, to GDS; `bnk-final` and `sch-final` run the timing ECO first, which `SCH_ECO=0` leaves out at SCH (as in sch-flow-15) |
 | `make bnk-eco`, `make sch-eco` | the timing ECO on the routed partition: repair on its extracted parasitics, port registers moved to a clock leaf nearer their mean, and the block routed again (`flow/scripts/eco_route.tcl`, `eco_reroute.tcl`) |
 | `make bnk-views`, `make sch-views` | a routed partition's Liberty views, one corner a session, with its abstract, netlist and register clock latency, into `build/imc_top/views` |
+| `make bnk-route-image`, `make sch-route-image` | the routed partition's layout picture into `doc/images` |
 | `make top-bumps` | the top's supply feed points at the bump sites, into `signoff/imc_top_bumps.toml` (generated, committed) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level and the project's checks; hours, outside CI, and its failures are the next work |
 | `make checks` | the four target checks below, each on the furthest stage that a level's flow has written |
