@@ -628,15 +628,15 @@ A short edge of 30 um has about 1,090 M4 and M6 tracks for its 631 pins, so pins
    * - west
      - ``b0_*``
      - 631
-     - M4 and M6
+     - M4 and M6, from 12 um above the south corner
    * - east
      - ``b3_*``
      - 631
-     - M4 and M6
+     - M4 and M6, from 12 um above the south corner
    * - south
      - ``ing_*``
      - 1,104
-     - x = 0 to 140 um, over the ingress registers
+     - x = 12 to 140 um, over the ingress registers
    * - south
      - ``dsc_*``, ``evt_*``, ``rb_*``
      - 373
@@ -645,6 +645,8 @@ A short edge of 30 um has about 1,090 M4 and M6 tracks for its 631 pins, so pins
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 12
      - near x = 100 um, above the die's ``clk`` pin
+
+The side groups and the ingress group keep 12 um clear of the south-west and south-east corners, because where the b0 and ingress groups met at the corner, detailed routing stalled.
 
 The descriptor, event and register-bus nets reach the east logic region through the east end of the south strip.
 They take 373 of its 437 M4 and M6 tracks there, which the top's global route must show it can carry.
@@ -762,6 +764,7 @@ M8 and M9 carry only power.
 Inside a partition the M5 and M6 straps are laid in VDD and VSS pairs, M5 every 3.888 um and M6 every 5.4 um, so that every SRAM, the narrowest being 8.36 um wide, is crossed by two M5 pairs.
 The M5 pitch is a compromise between the drop along the 18 nm M2 rails, which at 7.776 um reached 18 mV against the partition's 3.5 mV, and the vertical tracks of the pin channels, which overflowed at 2.592 um.
 The M5 straps drop onto the SRAMs' M4 supply stripes and onto the rails, and the M6 straps join the M5 straps.
+The free-list register files, which draw about 8.8 mW each on their typical-only model, get M5 pairs every 1.296 um instead, five pairs across their width, because with two pairs their supply dropped 8.3 mV through the vias under them.
 The M6 straps end at the outline and are the partition's supply pins, one pin shape per strap.
 The top's M7 straps over a partition cross its M6 pins and the top's M8 straps, with vias at both crossings.
 Outside the partitions M7 is left to signals, and the top's own rows take their supply from its M5 and M6 straps, joined to M8 by via stacks through M7.
