@@ -166,7 +166,7 @@ In scratch runs of the tree stage on top-place-9's placement (4 threads, 15 minu
 Hold repair still runs out of buffers, so ``TOP_HOLD_REPAIR`` stays 0.
 Of the hold misses left on the balanced tree at FF, 1,123 are into the egress registers (worst -149 ps), 1,104 into the ingress registers and 725 into the header registers, the last two on port paths with no minimum input delay, which balancing cannot help; the egress gates and the north strip need a clock trunk of their own up a side strip, which is not built yet.
 
-The top was then placed and given its tree on the tree-stage views of the new BNK and SCH (top-trial-10), to try the abutted row on the 0.432 um grid and the balancing in the flow:
+The top was then placed and given its tree, first on the tree-stage views of the new BNK and SCH (top-trial-10), to try the abutted row on the 0.432 um grid and the balancing in the flow, and then on both partitions' routed views (top-flow-11, BNK of bnk-flow-10 and SCH of sch-flow-15):
 
 .. list-table::
    :header-rows: 1
@@ -174,24 +174,31 @@ The top was then placed and given its tree on the tree-stage views of the new BN
    * - figure
      - top-place-9 (95cc277)
      - top-trial-10
+     - top-flow-11
    * - setup at SS after placement
      - 0.0 ps (top-place-8)
      - -94.1 ps, TNS -125,286 ps, on the fan-out of ``u_reset.core_rst_n`` to the counters (two wires of 50 fF, 216 and 257 ps)
+     - -11.2 ps, TNS -25.7 ps
    * - balancing
      - none
      - 75 buffers; 23 of 88 gates and leaves left beyond 10 ps, the egress gates at +37.2 to +194.8 ps
+     - 82 buffers; 22 of 88 left beyond 10 ps, the egress gates at +37.6 to +182.6 ps
    * - root buffers, top register latency at SS
      - 6, 687.0 ps
      - 4, 675.9 ps
+     - 6, 707.8 ps
    * - partitions' register latency at SS
      - 677.2 to 690.5 ps
      - 668.6 to 679.0 ps
+     - 699.2 to 708.4 ps
    * - global route overflow
+     - 0
      - 0
      - 0
    * - setup and hold on the global route's parasitics
      - -438.9 ps, -387.1 ps
-     - -418.8 ps (the ``test_mode`` paths that sign-off's modes hold constant), -178.5 ps
+     - -418.8 ps (worst path not traced), -178.5 ps
+     - -483.1 ps from ``scan_en`` into ``u_reg_front``, -233.3 ps from ``scan_in[2]`` into ``u_bnk0`` in the clk group, both inputs that sign-off's modes hold constant or time at the shift clock; hold -155.2 ps
 
 Detailed routing of this trial passed pin access on the abutted row without the DRT-0073 errors that stopped the 130 um row, and its first pass, at 3 threads, was stopped at 20% (1,359 violations) to keep memory for SCH's route.
 The top's detailed routing, GDS and sign-off are open.

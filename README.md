@@ -11,7 +11,7 @@ RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, 
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
 BNK is routed clean at 130.032 um and has run through the whole sign-off (SIGNOFF OPEN, run bnk-flow-10, recorded in runs/signoff.csv): DRC, LVS, equivalence and gatesim pass, and setup (-243.8 ps), hold (-33.9 ps), slew, port-register skew and static drop (0.80%) are open; the timing ECO's repair of that block is not yet routed again.
 SCH is routed with 378 violations left at its ten-pass limit and has run through the whole sign-off (SIGNOFF FAIL, run sch-flow-15, recorded): static drop, equivalence and gatesim pass, and routing, DRC, LVS (27 shorts at the routing violations), setup (-244.6 ps), hold (-71.4 ps), port-register skew and slew fail.
-The top is placed, has its clock tree with the project's clock-gate balancing and a global route free of overflow on the partitions' tree-stage views, and pin access passes on the abutted row (top-trial-10); its gated egress branches and the registers north of the BNK row stay late, so hold repair is still left out, and its detailed routing, sign-off and the flat timing are open (runs/grid_corners_gates.rst).
+The top is placed, has its clock tree with the project's clock-gate balancing and a global route free of overflow on both partitions' routed views (top-flow-11), and pin access passes on the abutted row (top-trial-10); its gated egress branches and the registers north of the BNK row stay late, so hold repair is still left out, and its detailed routing, sign-off and the flat timing are open (runs/grid_corners_gates.rst).
 
 ## Targets and results
 
@@ -22,8 +22,8 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at 130.032 um without the ECO: setup -243.8 ps (1,311 endpoints), hold at FF -33.9 ps (455 endpoints); the ECO's repair reached +1.2 ps on the extracted block and is not yet routed again; at 130 um the ECO and the route again gave -149.8 ps | bnk-flow-10 (6db1b30); bnk-eco-8 (37fbc8f) |
 | main clock at SS, SCH | as above | routed without the ECO: setup -215.7 ps inside (829 endpoints) and -244.6 ps at the outputs, hold at FF -71.4 ps (100 endpoints); -29.3 ps after the tree on placement parasitics | sch-flow-15 (6db1b30, routed at 1c196c4) |
-| main clock at SS, top | as above | on the partitions' tree-stage views: -94.1 ps at placement on the fan-out of the core reset register; after the tree, without hold repair, -418.8 ps setup on paths from `test_mode`, which sign-off's modes hold constant, and -178.5 ps hold at FF on the global route's parasitics (-387.1 ps before the clock-gate balancing) | top-trial-10 (1c196c4); top-place-9 |
-| global route overflow | none left to detailed routing | BNK 742 (M5 597, M3 140); SCH 0; top 0 | bnk-flow-10, sch-flow-15, top-trial-10 |
+| main clock at SS, top | as above | on the partitions' routed views: -11.2 ps at placement; after the tree with the clock-gate balancing, without hold repair, on the global route's parasitics -483.1 ps setup from `scan_en` and -233.3 ps from `scan_in` in the clk group, inputs that sign-off's modes hold constant or time at the shift clock, and -155.2 ps hold at FF (-387.1 ps before the balancing) | top-flow-11 (1c196c4); top-place-9 |
+| global route overflow | none left to detailed routing | BNK 742 (M5 597, M3 140); SCH 0; top 0 | bnk-flow-10, sch-flow-15, top-flow-11 |
 | port-register skew, clock slew | sign-off's bars | BNK 64.2 ps at SS against 47.15 ps (313 of 1,330 over), 9 clock pins up to 83.5 ps of slew at TT against 60 ps; SCH 176.9 ps (306 of 3,885 over, the registers of one write port's gate up to 464.7 ps against a mean of 287.8 ps) | bnk-flow-10, sch-flow-15 |
 | static IR, partitions | 0.5% per partition | BNK 0.80% on VDD, 0.70% on VSS (5.57 mV at a memory clock buffer; 1.18% before the free-list register files got their own grid); SCH within 0.5% | bnk-flow-10 (bnk-eco-8 before); sch-flow-15 |
 | static IR, top | 2.5%, bumps every 40 um per rail | feed points written (`signoff/imc_top_bumps.toml`); not run | |
@@ -37,11 +37,11 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | coverage, lines and branches | 90% each, in CI from RTL freeze | BNK 100% and 100%, SCH 100% and 100%, top 99.8% and 99.4% | `signoff --only coverage` (6e2daa8) |
 | cells, BNK | about 22,000 (estimate) | 25,587 synthesized; 37,824 routed with the clock tree and repair | bnk-flow-10 |
 | cells, SCH | about 22,000 (estimate) | 45,102 synthesized; 54,676 routed | sch-flow-15 |
-| cells, top's own | about 10,000 (estimate) | 37,385 with the tree | top-trial-10 |
+| cells, top's own | about 10,000 (estimate) | 38,048 with the tree | top-flow-11 |
 | outlines | rectangular, 52% utilization | BNK 51.92%, SCH 51.12% by `make check-utilization` on the floorplan databases; 56.00% and 59.23% routed | bnk-flow-10, sch-flow-15 |
 | top channels and strips | at most 12 um | channel 9.70 um, strips 10.37 to 11.95 um | `make check-channels` on top-place-6 |
 | routing layers | partitions M1 to M6, top to M7 | as set in the flows; sign-off's routing check passed at BNK | bnk-route-1 |
-| SLVT share | at most 32% of cells | BNK 9.5% and SCH 15.4% (routed), top 16.2% (with the tree), whole design 11.9% | `make check-vt-mix` on bnk-flow-10, sch-flow-15, top-trial-10 |
+| SLVT share | at most 32% of cells | BNK 9.5% and SCH 15.4% (routed), top 16.0% (with the tree), whole design 11.8% | `make check-vt-mix` on bnk-flow-10, sch-flow-15, top-flow-11 |
 | scan chains | 24, every one flushes | 4 in BNK, 4 in SCH and 4 of the top's own flush at their traced lengths | `make scan-shift` |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | sign-off | SIGNOFF PASS at every level | BNK OPEN: 23 checks passed (DRC, LVS, equivalence, gatesim, mutants, coverage among them), slack, clocks, electrical and ir open; SCH FAIL: 19 passed (ir, equivalence, gatesim among them), routing, DRC, LVS, slack, clocks and electrical fail, structure passes since (`--only structure`); figures in runs/signoff.csv; the top not run | bnk-flow-10 (`--record`), sch-flow-15 (`--record`) |
