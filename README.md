@@ -42,7 +42,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | top channels and strips | at most 12 um | channel 9.70 um, strips 10.37 to 11.95 um | `make check-channels` on top-place-6 |
 | routing layers | partitions M1 to M6, top to M7 | as set in the flows; sign-off's routing check passed at BNK | bnk-route-1 |
 | SLVT share | at most 32% of cells | BNK 9.5% and SCH 15.4% (routed), top 16.0% (with the tree), whole design 11.8% | `make check-vt-mix` on bnk-flow-10, sch-flow-15, top-flow-11 |
-| scan chains | 24, every one flushes | 4 in BNK, 4 in SCH and 4 of the top's own flush at their traced lengths | `make scan-shift` |
+| scan chains | 24, every one flushes | 4 in BNK and 4 in SCH on their routed netlists, and at the top its own 4 with the 20 partition chains passed through: all flush at their traced lengths | `make scan-shift` on bnk-flow-10, sch-flow-15, top-flow-11 |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | sign-off | SIGNOFF PASS at every level | BNK OPEN: 23 checks passed (DRC, LVS, equivalence, gatesim, mutants, coverage among them), slack, clocks, electrical and ir open; SCH FAIL: 19 passed (ir, equivalence, gatesim among them), routing, DRC, LVS, slack, clocks and electrical fail, structure passes since (`--only structure`); figures in runs/signoff.csv; the top not run | bnk-flow-10 (`--record`), sch-flow-15 (`--record`) |
 
