@@ -63,7 +63,31 @@ The routed block was taken to GDS as it is and signed off (``signoff run signoff
 
 The register files' grid took their drop from 8.3 mV off the top of the list; the worst node is now a memory clock buffer at the foot of the south row's middle channel, whose clock load switches every cycle.
 Setup is worse than at 130 um, on the same read paths from the memories' select registers to ``u_read``, so the overflow at the channel mouths, 742 edges, still decides it.
-The ECO (repair on the extracted block: 217 slew buffers, 631 cells resized, 436 hold buffers, +1.2 ps setup and -5.8 ps hold on its own figures, 68 port registers moved to another leaf) then waits for its route again.
+The ECO (repair on the extracted block: 217 slew buffers, 631 cells resized, 436 hold buffers, +1.2 ps setup and -5.8 ps hold on its own figures, 68 port registers moved to another leaf) was routed again in a flow variant of its own (bnk-eco-10, 6 threads), so that the signed-off database stayed as it was.
+Its global route read -166.0 ps (TNS -39,607 ps) and hold -46.1 ps with 831 overflowed edges, and detailed routing went from 23,137 violations to 0, with no antenna violation.
+The flow's final report of the two, not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's final report
+     - bnk-flow-10, routed as it is
+     - bnk-eco-10, after the ECO
+   * - setup at SS
+     - -243.8 ps, TNS -83,722 ps
+     - -198.6 ps, TNS -49,726 ps, 1,140 endpoints
+   * - hold at FF
+     - -36.5 ps
+     - -29.6 ps, 86 endpoints
+   * - slew violations
+     - 344
+     - 207
+   * - drop, the flow's own analysis
+     - 1.00%, 0.86%
+     - 0.98%, 0.84%
+
+The ECO gains 45 ps of setup and a third of the slew pins, and the second route takes most of what the repair reached on the extracted block.
+Its database has not been through sign-off, and the views that the top was built with are those of bnk-flow-10.
 
 
 SCH's south corners

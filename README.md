@@ -9,7 +9,7 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 376.92 um (specification, Floorplan, Outlines).
-BNK is routed clean at 130.032 um and has run through the whole sign-off (SIGNOFF OPEN, run bnk-flow-10, recorded in runs/signoff.csv): DRC, LVS, equivalence and gatesim pass, and setup (-243.8 ps), hold (-33.9 ps), slew, port-register skew and static drop (0.80%) are open; the timing ECO's repair of that block is not yet routed again.
+BNK is routed clean at 130.032 um and has run through the whole sign-off (SIGNOFF OPEN, run bnk-flow-10, recorded in runs/signoff.csv): DRC, LVS, equivalence and gatesim pass, and setup (-243.8 ps), hold (-33.9 ps), slew, port-register skew and static drop (0.80%) are open; after the timing ECO and the route again the flow's final report reads setup -198.6 ps and hold -29.6 ps (bnk-eco-10), which is not yet signed off.
 SCH is routed with 378 violations left at its ten-pass limit and has run through the whole sign-off (SIGNOFF FAIL, run sch-flow-15, recorded): static drop, equivalence and gatesim pass, and routing, DRC, LVS (27 shorts at the routing violations), setup (-244.6 ps), hold (-71.4 ps), port-register skew and slew fail.
 The top is placed, has its clock tree with the project's clock-gate balancing and a global route free of overflow on both partitions' routed views (top-flow-11), and pin access passes on the abutted row (top-trial-10); its gated egress branches and the registers north of the BNK row stay late, so hold repair is still left out, and its detailed routing, sign-off and the flat timing are open (runs/grid_corners_gates.rst).
 
@@ -20,7 +20,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at 130.032 um without the ECO: setup -243.8 ps (1,311 endpoints), hold at FF -33.9 ps (455 endpoints); the ECO's repair reached +1.2 ps on the extracted block and is not yet routed again; at 130 um the ECO and the route again gave -149.8 ps | bnk-flow-10 (6db1b30); bnk-eco-8 (37fbc8f) |
+| main clock at SS, BNK | 943 ps, no negative slack at sign-off | routed at 130.032 um without the ECO: setup -243.8 ps (1,311 endpoints), hold at FF -33.9 ps (455 endpoints); after the ECO and the route again, -198.6 ps and hold -29.6 ps in the flow's final report, not signed off; at 130 um the ECO gave -149.8 ps | bnk-flow-10 (6db1b30); bnk-eco-10; bnk-eco-8 (37fbc8f) |
 | main clock at SS, SCH | as above | routed without the ECO: setup -215.7 ps inside (829 endpoints) and -244.6 ps at the outputs, hold at FF -71.4 ps (100 endpoints); -29.3 ps after the tree on placement parasitics | sch-flow-15 (6db1b30, routed at 1c196c4) |
 | main clock at SS, top | as above | on the partitions' routed views: -11.2 ps at placement; after the tree with the clock-gate balancing, without hold repair, on the global route's parasitics -483.1 ps setup from `scan_en` and -233.3 ps from `scan_in` in the clk group, inputs that sign-off's modes hold constant or time at the shift clock, and -155.2 ps hold at FF (-387.1 ps before the balancing) | top-flow-11 (1c196c4); top-place-9 |
 | global route overflow | none left to detailed routing | BNK 742 (M5 597, M3 140); SCH 0; top 0 | bnk-flow-10, sch-flow-15, top-flow-11 |
@@ -48,7 +48,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 ## What is open
 
-- BNK timing: the routed block misses setup on the read paths from the memories' select registers, which detour through the congested mouths of the memory channels (global route overflow 742, M5 and M3, bnk-flow-10). The timing ECO's repair on the extracted block reached +1.2 ps on its own figures, but routing it again waits for a session in which it can have the memory that SCH's route took in this one; at 130 um the route again took most of the repair back (bnk-eco-8), so the placement and the channels still have to relieve the congestion (runs/grid_corners_gates.rst).
+- BNK timing: the routed block misses setup on the read paths from the memories' select registers, which detour through the congested mouths of the memory channels (global route overflow 742, M5 and M3, bnk-flow-10). The timing ECO's repair on the extracted block reached +1.2 ps on its own figures, and the route again took it to -198.6 ps (bnk-eco-10, flow's final report, not signed off), as at 130 um (bnk-eco-8), so the placement and the channels still have to relieve the congestion (runs/grid_corners_gates.rst).
 - BNK static drop (0.80%): the worst node is now a memory clock buffer at the foot of the south row's middle channel; the free-list register files' own grid took them off the top of the list.
 - SCH: 378 routing violations left at the ten-pass limit of detailed routing, where the ingress group begins on the south edge and on the west edge, with 35 DRC hits and 27 shorts there; further passes on the routed block stopped on a pin without access point (DRT-1231). Its setup (-244.6 ps), hold (-71.4 ps) and port-register skew (176.9 ps) wait for the ECO and for a tree that balances the write ports' gates.
 - Top: the tree builder takes the 48 clock gates for macros; `clock_balance.tcl` brings all but the egress gates to the ungated mean, but the egress gates and the registers north of the BNK row are reached only across a BNK or round the row, and hold repair still runs out of buffers, so it is left out. They need a clock trunk of their own up a side strip. Detailed routing (pin access passes on the abutted row), GDS, sign-off, the flat timing and the budget record are open.
