@@ -224,5 +224,6 @@ The top was then placed and given its tree, first on the tree-stage views of the
      - -418.8 ps (worst path not traced), -178.5 ps
      - -483.1 ps from ``scan_en`` into ``u_reg_front``, -233.3 ps from ``scan_in[2]`` into ``u_bnk0`` in the clk group, both inputs that sign-off's modes hold constant or time at the shift clock; hold -155.2 ps
 
-Detailed routing of this trial passed pin access on the abutted row without the DRT-0073 errors that stopped the 130 um row, and its first pass, at 3 threads, was stopped at 20% (1,359 violations) to keep memory for SCH's route.
+Detailed routing of top-trial-10 passed pin access on the abutted row without the DRT-0073 errors that stopped the 130 um row, and its first pass, at 3 threads, was stopped at 20% (1,359 violations) to keep memory for SCH's route.
+On top-flow-11, a detailed route limited to its first passes (8 threads) passed pin access too and ended its first pass with 16,176 violations, against 9,469 after three passes on the row with gaps (top-route-9); it was not carried further.
 The top's detailed routing, GDS and sign-off are open.
