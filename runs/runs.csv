@@ -30,3 +30,4 @@ sch-flow-15,imc_sch,1c196c4,routed at the ten-pass limit and signed off (FAIL),-
 top-trial-10,imc_top,1c196c4,global route on the partitions' tree-stage views (trial),-418.8,-54682,-178.5,0,,,37385,grid_corners_gates.rst
 top-flow-11,imc_top,1c196c4,global route on the partitions' routed views,-483.1,-56679,-155.2,0,,,38048,grid_corners_gates.rst
 bnk-eco-10,imc_bnk,1c196c4,ECO on bnk-flow-10 routed again (flow's final report; not signed off),-198.6,-49726,-29.6,831,0,,,grid_corners_gates.rst
+bnk-eco-10,imc_bnk,1c196c4,ECO routed again and signed off (OPEN),-198.6,-53690,-29.0,831,0,,,routed_top_flat.rst
