@@ -31,3 +31,4 @@ top-trial-10,imc_top,1c196c4,global route on the partitions' tree-stage views (t
 top-flow-11,imc_top,1c196c4,global route on the partitions' routed views,-483.1,-56679,-155.2,0,,,38048,grid_corners_gates.rst
 bnk-eco-10,imc_bnk,1c196c4,ECO on bnk-flow-10 routed again (flow's final report; not signed off),-198.6,-49726,-29.6,831,0,,,grid_corners_gates.rst
 bnk-eco-10,imc_bnk,1c196c4,ECO routed again and signed off (OPEN),-198.6,-53690,-29.0,831,0,,,routed_top_flat.rst
+bnk-chan-1,imc_bnk,0645a6c,global route with the memory channels blocked (scratch; all six channels),-93.1,-4679,-4.2,0,,,,bnk_channel_blockages.rst

@@ -36,6 +36,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 export PLACE_DENSITY = 0.50
+# soft blockages keep global placement out of the pin channels between
+# the memories, whose mouths overflowed once the channels held logic
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bnk_place_pre.tcl
 
 # clock tree: flops only, on a BUFx12 tree, with the memories hung back on
 # a branch of their own that leads the flops by BNK_MEMORY_CLOCK_LEAD ps
