@@ -701,6 +701,10 @@ The two areas beside SCH are not channels but the top's logic regions, sized for
 A route of an outer write port runs from SCH's short edge across its logic region and turns north into the write window, up to about 170 um in all.
 An inner write port crosses the 12 um channel.
 
+The BNK row's origin lies on an 8.64 um grid in y, the least common multiple of the row height (0.27 um) and the M4 and M6 pitches (0.048 and 0.064 um), so that the header pins on the row's outer edges meet the top's M6 tracks.
+With the present outlines the channel is therefore 11.856 um wide.
+At 9.696 um the row lay 16 nm off the M6 tracks, and detailed routing of the top kept about 1,800 violations at those pins.
+
 .. list-table:: Die pins
    :header-rows: 1
 

@@ -136,10 +136,15 @@ proc balance_measure {block clock_net} {
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL" || [balance_top $net] ne $clock_net} continue
     set branch [clock_branch $net]
+    # the trunks' leaves are timed by clock_trunk_pad, against this mean
+    if {$branch eq "root"} {
+      set leaf "leaf [[[balance_driver $net] getInst] getName]"
+      if {[dict exists $::clock_trunk_units $leaf]} continue
+    }
     set arrival [balance_arrival "[$inst getName]/CLK"]
     dict lappend branches $branch $arrival
     if {$branch eq "root"} {
-      dict lappend branches "leaf [[[balance_driver $net] getInst] getName]" $arrival
+      dict lappend branches $leaf $arrival
     }
   }
   if {![dict exists $branches root]} {
@@ -205,7 +210,7 @@ foreach inst [$balance_block getInsts] {
   if {$net eq "NULL"} {
     utl::error FLW 1012 "clock gate [$inst getName] has no clock net"
   }
-  if {[balance_top $net] eq $balance_clock_net} {
+  if {[balance_top $net] eq $balance_clock_net && ![dict exists $::clock_trunk_units [$inst getName]]} {
     lappend balance_gates [$inst getName]
   }
 }
@@ -242,7 +247,8 @@ while {[llength $level]} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![balance_repeater $inst]} continue
+      # the trunks run ahead of the root buffers, so none of their nets is offered
+      if {![balance_repeater $inst] || [string match clock_trunk_* [$inst getName]]} continue
       set output [balance_output $inst]
       set out_net [$output getNet]
       lappend next $out_net
@@ -281,7 +287,7 @@ foreach gate $balance_gates {
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set target [balance_mean [dict get $branches root]]
   dict for {key arrivals} $branches {
-    if {![string match "leaf *" $key] || [dict exists $units $key]} continue
+    if {![string match "leaf *" $key] || [dict exists $units $key] || [dict exists $::clock_trunk_units $key]} continue
     if {[balance_mean $arrivals] - $target <= $balance_leaf_late} continue
     set driver [$balance_block findInst [string range $key 5 end]]
     if {$driver eq "NULL" || ![balance_repeater $driver]} continue

@@ -23,22 +23,24 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/imc_bnk_fast.lib $(TOP
 # routing: signals up to M7, supplies on M8 and M9
 export MAX_ROUTING_LAYER = M7
 
-# floorplan: four BNKs of 130 um in a row between a 10.368 um west strip
+# floorplan: four BNKs of 130.032 um in a row between a 10.368 um west strip
 # and an 11.954 um east strip; from the south, an 11.904 um strip, SCH
-# (71.28 um), a 9.696 um channel, the BNK row (272.16 um) and an 11.88 um
+# (71.28 um), an 11.856 um channel, the BNK row (272.16 um) and an 11.88 um
 # north strip. An 8.64 um south strip overflowed where SCH's control
-# groups turn east. Origins sit on the site, M3 and M5 grid in x, on the
-# M4 and M6 grid in y for SCH and on the row and M4 grid for the BNKs, so
-# that the partition pins meet the top's tracks.
+# groups turn east. Origins sit on the site, M3 and M5 grid in x, and on
+# the M4 and M6 grid in y, for the BNKs on the row grid too, so that the
+# partition pins meet the top's tracks. A 9.696 um channel left the BNK
+# row 16 nm off the M6 tracks, and the header pins on the row's outer
+# edges kept 1,768 routing violations (top-route-12).
 # The height follows the partitions' abstracts when they exist, and the
 # outlines of the specification until then.
 view_height = $(or $(if $(wildcard $(TOP_VIEWS)/$(1).lef),$(shell awk '/^ *SIZE/ {print $$4; exit}' $(TOP_VIEWS)/$(1).lef)),$(2))
-TOP_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 11.904 + $(call view_height,imc_sch,71.28) + 9.696 + $(call view_height,imc_bnk,272.16) + 11.88}')
+TOP_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 11.904 + $(call view_height,imc_sch,71.28) + 11.856 + $(call view_height,imc_bnk,272.16) + 11.88}')
 export DIE_AREA = 0 0 542.322 $(TOP_HEIGHT)
 export CORE_AREA = 1.08 1.08 541.242 $(shell awk 'BEGIN {printf "%.3f", $(TOP_HEIGHT) - 1.08}')
 export TOP_WEST_STRIP = 10.368
 export TOP_SOUTH_STRIP = 11.904
-export TOP_CHANNEL = 9.696
+export TOP_CHANNEL = 11.856
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -60,15 +62,15 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # the tree builder leaves the top's registers spread over about 300 ps at
-# SS (registers behind the 48 clock gates from 713 to 1,020 ps mean, the
-# gates' clock pins from 593 to 891 ps, in a scratch report of the tree
-# before repair), so hold repair ran out of buffers (RSZ-0060 at 9,213
-# hold buffers, still -237.5 ps at FF). Until the tree balances its gated
-# branches, the top is routed without hold repair, and its hold misses
-# stand at sign-off. Setup repair stops after 300 iterations, since in the
+# SS. The gate balancing, the trunks to the north strip and the risers up
+# the side strips (cts_post.tcl) bring every clock gate and the registers
+# north of the BNK row within 10 ps of the ungated mean at SS. Hold repair
+# then runs, and most of its 8,200 buffers go on the scan shift paths,
+# whose flop-to-flop delay at FF stays under the 25 ps repair margin even
+# without skew. Setup repair stops after 300 iterations, since in the
 # flow's mode test_mode is free and its paths into the register clock's
 # domain, which sign-off's modes hold constant, lead the list.
-export TOP_HOLD_REPAIR = 0
+export TOP_HOLD_REPAIR = 1
 export TOP_SETUP_REPAIR_ARGS = -max_iterations 300
 export LEVEL_CONSTRAINTS = $(SDC_FILE)
 

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source $::env(PROJECT_ROOT)/flow/imc_top/clock_report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -7,9 +8,12 @@ repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# gated branches, before the root delay and the partitions' branches take
-# the top registers' mean as given
+# own trunks to the registers north of the BNK row and risers beside it,
+# then the gated branches, before the root delay and the partitions'
+# branches take the top registers' mean as given
+source $::env(PROJECT_ROOT)/flow/imc_top/clock_trunk.tcl
 source $::env(PROJECT_ROOT)/flow/imc_top/clock_balance.tcl
+clock_trunk_trim
 
 # slow-corner arrival of a pin's rising clock edge, in ps
 proc slow_arrival {pin_name} {
@@ -104,10 +108,12 @@ foreach entry $::top_partition_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# the target is the latest that any partition's registers can be clocked,
-# which the top's own registers then match
-set top_latency [mean_clock_arrival clk slow]
-set target $top_latency
+# the target is the latest that any partition's registers or the trunks'
+# registers can be clocked, which the top's own registers then match. The
+# trunks' registers stay out of the top's mean until their delay buffers
+# are in.
+set top_latency [clock_trunk_ungated_mean]
+set target [expr {max($top_latency, [clock_trunk_latest])}]
 dict for {inst_name branch} $branches {
   set arrival [slow_arrival $inst_name/clk]
   set target [expr {max($target, $arrival + [dict get $partition_latency $inst_name])}]
@@ -119,7 +125,7 @@ utl::info FLW 994 [format "top register latency %.1f ps, target %.1f ps" $top_la
 set root_loads {}
 foreach iterm [$port_net getITerms] {
   set name [[$iterm getInst] getName]
-  if {![string match *_clock_buffer_0 $name]} {
+  if {![string match *_clock_buffer_0 $name] && ![string match clock_trunk_* $name]} {
     lappend root_loads $iterm
   }
 }
@@ -138,7 +144,7 @@ while {$top_latency < $target - 10.0 && $root_index < 24} {
   set root_loads [list [$buffer findITerm A]]
   detailed_placement
   estimate_parasitics -placement
-  set top_latency [mean_clock_arrival clk slow]
+  set top_latency [clock_trunk_ungated_mean]
   incr root_index
 }
 utl::info FLW 995 [format "%d root buffers, top register latency %.1f ps" $root_index $top_latency]
@@ -168,6 +174,7 @@ dict for {inst_name branch} $branches {
   utl::info FLW 996 [format "%s: clock pin at %.1f ps for a goal of %.1f ps, registers at %.1f ps" \
     $inst_name $arrival $goal [expr {$arrival + [dict get $partition_latency $inst_name]}]]
 }
+clock_trunk_pad $top_latency
 global_connect
 
 # port budgets follow the tree, so the constraints are read again
@@ -175,6 +182,7 @@ set ::clock_tree_built 1
 source $::env(LEVEL_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+clock_report tree
 
 # the platform bars the delay cells (HB*), and without them hold repair
 # runs out of buffers on the scan and port paths; they are freed for it alone
@@ -189,3 +197,4 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_connect
 estimate_parasitics -placement
+clock_report final

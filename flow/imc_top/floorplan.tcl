@@ -27,6 +27,13 @@ set bnk_grid [expr {round($bnk_width * $dbu) % round(0.432 * $dbu)}]
 if {$bnk_grid != 0} {
   utl::error FLW 953 [format "the BNK width %.3f um is not a multiple of 0.432 um, so its copies' pins miss the top's tracks" $bnk_width]
 }
+
+# the row's origin in y meets the rows (0.27 um) and the M4 and M6 tracks
+# (0.048 and 0.064 um), whose least common multiple is 8.64 um
+set bnk_row_grid [expr {round($bnk_y * $dbu) % round(8.64 * $dbu)}]
+if {$bnk_row_grid != 0} {
+  utl::error FLW 954 [format "the BNK row at y = %.3f um is off the 8.64 um grid of rows and M4 and M6 tracks, so the header pins miss the top's M6 tracks" $bnk_y]
+}
 set bnk_pitch $bnk_width
 for {set k 0} {$k < 4} {incr k} {
   place_macro -macro_name u_bnk$k -location [list [expr {$west_strip + $k * $bnk_pitch}] $bnk_y] \
