@@ -2,6 +2,8 @@
 # straps; make top-bumps writes the points from the top's grid
 include = ["signoff/imc_top.limits.toml", "signoff/imc_top_bumps.toml"]
 design = "designs/imc_top.json"
+# the top reads five partitions' layouts flat, so every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/imc_top/results/asap7/imc_top/base/1_2_yosys.v"

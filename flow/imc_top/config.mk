@@ -17,6 +17,8 @@ export TOP_SDC = $(SDC_FILE)
 export TOP_VIEWS = $(PROJECT_ROOT)/build/imc_top/views
 export ADDITIONAL_LEFS += $(TOP_VIEWS)/imc_bnk.lef $(TOP_VIEWS)/imc_sch.lef
 export ADDITIONAL_LIBS += $(TOP_VIEWS)/imc_bnk_slow.lib $(TOP_VIEWS)/imc_sch_slow.lib
+export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/imc_bnk/results/asap7/imc_bnk/base/6_final.gds \
+                         $(PROJECT_ROOT)/build/imc_sch/results/asap7/imc_sch/base/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/imc_bnk_slow.lib $(TOP_VIEWS)/imc_sch_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/imc_bnk_fast.lib $(TOP_VIEWS)/imc_sch_fast.lib
 
