@@ -47,14 +47,23 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# write ports, pointer requests and reset from the south
-set south_inputs [get_ports {wr0_* wr1_* fp_req* rst_n}]
+# port budgets as revised from the first flat timing (specification,
+# Timing budgets). Groups whose flat paths missed keep their initial
+# budget, since a revised one would not fit with the inside.
+
+# write ports and reset from the south
+set south_inputs [get_ports {wr0_* wr1_* rst_n}]
 set_input_delay {*}$outside -max 550 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 
+# pointer requests from SCH
+set request_inputs [get_ports fp_req*]
+set_input_delay {*}$outside -max 290 $request_inputs
+set_input_delay {*}$outside -min 0 $request_inputs
+
 # free pointers, levels and credits to SCH
 set south_outputs [get_ports {fp_valid* fp_addr* fp_level* crd_return*}]
-set_output_delay {*}$outside -max 550 $south_outputs
+set_output_delay {*}$outside -max 470 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
 
 # test ports, south
@@ -76,19 +85,19 @@ set_output_delay {*}$outside -min 0 $test_outputs
 
 # read requests and frees from egress
 set north_inputs [get_ports {rd_valid rd_addr* free_valid free_addr*}]
-set_input_delay {*}$outside -max 300 $north_inputs
+set_input_delay {*}$outside -max 200 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 
 # read data and dropped frees to egress
 set north_outputs [get_ports {rd_data* free_drop}]
-set_output_delay {*}$outside -max 300 $north_outputs
+set_output_delay {*}$outside -max 590 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
 # header bus, in from the west and out to the east
 set header_inputs [get_ports {hdr_in_valid hdr_in_data*}]
-set_input_delay {*}$outside -max 500 $header_inputs
+set_input_delay {*}$outside -max 340 $header_inputs
 set_input_delay {*}$outside -min 0 $header_inputs
 
 set header_outputs [get_ports {hdr_out_valid hdr_out_data*}]
-set_output_delay {*}$outside -max 500 $header_outputs
+set_output_delay {*}$outside -max 540 $header_outputs
 set_output_delay {*}$outside -min 0 $header_outputs

@@ -43,46 +43,57 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# write ports and pointer requests to the BNKs
-set bnk_outputs [get_ports {b?_wr0_* b?_wr1_* b?_fp_req*}]
-set_output_delay {*}$outside -max 550 $bnk_outputs
-set_output_delay {*}$outside -min 0 $bnk_outputs
+# port budgets as revised from the first flat timing (specification,
+# Timing budgets). Groups whose flat paths missed keep their initial
+# budget, since a revised one would not fit with the inside.
 
-# free pointers, levels and credits from the BNKs
-set bnk_inputs [get_ports {b?_fp_valid* b?_fp_addr* b?_fp_level* b?_crd_return*}]
-set_input_delay {*}$outside -max 550 $bnk_inputs
-set_input_delay {*}$outside -min 0 $bnk_inputs
+# write ports and pointer requests to each BNK, and its free pointers,
+# levels and credits back
+foreach {lane output_budget input_budget} {0 610 290 1 550 190 2 550 200 3 550 320} {
+  set bnk_outputs [get_ports "b${lane}_wr0_* b${lane}_wr1_* b${lane}_fp_req*"]
+  set_output_delay {*}$outside -max $output_budget $bnk_outputs
+  set_output_delay {*}$outside -min 0 $bnk_outputs
+
+  set bnk_inputs [get_ports "b${lane}_fp_valid* b${lane}_fp_addr* b${lane}_fp_level* b${lane}_crd_return*"]
+  set_input_delay {*}$outside -max $input_budget $bnk_inputs
+  set_input_delay {*}$outside -min 0 $bnk_inputs
+}
 
 # ingress cells from the top's south strip
 set ingress_inputs [get_ports ing_*]
-set_input_delay {*}$outside -max 250 $ingress_inputs
+set_input_delay {*}$outside -max 320 $ingress_inputs
 set_input_delay {*}$outside -min 0 $ingress_inputs
 
 # descriptors to the lane FIFOs, and lane credits back
 set descriptor_outputs [get_ports {dsc_valid* dsc_data*}]
-set_output_delay {*}$outside -max 450 $descriptor_outputs
+set_output_delay {*}$outside -max 500 $descriptor_outputs
 set_output_delay {*}$outside -min 0 $descriptor_outputs
 
 set descriptor_inputs [get_ports dsc_credit*]
-set_input_delay {*}$outside -max 450 $descriptor_inputs
+set_input_delay {*}$outside -max 400 $descriptor_inputs
 set_input_delay {*}$outside -min 0 $descriptor_inputs
 
 # counter events
 set event_outputs [get_ports evt_*]
-set_output_delay {*}$outside -max 450 $event_outputs
+set_output_delay {*}$outside -max 120 $event_outputs
 set_output_delay {*}$outside -min 0 $event_outputs
 
 # register bus
 set register_inputs [get_ports {rb_valid rb_we rb_addr* rb_wdata*}]
-set_input_delay {*}$outside -max 450 $register_inputs
+set_input_delay {*}$outside -max 430 $register_inputs
 set_input_delay {*}$outside -min 0 $register_inputs
 
 set register_outputs [get_ports {rb_ack rb_rdata*}]
-set_output_delay {*}$outside -max 450 $register_outputs
+set_output_delay {*}$outside -max 550 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
-# reset and test inputs, which come as far as the outer write ports go
-set control_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
+# reset
+set reset_inputs [get_ports rst_n]
+set_input_delay {*}$outside -max 260 $reset_inputs
+set_input_delay {*}$outside -min 0 $reset_inputs
+
+# test inputs, which come as far as the outer write ports go
+set control_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max 550 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 

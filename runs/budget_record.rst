@@ -58,22 +58,55 @@ After the constraints have been revised, the next run keeps the initial columns 
 Budgets
 -------
 
-When this record was written the final netlists and parasitics of SCH and the top did not exist yet, so the table holds only the initial budgets, as the constraints set them.
+The figures come from the first flat timing with every level routed and extracted (flat-13), which read the top of top-route-13, BNK of bnk-eco-10 and SCH of sch-flow-15.
+
+Revision
+--------
+
+A group's revised budget is its figure rounded up to 10 ps, provided that the revised outside still fits with the partition's measured inside.
+The fit is taken at every instance as the used delay plus the flat slack of the group's worst path there, and the least of these must be at least the revised budget.
+Groups whose flat paths miss cannot meet that, so they keep their initial budget and their misses stay with the top:
+
+- BNK ``wr0_*`` and ``wr1_*`` inputs and SCH ``b1_*``, ``b2_*`` and ``b3_*`` outputs, the write ports of ``u_bnk1`` to ``u_bnk3``, worst -335.4 ps into ``u_bnk3`` along the outer write port round the east logic region;
+- BNK ``rst_n``, which meets at ``u_bnk0`` and misses at the other copies.
+
+The revised budgets are in the BNK and SCH constraints and in the port budgets of their sign-off configurations, one BNK set for all four instances.
+The fit takes the group's worst path at an instance, which need not pass the pin that sets the figure, so it is an estimate of the inside.
+The partitions were built and signed off with the initial budgets; the revised ones hold for their next build.
 
 .. include:: budget_table.rst
 
 What was run
 ------------
 
-The scripts were run on netlists written from the placed databases of the three levels, with parasitics estimated from placement and with ideal clocks, because those databases have no clock tree.
-One further run read the BNK's final netlist and extracted SPEF in place of its placed ones.
-These are development runs, which the scripts mark and never pass, and their slacks are no sign-off figures.
-They showed the following.
+``make flat-timing`` ran the four sessions, two at a time on one thread each, in 270 to 375 s a session, on 256,377 instances.
+The flat timing itself fails in every session, as the design does:
 
-- With all five SPEF read, every driver was annotated; the 1,716 dummy loads of the four BNK clock trees were left out.
-- Without the SPEF of ``u_bnk2``, the run with the BNK's extracted SPEF found 36,204 unannotated and 1,724 partly annotated drivers and failed, as it must.
-- In mode shift, 28,509 endpoints were unconstrained before the clock gates were opened as above.
-  One remains: ``u_reset.partition_rst_n`` is reached from ``rst_n`` through the ``test_mode`` bypass, and ``rst_n`` has no input delay, so in mode shift the timing check fails on it.
-- A session took 60 to 100 s on the placed netlists and 140 s with the BNK's extracted SPEF, on one thread.
+.. list-table:: Flat timing (flat-13)
+   :header-rows: 1
 
-The flat timing of the final layout, the budget figures and the FF hold results in every mode are still to be run.
+   * - session
+     - setup WNS
+     - hold WNS
+     - failures
+   * - func, SS
+     - -335.4 ps (TNS -249.5 ns)
+     - -173.0 ps
+     - setup
+   * - func, FF
+     - +79.8 ps
+     - -117.3 ps (TNS -115.6 ns)
+     - hold
+   * - shift, SS
+     - +7,706.0 ps
+     - -173.0 ps
+     - one unconstrained endpoint
+   * - shift, FF
+     - +7,843.1 ps
+     - -117.3 ps
+     - hold, one unconstrained endpoint
+
+- Every driver was annotated, apart from the 2,550 dummy loads of the trees and 1,155 nets between abutted BNK copies (three joints of 385 header bits), whose pins meet without a wire at the top, so the SPEF read holds only their two ends. The first run counted these as partly annotated and failed on them; the check now counts them apart when a driver in one BNK copy has all its unread loads in another copy.
+- In mode shift, ``u_reset.partition_rst_n`` is reached from ``rst_n`` through the ``test_mode`` bypass, and ``rst_n`` has no input delay there, so that endpoint stays unconstrained and the check fails on it.
+- Inside the partitions, setup at SS reads -198.6 to -207.7 ps in the BNK copies (the BNK's own read paths) and hold at FF -74.5 ps at ``u_bnk0``'s read data outputs; the top, routed without hold repair after an unbalanced tree, reads -173.0 ps of hold.
+- The inside fit of 915 ps was judged as above, from the flat slack, and not from a separate timing of each partition's inside.

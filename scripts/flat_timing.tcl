@@ -257,25 +257,46 @@ if {[catch {
     # each driver is listed after one space, and a partly annotated one's
     # loads after two; the tree's dummy loads (clkload*) drive no net, so
     # they have no parasitics to read, and are left out of the count
-    set unannotated 0
-    set partial 0
-    set netless 0
     set found {}
-    set listed {}
+    set entries {}
     foreach line [split [read_report $reports/annotation.rpt] \n] {
       if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partially]} {
         set counter [expr {$partially eq "" ? "unannotated" : "partial"}]
         dict set found $counter $count
       } elseif {[regexp {^ (\S+)$} $line -> name]} {
-        dict incr listed $counter
-        set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
-        if {$pin ne "" && [$pin net] eq "NULL"} {
-          incr netless
-        } else {
-          incr $counter
-        }
-      } elseif {![regexp {^(  \S+)?$} $line]} {
+        lappend entries [list $counter $name {}]
+      } elseif {[regexp {^  (\S+)$} $line -> name] && [llength $entries] > 0} {
+        set entry [lindex $entries end]
+        lset entries end 2 [concat [lindex $entry 2] [list $name]]
+      } elseif {$line ne ""} {
         fail_now "unparsed line in annotation.rpt: $line"
+      }
+    }
+
+    # neighbouring BNK copies meet pin to pin, so a net from one copy to the
+    # next has no wire at the top and only its two ends in the SPEF read
+    set unannotated 0
+    set partial 0
+    set netless 0
+    set abutted 0
+    set listed {}
+    foreach entry $entries {
+      lassign $entry counter name loads
+      dict incr listed $counter
+      set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+      set from -1
+      set across [expr {$counter eq "partial" && [llength $loads] > 0 && [regexp {^u_bnk(\d)/} $name -> from]}]
+      foreach load $loads {
+        if {![regexp {^u_bnk(\d)/} $load -> to] || $to == $from} {
+          set across 0
+        }
+      }
+      if {$pin ne "" && [$pin net] eq "NULL"} {
+        incr netless
+      } elseif {$across} {
+        incr abutted
+      } else {
+        incr $counter
       }
     }
     foreach counter {unannotated partial} {
@@ -286,7 +307,7 @@ if {[catch {
         fail_now "annotation.rpt lists other $counter drivers than it counts"
       }
     }
-    note "unannotated drivers $unannotated, partially unannotated $partial, drivers without a net $netless"
+    note "unannotated drivers $unannotated, partially unannotated $partial, drivers without a net $netless, nets between abutted BNK copies $abutted"
     if {$unannotated + $partial > 0} {
       lappend failures "unannotated nets in the SPEF read (annotation.rpt)"
     }

@@ -27,43 +27,42 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# port budgets: the partition's own, from the initial partition budgets
+# port budgets: the partition's own, as revised from the first flat timing
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
 
 [[timing.port]]
-name = "wr0_*"
+name = ["wr0_*", "wr1_*", "rst_n"]
 input_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = "wr1_*"
-input_ns = [0.0, 0.55]
+name = "fp_req*"
+input_ns = [0.0, 0.29]
 
 [[timing.port]]
-name = "fp_*"
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+name = ["fp_valid*", "fp_addr*", "fp_level*", "crd_return*"]
+output_ns = [0.0, 0.47]
 
 [[timing.port]]
-name = "crd_return*"
-output_ns = [0.0, 0.55]
+name = ["scan_en", "test_mode", "scan_in*"]
+input_ns = [0.0, 0.3]
 
 [[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.55]
+name = ["rd_data*", "free_drop"]
+output_ns = [0.0, 0.59]
 
 [[timing.port]]
 name = "hdr_in_*"
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = "hdr_out_*"
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.54]
 
 [[inserted]]
 hold = { scan_en = 0 }

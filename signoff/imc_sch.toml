@@ -27,36 +27,59 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# port budgets: the partition's own, from the initial partition budgets
+# port budgets: the partition's own, as revised from the first flat timing
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns = [0.0, 0.19]
+output_ns = [0.0, 0.12]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
 
 [[timing.port]]
-name = ["b0_wr0_*", "b0_wr1_*", "b1_wr0_*", "b1_wr1_*", "b2_wr0_*", "b2_wr1_*", "b3_wr0_*", "b3_wr1_*"]
+name = ["b0_wr0_*", "b0_wr1_*", "b0_fp_req*"]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name = ["b1_wr0_*", "b1_wr1_*", "b1_fp_req*", "b2_wr0_*", "b2_wr1_*", "b2_fp_req*", "b3_wr0_*", "b3_wr1_*", "b3_fp_req*"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["b0_fp_*", "b1_fp_*", "b2_fp_*", "b3_fp_*"]
-input_ns = [0.0, 0.55]
+name = ["b0_fp_valid*", "b0_fp_addr*", "b0_fp_level*", "b0_crd_return*"]
+input_ns = [0.0, 0.29]
+
+[[timing.port]]
+name = ["b2_fp_valid*", "b2_fp_addr*", "b2_fp_level*", "b2_crd_return*"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["b3_fp_valid*", "b3_fp_addr*", "b3_fp_level*", "b3_crd_return*"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "ing_*"
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "dsc_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rb_*"
+input_ns = [0.0, 0.43]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["b0_crd_return*", "b1_crd_return*", "b2_crd_return*", "b3_crd_return*"]
+name = "rst_n"
+input_ns = [0.0, 0.26]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
 input_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["dsc_*", "evt_*", "rb_*"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
-input_ns = [0.0, 0.55]
+name = "scan_out*"
 output_ns = [0.0, 0.55]
 
 [[inserted]]
