@@ -91,6 +91,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and are stitched into chains 20 to 23 after placement"
 
+# fields that the specification holds constant
+[[allow]]
+what = "constant_output"
+names = ["dsc_data[41]", "dsc_data[42]", "dsc_data[43]", "dsc_data[45]", "dsc_data[46]", "dsc_data[47]", "dsc_data[90]", "dsc_data[91]", "dsc_data[93]", "dsc_data[94]", "dsc_data[95]", "dsc_data[137]", "dsc_data[139]", "dsc_data[141]", "dsc_data[142]", "dsc_data[143]", "dsc_data[187]", "dsc_data[189]", "dsc_data[190]", "dsc_data[191]", "dsc_data[237]", "dsc_data[238]", "dsc_data[239]"]
+reason = "each lane carries its own port number and copy = 0 in descriptor bits 43:41, and bits 47:45 are zero (specification, Descriptor lanes, Descriptor)"
+
+# SCH ties the unused bits of a session entry low, so its view gives those
+# outputs no clock arc and the crossing search takes them as asynchronous
+[[crossing]]
+scheme = "other"
+from = ["u_sch.rb_rdata"]
+to = ["u_reg_back.read_data"]
+reason = "bits 14, 15 and 22 to 30 of a session entry read 0 (interface, Register port) and carry no data; the other bits are clocked by clk at both ends"
+
 # design review fixes, each removed in a copy of the project and caught by its bench run
 [[fault]]
 patch = "tests/faults/r1_stage_depth.patch"
