@@ -13,10 +13,10 @@ write_netlist = CHECK_DESIGN=$(call check_db,$(1)) NETLIST=$(CHECKS_DIR)/$(1).v 
 	{ tail -n 3 $(CHECKS_DIR)/$(1)_netlist.log; echo "CHECK header_stages FAIL: no netlist of $(1)"; exit 1; }
 
 .PHONY: checks check-utilization check-utilization-imc_bnk check-utilization-imc_sch
-.PHONY: check-channels check-vt-mix check-header-stages checks-bad
+.PHONY: check-channels check-vt-mix check-header-stages check-abutment checks-bad
 checks:
 	@failed=""; \
-	for check in check-utilization-imc_bnk check-utilization-imc_sch check-channels check-vt-mix check-header-stages; do \
+	for check in check-utilization-imc_bnk check-utilization-imc_sch check-channels check-vt-mix check-header-stages check-abutment; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -30,6 +30,11 @@ check-utilization-imc_bnk check-utilization-imc_sch: check-utilization-%:
 
 check-channels:
 	@CHECK_DESIGN=$(call check_db,imc_top) $(check_openroad) scripts/check_channels.tcl
+
+# nets between partition pins that the top leaves without a wire, which
+# sign-off's parasitics check counts as open, must meet pin to pin
+check-abutment:
+	@CHECK_DESIGN=$(call check_db,imc_top) $(check_openroad) scripts/check_abutment.tcl
 
 check-vt-mix:
 	@VT_TOP=$(call check_db,imc_top) VT_PARTITIONS="$(call check_db,imc_bnk) $(call check_db,imc_sch)" \
@@ -59,6 +64,8 @@ checks-bad:
 	  $(check_openroad) scripts/check_utilization.tcl)
 	@$(call reject,channels,CHECK_DESIGN=tests/cases/top_channels_bad.def CHECK_LEFS=tests/cases/partition_blocks.lef \
 	  $(check_openroad) scripts/check_channels.tcl)
+	@$(call reject,abutment,CHECK_DESIGN=tests/cases/abutment_bad.def CHECK_LEFS=tests/cases/abutment_blocks.lef \
+	  $(check_openroad) scripts/check_abutment.tcl)
 	@$(call reject,vt_mix,VT_TOP=tests/cases/vt_bad.def $(check_openroad) scripts/check_vt_mix.tcl)
 	@$(call reject,header_stages,HEADER_TOP_NETLIST=tests/cases/header_bad_top.v \
 	  HEADER_BNK_NETLIST=tests/cases/header_bad_bnk.v HEADER_LIBERTY="$(call flow_setting,imc_bnk,SLOW_LIB_FILES)" \
