@@ -508,8 +508,8 @@ The BNK width is then rounded up to a multiple of 0.432 um, the least common mul
      -
      -
      -
-     - 542.322 x 376.92 um
-     - 204,412.0
+     - 542.322 x 379.08 um
+     - 205,583.4
 
 BNK
 ^^^

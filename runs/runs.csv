@@ -32,3 +32,7 @@ top-flow-11,imc_top,1c196c4,global route on the partitions' routed views,-483.1,
 bnk-eco-10,imc_bnk,1c196c4,ECO on bnk-flow-10 routed again (flow's final report; not signed off),-198.6,-49726,-29.6,831,0,,,grid_corners_gates.rst
 bnk-eco-10,imc_bnk,1c196c4,ECO routed again and signed off (OPEN),-198.6,-53690,-29.0,831,0,,,routed_top_flat.rst
 bnk-chan-1,imc_bnk,0645a6c,global route with the memory channels blocked (scratch; all six channels),-93.1,-4679,-4.2,0,,,,bnk_channel_blockages.rst
+top-route-12,imc_top,0645a6c,detailed route on top-flow-11 stopped at pass 30 (1,768 violations at the BNK row outer header pins),,,,,1768,,,routed_top_flat.rst
+top-route-13,imc_top,41aac8c,top-flow-11 routed with a five-pass limit and taken to GDS (sign-off stopped),,,,0,2401,,,routed_top_flat.rst
+top-flow-13,imc_top,f799386,from the floorplan with the row on the M6 grid and the clock trunks; routed and signed off,-189.9,-29150,-93.1,0,4,,,routed_top_flat.rst
+sch-eco-16,imc_sch,b89c0c4,ECO repair on sch-flow-15 (extracted parasitics; its route again stopped),-89.9,-3043,10.0,,,,,routed_top_flat.rst
