@@ -23,7 +23,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | signed off with the ECO: setup -198.6 ps (1,277 endpoints), hold at FF -29.0 ps (59 endpoints); without the ECO -243.8 ps and -33.9 ps; with the memory channels blocked, -93.1 ps and no overflow at the global route | bnk-eco-10 (0645a6c); bnk-flow-10; bnk-chan-1 (b89c0c4) |
 | main clock at SS, SCH | as above | routed without the ECO: setup -215.7 ps inside (829 endpoints) and -244.6 ps at the outputs, hold at FF -71.4 ps (100 endpoints); -29.3 ps after the tree on placement parasitics | sch-flow-15 (6db1b30, routed at 1c196c4) |
-| main clock at SS, top | as above | routed with hold repair after the tree: setup -189.9 ps (454 endpoints, `dsc_ready[1]` into a descriptor lane), hold at FF -93.1 ps (475 endpoints), output hold -90.9 ps on 1,531 of 1,820 egress outputs; from sign-off's slack check of an unfinished run | top-flow-13 (f799386; sign-off at 41aac8c, unfinished) |
+| main clock at SS, top | as above | routed with hold repair after the tree: setup -189.9 ps (454 endpoints, `dsc_ready[1]` into a descriptor lane), hold at FF -93.1 ps (475 endpoints), output hold -90.9 ps on 1,531 of 1,820 egress outputs; from sign-off's slack check of an unfinished run | top-flow-13 (f799386; sign-off at 412aeb2, unfinished) |
 | global route overflow | none left to detailed routing | BNK 742 (M5 597, M3 140), 0 with the channel blockages; SCH 0; top 0 | bnk-flow-10, bnk-chan-1, sch-flow-15, top-flow-11, top-flow-13 |
 | port-register skew, clock slew | sign-off's bars | BNK 58.1 ps at SS against 47.15 ps (261 of 1,330 over), 21 clock pins up to 84.0 ps of slew at TT against 60 ps; SCH 176.9 ps (306 of 3,885 over, the registers of one write port's gate up to 464.7 ps against a mean of 287.8 ps); top 178.8 ps (2,787 of 3,428 over, the egress registers 180 ps before the mean) | bnk-eco-10, sch-flow-15, top-flow-13 |
 | static IR, partitions | 0.5% per partition | BNK 0.80% on VDD, 0.69% on VSS (5.61 mV at a memory clock buffer); SCH within 0.5% | bnk-eco-10; sch-flow-15 |
