@@ -260,7 +260,9 @@ Requests that meet
    * - a read and a free of one cell in one cycle
      - the read returns the cell's data; the free is taken
    * - a free and an allocation of one index
-     - cannot meet: an index leaves the free list only while its allocated bit is clear, and a free is taken only while it is set
+     - a good free cannot meet one: an index leaves the free list only while its allocated bit is clear, and a free is taken only while it is set
+   * - a double or stale free of an index that the free list hands out again
+     - decided by the sampling edge T of the free at the egress pins and the edge H at which the index leaves the free list: with T at or before H-2 the free is dropped and counted in ``FREE_DROPPED`` and the new owner keeps the cell; with T at or after H-1 the free is taken, and the index has two owners
    * - a read and a write of one free-list word
      - the read waits one cycle; a word is never read in the cycle it is written
    * - a session table write during a packet
@@ -276,4 +278,6 @@ Requests that meet
    * - copies of four ports ending in one cycle
      - lane 4 delivers them one per cycle in port order
 
-Open (design review, row P2): a double or stale free sampled at the egress pins two edges before the edge at which its index leaves the free list is dropped and counted but clears the allocated bit, so the cell's own later free is dropped as well and the cell never returns, and one sampled a single edge before that edge is taken without a count, which leaves the index with two owners.
+The free list checks a free against the allocated bit as it stands at the start of the check cycle, two edges after the egress pins sample it.
+A free that finds the bit clear is dropped and changes no bit, so a hand-out of the same index in that cycle goes ahead.
+A bad free that reaches the check after the index has been handed out again cannot be told from the new owner's free, so egress must never send one.

@@ -281,6 +281,7 @@ Each BNK keeps one allocated bit per cell.
 The bit is set when the index leaves the free list (to SCH's cache, or as a reset value) and cleared by a free.
 Egress frees one cell per cycle.
 A free of a cell whose bit is clear (a double free, or a free of a cell that was not handed out since the last reset) is dropped and reported on ``free_drop``, which the top counts.
+A dropped free changes no allocated bit, so a hand-out of its index in the same cycle sets the bit as usual, and only a taken free clears one.
 
 Header stage
 ^^^^^^^^^^^^
