@@ -20,6 +20,13 @@ def fail(message):
     sys.exit(1)
 
 
+# paths in the record count from the checkout, whatever folder build/ links to
+def checkout_path(line):
+    for prefix in (ROOT / "build").resolve(), ROOT / "build", ROOT:
+        line = line.replace(f"{prefix}/", "build/" if prefix != ROOT else "")
+    return line
+
+
 def read_csv(path):
     if not path.is_file():
         fail(f"missing {path}")
@@ -191,7 +198,7 @@ def main():
         note += ["**Development data: placed netlists and ideal clocks. These figures are no budget record.**", ""]
     note += ["Used is the delay outside the partition at its worst instance, and left is the budget less it.",
              "The latest flat timing read (mode func, slow corner):", ""]
-    note += [f"- {line}" for line in summary.splitlines() if line.startswith(("netlist ", "spef ", "port delays "))]
+    note += [f"- {checkout_path(line)}" for line in summary.splitlines() if line.startswith(("netlist ", "spef ", "port delays "))]
     if not revised:
         note += ["", "The revised budgets are not yet recorded."]
     elif all(float(row["budget_ps"]) == budgets[(row["level"], row["group"], row["direction"])] for row in initial):
