@@ -4,7 +4,8 @@ Design review
 The plan of CARNAC-IMC was reviewed before design work began.
 Concrete cases were worked through the plan step by step, and its budgets, pin counts and areas were recomputed.
 Only faults that could be shown with a failing case were kept.
-Rows R1 to R17 come from the review of the first plan, and rows C1 to C3 from a second review of the plan with those fixes in place.
+Rows R1 to R17 come from the review of the first plan, and rows C1 to C4 from a second review of the plan with those fixes in place.
+Rows S1 to S5 come from a review of the plan's revision after the first full pass (sizes, outlines, the missing-copy figure and the clock plan), made against the budgets.
 Every fix stands in the specification (CARNAC-IMC specification), in the section named in its row.
 Bench runs are named by their plusarg (``test=NAME``), and a run or script that does not exist yet is marked planned.
 
@@ -137,6 +138,12 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
      - ``b0_*`` is placed on SCH's west edge and ``b3_*`` on its east edge, facing the top's logic regions.
        ``dsc_*``, ``evt_*`` and ``rb_*`` move to the east part of SCH's south edge (Floorplan).
      - SCH pin placement with b0 and b3 on the side edges; top global route without overflow (planned)
+   * - C4
+     - The sustained run's goals passed while whole copies were missing.
+       A copy that is never started is no conflict truncation, and the original-cell figure does not see copies, so a run could lose copies and still meet every goal.
+     - serious
+     - The workload prints ``FIGURE copy_cells_missing``: the copy cells that the stimulus asks for (every cell of each mirrored packet up to its session's truncation length) less the copy cells written, with a goal of 0 (Verification).
+     - ``test=workload`` on its standard seed in sign-off, and on seeds 1 to 9 with ``make workload-seeds``
    * - P1
      - In the sustained run an original and a running copy of another port in one BNK keep about nine of its 12 credits away, with the loop one cycle longer since the bank tables were registered.
        A copy needed a bank with two credits outside the other slot's bank, which was rarely there.
@@ -159,6 +166,34 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
      - serious
      - An exchange takes only a copy that is not inside a packet (Dual-write scheduler).
      - ``pointer_life`` packet invariant; ``test=stranded`` sends two-cell mirrored packets with an idle cycle inside while the chains of a full BNK have no pointer
+   * - S1
+     - The memory clock lead was derived without the hold uncertainty, OCV below the split and the launching flops' spread, and it was set at SS.
+       It is buffer delay, so 60 ps at SS is about 30 ps at FF, where the SRAMs' 50 ps hold binds, and every SRAM input that a nearby flop drives needs a hold buffer (about 1,840 pins a BNK).
+     - serious
+     - The lead is stated at FF with every term and built at SS at about twice that, met within about 15 ps at both corners (Clock trees).
+     - BNK clock report of the lead at SS and FF, and the hold buffer count in the run record (planned)
+   * - S2
+     - About 650 ps of top clock split near the port gives every edge-to-edge path across the channel about 32 ps of OCV at FF, against 20 to 30 ps of hold slack there, so about 1,260 hold cells.
+     - serious
+     - One trunk from the port to a spine in the channel between SCH and the BNK row; partition clock pins and strip register groups on short equal taps; the north strip reached over the row on M7 (Clock trees).
+     - Top clock report of the clock not shared between partitions; flat hold at FF (planned)
+   * - S3
+     - Matching each partition to the top registers near it lets the partitions' mean arrivals drift apart by the top's own 52 ps spread.
+       The header bus between abutted BNKs has 85 ps between the two halves' budgets, about 35 ps of it OCV, and fails by 2 ps.
+     - serious
+     - Every partition's mean register arrival is matched to one common arrival within about 10 ps, and the top's port registers are held to it (Clock trees).
+     - Top clock report; flat timing of the header bus (planned)
+   * - S4
+     - With both partitions' insides at their budgets the top has 185 ps for an outer write port, and a route of 300 um costs 146 to 194 ps with OCV.
+       Moving BNK's write pins toward one outer copy costs the other copy the same, since BNK is one abstract in one orientation.
+     - serious
+     - BNK's write pins stay centred on its south edge; SCH's ``b0_*`` and ``b3_*`` groups move toward the north ends of its side edges, driven from registers at the pins, and SCH's own budget for them may be tightened to about 150 ps, which leaves the top about 400 ps (Floorplan, Timing budgets).
+     - Flat timing of ``b0_*`` into ``u_bnk0`` and ``b3_*`` into ``u_bnk3``; budget record (planned)
+   * - S5
+     - The top's worst drop (3.79%, 26.5 mV) is a node at the centre of each BNK copy, not in the strips, so grid work in the strips cannot move the reported figure.
+     - moderate
+     - The way the top's analysis joins a hardened partition is traced first; then the drop is measured at the partitions' supply pins against 2.5% and inside each partition against 0.5%, and the worst node left is fixed (Static drop).
+     - Top static drop with the traced cause in its run record (planned)
 
 Faults that the project's own work finds in the plan are added to this table as further rows, with their failing case, fix and test.
 A later change of the architecture is reviewed in the same way before it is built.
