@@ -153,7 +153,7 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
        The interface's row that a free and an allocation cannot meet does not hold for a bad free.
      - moderate
      - None yet; the specification must state the outcome (for example, check the bit before the hand-out of the same cycle) before the design and the bench follow it.
-     - Open; ``test=frees`` sweeps a stale free of BNK 0 cell 5 over the cycles around its first hand-out after reset and checks the outcome that was measured, which the interface records as open
+     - ``test=frees`` sweeps a stale free of BNK 0 cell 5 over the edges around its first hand-out after reset and checks the outcome that the interface states (Requests that meet): dropped and counted up to two edges before the hand-out, with the new owner's own free taken, and taken from one edge before it
    * - P3
      - Found by the pointer life model: if an exchange may take the pointer of a copy that is inside a packet but not writing in that cycle, the copy's written cell links to a pointer it no longer holds.
      - serious

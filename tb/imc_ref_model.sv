@@ -148,6 +148,11 @@ module imc_ref_model
 
   int expected_free_drop [BNKS];
 
+  // bad frees that may meet a hand-out of their index
+  int last_taken_free [PTRS];
+  bit free_meets_hand_out [PTRS];
+  int free_drop_slack [BNKS];
+
   // descriptor handshake
   bit descriptor_held [DSC_LANES];
   logic [DSC_W-1:0] descriptor_held_data [DSC_LANES];
@@ -258,6 +263,7 @@ module imc_ref_model
       request_edge[i].delete();
       request_ptr[i].delete();
       expected_free_drop[i] = 0;
+      free_drop_slack[i] = 0;
       lane_read_since_reset[i] = 0;
     end
     for (int a = 0; a < PTRS; a++) begin
@@ -265,6 +271,8 @@ module imc_ref_model
       live_chain[a] = -1;
       live_idx[a] = 0;
       live_link[a] = '0;
+      last_taken_free[a] = -1000;
+      free_meets_hand_out[a] = 0;
     end
     for (int s = 0; s < SESSIONS; s++) session_table[s] = '0;
   endfunction
@@ -726,6 +734,18 @@ module imc_ref_model
   endfunction
 
   // frees
+
+  // a bad free sampled at edge T is taken when its index leaves the free list at H <= T+1, and dropped
+  // otherwise. H is not seen at the pins, so a drop is sure only for an index freed at most two edges
+  // earlier, which is still on its way into the FIFO, or for one beyond the reach of the counter, which
+  // hands out one index per cycle from E1 on.
+  function automatic bit surely_dropped(int ptr);
+    int start;
+    if (edge_num - last_taken_free[ptr] <= 2) return 1;
+    start = (ptr[9:8] < 2) ? 5 : 4;
+    return int'(ptr[7:0]) - start > edge_num + 3 - e1_edge;
+  endfunction
+
   function automatic void sample_frees();
     int ptr;
     for (int i = 0; i < BNKS; i++) begin
@@ -735,9 +755,21 @@ module imc_ref_model
         READ: begin
           live_state[ptr] = FREE;
           live_chain[ptr] = -1;
+          last_taken_free[ptr] = edge_num;
+          // a stale free and the new owner's free count one drop together, at one or the other
+          if (free_meets_hand_out[ptr]) begin
+            free_meets_hand_out[ptr] = 0;
+            free_drop_slack[i]--;
+          end
         end
         EXPECTED: fail($sformatf("egress freed %03h before reading it", ptr));
-        default: expected_free_drop[i]++;
+        default: begin
+          expected_free_drop[i]++;
+          if (!surely_dropped(ptr) && !free_meets_hand_out[ptr]) begin
+            free_meets_hand_out[ptr] = 1;
+            free_drop_slack[i]++;
+          end
+        end
       endcase
     end
   endfunction
@@ -928,11 +960,24 @@ module imc_ref_model
                                                        s, read_value[a + 2], read_value[a + 3], expected_copy_flagged[s]));
       end else fail($sformatf("session %0d truncation counters were not read", s));
     end
-    for (int k = 0; k < BNKS; k++) expect_reg('h300 + k, expected_free_drop[k]);
+    check_free_drops();
+  endfunction
+
+  // until the new owner frees it, a stale free that met a hand-out may have been taken without a count
+  function automatic void check_free_drop(int k);
+    int a;
+    int low;
+    a = 'h300 + k;
+    low = expected_free_drop[k] - free_drop_slack[k];
+    if (!read_seen[a]) fail($sformatf("register %03h was not read", a));
+    else if (int'(read_value[a]) < low || int'(read_value[a]) > expected_free_drop[k]) begin
+      if (low == expected_free_drop[k]) fail($sformatf("FREE_DROPPED[%0d] read %0d, expected %0d", k, read_value[a], low));
+      else fail($sformatf("FREE_DROPPED[%0d] read %0d, expected %0d to %0d", k, read_value[a], low, expected_free_drop[k]));
+    end
   endfunction
 
   function automatic void check_free_drops();
-    for (int k = 0; k < BNKS; k++) expect_reg('h300 + k, expected_free_drop[k]);
+    for (int k = 0; k < BNKS; k++) check_free_drop(k);
   endfunction
 
   function automatic void forget_reads();
@@ -967,6 +1012,15 @@ module imc_ref_model
     for (int pid = epoch_first_packet; pid < packet_count; pid++) begin
       if (packet_port[pid] != p || packet_edge[pid] < from_edge || packet_edge[pid] >= to_edge) continue;
       if (!admitted_only || packet_orig[pid] >= 0) n++;
+    end
+    return n;
+  endfunction
+
+  function automatic int copy_cells_written();
+    int n;
+    n = 0;
+    for (int pid = epoch_first_packet; pid < packet_count; pid++) begin
+      if (packet_copy[pid] >= 0) n += chain_length[packet_copy[pid]];
     end
     return n;
   endfunction

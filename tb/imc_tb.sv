@@ -168,6 +168,12 @@ module imc_tb;
   int generator_count [PORTS];
   int generator_sessions [$];
 
+  // copy cells that the stimulus asks for
+  logic [31:0] session_shadow [SESSIONS];
+  bit copy_packet_open [PORTS];
+  int copy_bytes_left [PORTS];
+  int copy_cells_asked;
+
   // register requester
   bit reg_abort;
   bit reg_hold;
@@ -286,6 +292,22 @@ module imc_tb;
     return 1;
   endfunction
 
+  // every cell of a mirrored packet counts until the bytes driven reach the session's length
+  function automatic void count_copy_cell(int p, cell_t c);
+    logic [31:0] entry;
+    if (!copy_packet_open[p]) begin
+      if (!c.sop) return;
+      copy_packet_open[p] = 1;
+      entry = session_shadow[c.session];
+      copy_bytes_left[p] = (c.mirror && entry[31]) ? int'(entry[13:0]) : 0;
+    end
+    if (copy_bytes_left[p] > 0) begin
+      copy_cells_asked++;
+      copy_bytes_left[p] -= int'(c.bytes);
+    end
+    if (c.eop) copy_packet_open[p] = 0;
+  endfunction
+
   function automatic void drive_ingress();
     cell_t c;
     for (int p = 0; p < PORTS; p++) begin
@@ -297,6 +319,7 @@ module imc_tb;
         c = cell_queue[p][0];
         cell_queue[p].delete(0);
       end
+      if (c.valid) count_copy_cell(p, c);
 
       // fields of an idle port carry junk
       if (!c.valid) begin
@@ -425,6 +448,7 @@ module imc_tb;
 
   task automatic reg_write(int addr, logic [31:0] value);
     reg_access(1, addr, value, 1);
+    if (addr < SESSIONS) session_shadow[addr] = value & 32'h803f_3fff;
   endtask
 
   task automatic reg_read(int addr, output logic [31:0] value);
@@ -462,6 +486,7 @@ module imc_tb;
     rst_n = 0;
     u_egress.active = 0;
     u_egress.flush();
+    clear_copy_count();
   endtask
 
   // returns E5, the first edge at which the block takes transfers
@@ -482,6 +507,15 @@ module imc_tb;
     release_clk_reset(e5);
     repeat (3) @(negedge reg_clk);
   endtask
+
+  function automatic void clear_copy_count();
+    for (int s = 0; s < SESSIONS; s++) session_shadow[s] = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      copy_packet_open[p] = 0;
+      copy_bytes_left[p] = 0;
+    end
+    copy_cells_asked = 0;
+  endfunction
 
   task automatic drain(int limit);
     int start;
@@ -940,10 +974,10 @@ module imc_tb;
     drain(6000);
   endtask
 
-  // a stale free of the first counter pointer of bank 0 in BNK 0, swept over the cycle of its hand-out
+  // a stale free of the first counter index of bank 0 in BNK 0, swept over the edge at which it is handed out
   localparam int STALE_DROPPED = 0;
-  localparam int STALE_LOST = 1;
-  localparam int STALE_TAKEN = 2;
+  localparam int STALE_TAKEN = 1;
+  localparam int STALE_LOST = 2;
   localparam int STALE_OFFSETS = 16;
 
   task automatic stale_free_once(int offset, output int outcome);
@@ -959,23 +993,24 @@ module imc_tb;
     u_egress.inject[0].push_back({2'd0, 8'd5});
     run_cycles(40);
     reg_read('h300, at_once);
+    u_model.check_free_drop(0);
     u_egress.hold_free[0] = 0;
     drain(3000);
     reg_read('h300, total);
+    u_model.check_free_drop(0);
     if (at_once == 1 && total == 1) outcome = STALE_DROPPED;
-    else if (at_once == 1 && total == 2) outcome = STALE_LOST;
     else if (at_once == 0 && total == 1) outcome = STALE_TAKEN;
+    else if (at_once == 1 && total == 2) outcome = STALE_LOST;
     else outcome = -1;
     $display("INFO stale free of BNK 0 cell 005 at E5+%0d: FREE_DROPPED %0d after it, %0d after the cell's own free", offset, at_once, total);
   endtask
 
-  // the specification's rule for bad frees does not yet cover one that meets a hand-out of its index,
-  // so this checks the outcome as measured: dropped before the hand-out, dropped with the allocated
-  // bit cleared when both meet at the check, and taken after it
+  // a free sampled at T against a hand-out at H is dropped up to T = H-2, and the new owner's own free
+  // is then taken, and it is taken from T = H-1 on, when the owner's free is dropped. H is not seen at
+  // the pins, so the check takes it from the offset at which the outcome turns from dropped to taken.
   task automatic check_stale_free_at_hand_out();
     int outcome [STALE_OFFSETS];
-    int first_lost;
-    int lost;
+    int first_taken;
     int e5;
     int pattern;
     generators(0);
@@ -983,25 +1018,24 @@ module imc_tb;
     port_pattern = PATTERN_FULL;
     for (int d = 0; d < STALE_OFFSETS; d++) stale_free_once(d, outcome[d]);
     port_pattern = pattern;
-    first_lost = -1;
-    lost = 0;
-    for (int d = 0; d < STALE_OFFSETS; d++) begin
-      if (outcome[d] < 0) fail($sformatf("stale free at E5+%0d: FREE_DROPPED counts fit no known outcome", d));
-      if (outcome[d] == STALE_LOST) begin
-        lost++;
-        if (first_lost < 0) first_lost = d;
-      end
-    end
-    if (lost != 1 || first_lost < 1 || first_lost > STALE_OFFSETS - 3) begin
-      fail($sformatf("stale free: %0d offsets lose the cell, expected exactly one inside the sweep", lost));
-    end else begin
-      for (int d = 0; d < STALE_OFFSETS; d++) begin
-        if (d < first_lost && outcome[d] != STALE_DROPPED) fail($sformatf("stale free at E5+%0d, before the hand-out, was not dropped alone", d));
-        if (d > first_lost && outcome[d] != STALE_TAKEN) fail($sformatf("stale free at E5+%0d, after the hand-out, was not taken", d));
-      end
-    end
 
-    // the lost cell and the index with two owners are cleared away before the run goes on
+    first_taken = -1;
+    for (int d = 0; d < STALE_OFFSETS; d++) begin
+      if (outcome[d] == STALE_TAKEN && first_taken < 0) first_taken = d;
+    end
+    for (int d = 0; d < STALE_OFFSETS; d++) begin
+      case (outcome[d])
+        STALE_LOST: fail($sformatf("stale free at E5+%0d was dropped and counted, and the new owner's free was dropped too, so the cell is lost", d));
+        STALE_DROPPED: if (first_taken >= 0 && d > first_taken) fail($sformatf("stale free at E5+%0d was dropped after one at E5+%0d was taken", d, first_taken));
+        STALE_TAKEN: ;
+        default: fail($sformatf("stale free at E5+%0d: FREE_DROPPED counts fit no outcome", d));
+      endcase
+    end
+    if (first_taken < 0) fail("stale free: no offset of the sweep was taken, the hand-out lies outside it");
+    else if (first_taken == 0) fail("stale free: no offset of the sweep was dropped, the hand-out lies outside it");
+    else $display("INFO stale free: taken from E5+%0d on, so index 005 leaves the free list at E5+%0d", first_taken, first_taken + 1);
+
+    // the index with two owners is cleared away before the run goes on
     assert_clk_reset();
     run_cycles(6);
     release_clk_reset(e5);
@@ -1165,6 +1199,8 @@ module imc_tb;
     int sum;
     int admitted;
     int offered;
+    int written;
+    int missing;
     read_all_registers();
     u_model.final_check();
     u_model.check_registers();
@@ -1179,10 +1215,15 @@ module imc_tb;
         $display("FIGURE conflict_truncations %0d", u_model.flagged_total);
         $display("FIGURE hdr_stages %0d", u_model.header_stages());
         $display("FIGURE egr_read_latency %0d", u_model.read_latency);
+        written = u_model.copy_cells_written();
+        missing = copy_cells_asked - written;
+        $display("INFO copy cells asked %0d, written %0d", copy_cells_asked, written);
+        $display("FIGURE copy_cells_missing %0d", missing);
         if (figure < 3000) fail($sformatf("%0d original cells per 1000 cycles, below 3000", figure));
         if (u_model.flagged_total != 0) fail($sformatf("%0d truncated chains", u_model.flagged_total));
         if (u_model.header_stages() != 6) fail("header bus is not six stages");
         if (u_model.read_latency < 0 || u_model.read_latency > 7) fail("egress read latency above 7 cycles");
+        if (missing != 0) fail($sformatf("%0d of %0d copy cells asked for were not written", missing, copy_cells_asked));
       end
       "buffer_full": begin
         sum = 0;
@@ -1259,6 +1300,7 @@ module imc_tb;
       cell_queue[p].delete();
     end
     set_generator(1, 8, 0, 0, 0);
+    clear_copy_count();
     w0 = 0;
     w1 = 1;
     recovered = 0;

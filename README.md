@@ -116,6 +116,7 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make check-abutment` | nets between partition pins that the top leaves without a wire, whose pins must meet on one layer; since the top's final stages wire each abutted net (`flow/imc_top/abutment_wires.tcl`), it finds none on a finished top |
 | `make checks-bad` | each target check on its bad input in `tests/cases/`, which it must reject |
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation of the top in Icarus Verilog 13, and the planted faults that it must reject (outside CI) |
+| `make workload-seeds` | `test=workload` of the top bench on seeds 1 to 9, two at a time and outside sign-off, with each seed's figures; fails when a seed misses a goal of the sustained run (`WORKLOAD_SEEDS`, `WORKLOAD_JOBS` and `WORKLOAD_OUT` narrow it, results in `build/workload_seeds`) |
 | `make scan-shift`, `make scan-shift-bad` | traces every scan chain in the latest stitched netlist of each level and shifts a pattern through it in Verilator, with the length and result of each chain. The bad target leaves one SI of a BNK chain open in a copy of the netlist, which must be rejected (outside CI, results in `build/scan`) |
 | `make flat-timing` | flat timing of the top with the partitions' final netlists and parasitics, modes func and shift at SS (setup) and FF (hold), two sessions at a time; reports in `build/flat_timing/` |
 | `make flat-timing-bad` | a flat timing run without the parasitics of `u_bnk2`, which the check must reject |
