@@ -152,8 +152,14 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
      - Found by the bank pipeline model: a stale or double free of an index that the counter or the free list hands out while the free travels from the egress pins to the allocated-bit check finds the bit set and is taken, so the index has two owners.
        The interface's row that a free and an allocation cannot meet does not hold for a bad free.
      - moderate
-     - None yet; the specification must state the outcome (for example, check the bit before the hand-out of the same cycle) before the design and the bench follow it.
-     - Open; ``test=frees`` sweeps a stale free of BNK 0 cell 5 over the cycles around its first hand-out after reset and checks the outcome that was measured, which the interface records as open
+     - The outcome is stated (Free lists, and CARNAC-IMC interface, Requests that meet).
+       A free is checked against the allocated bit as it stands at the start of the check cycle.
+       A free that finds the bit clear is dropped and counted and changes no bit, so a hand-out of its index in that cycle still sets the bit, and only a taken free clears one.
+       A free that reaches the check after the index has left the free list again is taken, and egress must never send one.
+     - ``test=frees`` sweeps a stale free of BNK 0 cell 5 over the cycles around its first hand-out after reset.
+       At commit 5a98693 the free at E5+6 was dropped but cleared the bit, so the owner's own free was dropped as well and the cell was lost.
+       With the fix the frees at E5+0 to E5+6 are dropped and those at E5+7 to E5+15 taken, and no offset loses the cell.
+       Murphi bank pipeline model (a double or stale free is dropped, exactly one owner), assertion that a hand-out never takes an allocated index
    * - P3
      - Found by the pointer life model: if an exchange may take the pointer of a copy that is inside a packet but not writing in that cycle, the copy's written cell links to a pointer it no longer holds.
      - serious

@@ -235,7 +235,7 @@ Pointer caches
 
 SCH keeps a cache of free pointers for every bank, 16 in all.
 A cache asks its BNK for one pointer by a one-cycle pulse on ``fp_req`` and counts the pointers that it has asked for and not received, so that it never overflows.
-BNK sends up to two pointers per cycle on ``fp_valid`` and ``fp_addr``, at most one of each bank.
+BNK sends up to two pointers per cycle on ``fp_valid`` and ``fp_addr``, at most one of each bank, chosen among the banks that are ready from a start that rotates every cycle (Free lists).
 A pointer enters its cache at the edge after it arrives in SCH's pointer register and can be popped from the next round on.
 Each cache keeps the parity of every index it holds, so that the parity of a next pointer is known before the round.
 The bank table also records whether the cache will hold two or more pointers in the next round, which with two credits makes the bank spare.
@@ -276,6 +276,14 @@ The allocated bit of a freed cell is checked and cleared in the cycle after the 
 A word is never read in the cycle it is written, so a read that would meet a write waits one cycle.
 After reset a counter hands out the bank's indices in order, starting after the indices held as reset values, and the FIFO is used once the counter has handed out every index.
 The FIFO has 512 slots, more than the 256 cells of a bank, so it never overflows.
+
+A bank can hand out an index while its counter is active, or while its head word is loaded and the FIFO holds an index.
+It is ready when it can hand out and a request is queued for it or arrives from the BNK's input register in that cycle.
+The pointer choice grants the first two ready banks from a start that rotates by one bank every cycle, and a granted bank hands out its index in the same cycle.
+Whether a bank can hand out, and whether requests stay queued for it, are registered at every edge from the values that its counter, FIFO pointers and request queue take at that edge.
+Each is prepared from the bank's own state for a grant and for none, and the grant selects one.
+The choice thus sees two registers and the request register of each bank, and no bank's counter or FIFO pointers reach another bank's grant across the BNK.
+A hand-out falls in the same cycle as with ready decoded from that state.
 
 Each BNK keeps one allocated bit per cell.
 The bit is set when the index leaves the free list (to SCH's cache, or as a reset value) and cleared by a free.

@@ -35,9 +35,10 @@ module imc_bnk_free_list
 
   assign allocated = allocated_bits[free_index];
 
-  // clearing a clear bit changes nothing, so the clear does not wait for the lookup
+  // only a taken free clears its bit, so that a dropped free cannot undo a hand-out of its
+  // index in the same cycle
   assign set_mask = {CELLS_PER_BANK{grant}} & (CELLS_PER_BANK'(1) << pop_index);
-  assign clear_mask = {CELLS_PER_BANK{free_hit}} & (CELLS_PER_BANK'(1) << free_index);
+  assign clear_mask = {CELLS_PER_BANK{free_hit & allocated}} & (CELLS_PER_BANK'(1) << free_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,10 +172,12 @@ module imc_bnk_free_list
 
   // hand-out
   logic                 available;
+  logic                 available_q;
   logic [PENDING_W-1:0] pending;
+  logic                 waiting_q;
 
   assign available = counter_active | (head_loaded & (head != tail));
-  assign ready = available & ((pending != '0) | request);
+  assign ready = available_q & (waiting_q | request);
   assign pop_index = counter_active ? counter[INDEX_W-1:0] : head_word[head[LANE_W-1:0]*INDEX_W +: INDEX_W];
 
   always_ff @(posedge clk) begin
@@ -183,6 +186,37 @@ module imc_bnk_free_list
     end
     else begin
       pending <= pending + PENDING_W'(request) - PENDING_W'(grant);
+    end
+  end
+
+  // ready crosses the BNK to the other banks' grants, so availability and queued requests are
+  // registered from their next-state values, with the grant as the last select
+  logic [SLOT_W-1:0] tail_next;
+  logic              fifo_hold;
+  logic              fifo_take;
+  logic              available_hold;
+  logic              available_take;
+  logic              waiting_hold;
+  logic              waiting_take;
+
+  assign tail_next = tail + SLOT_W'(write_valid);
+  assign fifo_hold = (head_loaded | head_loading) & (head != tail_next);
+  assign fifo_take = (head_loading | (head_loaded & ~&head[LANE_W-1:0])) & (head + 1'b1 != tail_next);
+
+  assign available_hold = counter_active | fifo_hold;
+  assign available_take = counter_active ? (~&counter[INDEX_W-1:0] | fifo_hold) : fifo_take;
+
+  assign waiting_hold = (pending != '0) | request;
+  assign waiting_take = request ? (pending != '0) : (pending > PENDING_W'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available_q <= 1'b1;
+      waiting_q <= 1'b0;
+    end
+    else begin
+      available_q <= grant ? available_take : available_hold;
+      waiting_q <= grant ? waiting_take : waiting_hold;
     end
   end
 
@@ -198,5 +232,7 @@ module imc_bnk_free_list
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(grant && !ready));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(grant && allocated_bits[pop_index]));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(request && !grant && &pending));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) available_q == available);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) waiting_q == (pending != '0));
 
 endmodule
