@@ -28,6 +28,13 @@ foreach corner {slow fast} {
     lappend ports [clock_arrival [clock_pin $inst] $corner]
   }
   set port_mean [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
+  set bins {}
+  foreach arrival $flops {
+    dict incr bins [expr {int(floor($arrival / 10.0)) * 10}]
+  }
+  foreach bin [lsort -integer [dict keys $bins]] {
+    puts $report [format "%s: flops at %d to %d ps: %d" $corner $bin [expr {$bin + 10}] [dict get $bins $bin]]
+  }
   puts $report [format "%s: %d flops, insertion %.1f ps mean, %.1f to %.1f" $corner [llength $flops] \
     $mean [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
   puts $report [format "%s: %d port registers, %.1f ps mean, %+.1f to %+.1f from their mean" $corner [llength $ports] \
@@ -55,11 +62,26 @@ foreach corner {slow fast} {
     dict lappend branches [clock_branch [[$inst findITerm CLK] getNet]] \
       [clock_arrival [clock_pin $inst] $corner]
   }
+  set ungated_mean $mean
+  if {[dict exists $branches root]} {
+    set root [dict get $branches root]
+    set ungated_mean [expr {[tcl::mathop::+ {*}$root] / [llength $root]}]
+  }
+  set worst_branch ""
+  set worst_offset 0.0
   dict for {branch arrivals} $branches {
     set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts $report [format "%s: branch %s, %d flops, %.1f ps mean (%+.1f from all flops), %.1f to %.1f" \
       $corner $branch [llength $arrivals] $branch_mean [expr {$branch_mean - $mean}] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    if {$branch ne "root" && abs($branch_mean - $ungated_mean) >= abs($worst_offset)} {
+      set worst_branch $branch
+      set worst_offset [expr {$branch_mean - $ungated_mean}]
+    }
+  }
+  if {$worst_branch ne ""} {
+    puts $report [format "%s: worst gated branch %s, %+.1f ps from the ungated mean %.1f ps" \
+      $corner $worst_branch $worst_offset $ungated_mean]
   }
 }
 
@@ -74,7 +96,14 @@ foreach inst [$block getInsts] {
     incr delay_cells
   }
 }
-puts $report "hold buffers $hold, of which delay cells $delay_cells"
+set cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    incr cells
+  }
+}
+puts $report [format "hold buffers %d, of which delay cells %d, %.1f%% of %d cells" \
+  $hold $delay_cells [expr {100.0 * $hold / $cells}] $cells]
 sta::with_output_to_variable slacks {
   report_checks -path_delay max -corner slow -format slack_only -digits 1
   report_tns -digits 1
