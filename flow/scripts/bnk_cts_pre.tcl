@@ -17,3 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 940 "[llength $::bnk_memory_clock_pins] memory clock pins left out of the tree"
+
+if {$::env(CLOCK_GATE_GROUP_SPAN) > 0} {
+  source $::env(FLOW_SCRIPTS)/clock_gate_groups.tcl
+}
