@@ -4,6 +4,8 @@ repair_clock_nets -max_wire_length 60
 detailed_placement
 global_connect
 
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(LEVEL_CONSTRAINTS)

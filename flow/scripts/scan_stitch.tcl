@@ -28,23 +28,6 @@ source [file join $::env(FLOW_SCRIPTS) scan_util.tcl]
 # it steps between branches once per branch.
 set by_branch [expr {[info exists ::env(SCAN_ORDER_BY_BRANCH)] && $::env(SCAN_ORDER_BY_BRANCH)}]
 
-proc branch_order {order} {
-  set branches {}
-  foreach inst $order {
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      utl::error FLW 935 "[$inst getName] has no clock net"
-    }
-    dict lappend branches [$net getName] $inst
-  }
-  set ordered {}
-  dict for {name members} $branches {
-    lappend ordered {*}$members
-  }
-  utl::info FLW 936 "[dict size $branches] clock branches in a chain of [llength $order] flops"
-  return $ordered
-}
-
 # a port buffer goes inside the core next to its pin
 proc place_at_pin {inst bterm} {
   set core [[ord::get_db_block] getCoreArea]

@@ -26,6 +26,25 @@ proc output_net {inst pin} {
   return $net
 }
 
+# flops grouped by their clock net, the groups in the order in which
+# the given order first meets them
+proc branch_order {order} {
+  set branches {}
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 935 "[$inst getName] has no clock net"
+    }
+    dict lappend branches [$net getName] $inst
+  }
+  set ordered {}
+  dict for {name members} $branches {
+    lappend ordered {*}$members
+  }
+  utl::info FLW 936 "[dict size $branches] clock branches in a chain of [llength $order] flops"
+  return $ordered
+}
+
 # serpentine order in bands of band_height, upward or downward
 proc serpentine {members direction band_height} {
   set keyed {}
