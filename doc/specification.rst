@@ -416,12 +416,47 @@ Mode ``func`` times both clocks at these periods.
 Mode ``shift`` times every clock at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 Uncertainty is 28 ps for setup and 8 ps for hold.
 Corners are SS (setup), FF (hold) and TT (power), with 5% OCV and a 10% derate on the SRAMs, which have only a typical view.
-The BNK's SRAM clock pins are driven about 60 ps ahead of its flops, which covers most of the SRAMs' 50 ps hold time and adds to their read path.
 
 Each partition builds its own tree from its ``clk`` pin, and its timing views carry the mean clock latency of its registers at each corner.
 The top builds a tree for its own registers only, then drives each partition's ``clk`` pin from the port through a buffered branch of its own.
 The branches are timed so that every partition's registers are clocked with the top's at SS: the top's registers are delayed at the root until they are no earlier than the latest partition, and each branch takes delay buffers until its partition catches up.
 Port budgets of every level count from the mean clock arrival at its own registers, so partitions and top that are clocked together see each other's budgets as written.
+
+Clock trees
+^^^^^^^^^^^
+
+Each level's tree is planned from its registers and gates and measured with the project's clock report (``4_clock.rpt`` of each level's tree stage).
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - register insertion at SS, spread across a level
+     - about 50 ps
+   * - port register insertion at SS, spread
+     - within the sign-off's port-register skew limit (47.15 ps)
+   * - BNK flop insertion at SS
+     - near 300 ps
+   * - gated branch mean against the ungated mean
+     - within about 25 ps, by the tree itself
+   * - BNK memory clock lead at FF
+     - 55 ps, met within about 15 ps at every memory
+   * - hold buffers after the tree
+     - under 5% of the level's cells
+   * - partition mean register arrival at the top
+     - one common arrival within about 10 ps, with the top's port registers
+
+Synthesis gives each enable one clock gate, wherever its registers are placed.
+A BNK staging entry's 296 registers lie bit by bit between the write ports, the bank's SRAMs and the read port, so they spread over the whole block and their gate drives a net across it.
+
+Scan chains are stitched by location after global placement and ordered again after the tree, so that the flops of one clock leaf follow each other in a chain.
+A scan input then sees the skew between two leaves only where its chain moves from one leaf to the next.
+
+The memories' lead is stated at FF, where their hold binds.
+An SRAM input launched by a flop must hold for the SRAM's hold time after the SRAM's clock edge, so the lead must cover the hold time with its 10% derate (55 ps), the hold uncertainty (8 ps), OCV on the branches below the point where the memory branch leaves the tree (about 6 ps for two branches of 60 ps at FF) and the launching flops' early spread (about 15 ps at FF), less the flops' clock-to-output (26 ps for SDFHx1 at FF with its early derate) and the wire (about 2 ps).
+That gives 56 ps, and the lead is built at 55 ps at FF.
+The lead is buffer delay, so at SS it is about twice as large, which the SRAMs' input paths must allow for in setup while their read paths gain it.
 
 Full scan uses 24 chains: four in each BNK, four in SCH, three for the top's ``clk`` flops and one for its ``reg_clk`` flops.
 Scan ports stand in the RTL of every level, with outputs tied low until scan is stitched after placement.

@@ -41,12 +41,19 @@ export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bnk_place_pre.tcl
 
 # clock tree: flops only, on a BUFx12 tree, with the memories hung back on
-# a branch of their own that leads the flops by BNK_MEMORY_CLOCK_LEAD ps
+# a branch of their own that leads the flops by BNK_MEMORY_CLOCK_LEAD ps at
+# the corner where the SRAMs' hold binds (specification, Clock trees)
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/bnk_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/bnk_cts_post.tcl
 export BNK_MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export BNK_MEMORY_CLOCK_LEAD = 60
+export BNK_MEMORY_CLOCK_CORNER = fast
+export BNK_MEMORY_CLOCK_LEAD = 55
+
+# gate copies for physical register groups (clock_gate_groups.tcl) are left
+# out: the enables then crossed the block and missed setup by 257 ps
+# (runs/bnk_clock_tree.rst)
+export CLOCK_GATE_GROUP_SPAN = 0
 
 # port budgets follow the tree, so repair waits for the constraints to be
 # read again in POST_CTS_TCL, where SDC_FILE is no longer set

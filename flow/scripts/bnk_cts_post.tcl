@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set branch_master [[ord::get_db] findMaster $::env(BNK_MEMORY_CLOCK_BUFFER)]
 set memory_lead [expr {$::env(BNK_MEMORY_CLOCK_LEAD) * 1e-12}]
+set lead_corner $::env(BNK_MEMORY_CLOCK_CORNER)
 
 # latency of a clock pin's rising edge at one corner, in seconds
 proc bnk_arrival {pin corner} {
@@ -52,10 +53,10 @@ repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set flop_pins [bnk_flop_clock_pins]
-set flop_latency [bnk_mean [bnk_latencies $flop_pins slow]]
+set flop_latency [bnk_mean [bnk_latencies $flop_pins $lead_corner]]
 set target [expr {$flop_latency - $memory_lead}]
 
-# buffers of the ungated tree, with the slow arrival at each output
+# buffers of the ungated tree, with the arrival at each output at the lead's corner
 set tree {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets] > 0} {
@@ -68,19 +69,22 @@ while {[llength $nets] > 0} {
     if {[$output getNet] eq "NULL"} continue
     lassign [$inst getLocation] x y
     sta::worst_slack_cmd max
-    set arrival [bnk_arrival [sta::find_pin "[$inst getName]/Y"] slow]
+    set arrival [bnk_arrival [sta::find_pin "[$inst getName]/Y"] $lead_corner]
     lappend tree [list [$output getNet] $x $y $arrival]
     lappend nets [$output getNet]
   }
 }
-utl::info FLW 942 [format "flop latency %.1f ps at slow, branch target %.1f ps, %d tree buffers" \
-  [expr {$flop_latency * 1e12}] [expr {$target * 1e12}] [llength $tree]]
+utl::info FLW 942 [format "flop latency %.1f ps at %s, branch target %.1f ps, %d tree buffers" \
+  [expr {$flop_latency * 1e12}] $lead_corner [expr {$target * 1e12}] [llength $tree]]
 
 # each memory gets a buffer of its own on a nearby tree net whose arrival,
 # plus the buffer, comes nearest the target. Nearby nets keep the branch as
 # short as the tree's own, so that the lead scales with the tree between
 # corners. The buffer stands beside the net's driver.
-set ::bnk_branch [dict create buffer_delay 45e-12 wire_delay 0.5e-12 reach 60.0 target $target dbu $dbu]
+# first estimates of a branch buffer and its wire, in s and s/um, at each corner
+set branch_delays {slow {45e-12 0.5e-12} fast {25e-12 0.3e-12}}
+lassign [dict get $branch_delays $lead_corner] buffer_delay wire_delay
+set ::bnk_branch [dict create buffer_delay $buffer_delay wire_delay $wire_delay reach 60.0 target $target dbu $dbu]
 set memories {}
 foreach entry $::bnk_memory_clock_pins {
   lassign $entry inst_name pin_name
@@ -169,7 +173,7 @@ for {set round 0} {$round < 5} {incr round} {
   dict for {inst_name branch} $branches {
     set current [dict get $branch current]
     if {$current eq ""} continue
-    set arrival [bnk_arrival [sta::find_pin "$inst_name/[dict get $branch pin]"] slow]
+    set arrival [bnk_arrival [sta::find_pin "$inst_name/[dict get $branch pin]"] $lead_corner]
     set error [expr {$arrival - $target}]
     set worst [expr {max($worst, abs($error))}]
     if {abs($error) < [dict get $branch best_error]} {
@@ -204,7 +208,7 @@ foreach size {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
   sta::worst_slack_cmd max
   dict for {inst_name branch} $branches {
     if {[dict get $branch best_error] < 8e-12} continue
-    set arrival [bnk_arrival [sta::find_pin "$inst_name/[dict get $branch pin]"] slow]
+    set arrival [bnk_arrival [sta::find_pin "$inst_name/[dict get $branch pin]"] $lead_corner]
     if {abs($arrival - $target) < [dict get $branch best_error]} {
       dict set branches $inst_name best_error [expr {abs($arrival - $target)}]
       dict set branches $inst_name size $size
@@ -219,6 +223,8 @@ dict for {inst_name branch} $branches {
 utl::info FLW 944 [format "memory clock branches sized: worst error %.1f ps" [expr {$worst * 1e12}]]
 global_connect
 detailed_placement
+
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
