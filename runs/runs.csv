@@ -42,6 +42,6 @@ flat-16,whole,7dc9177,flat timing mode shift at SS after rst_n took the test inp
 bnk-flow-11,imc_bnk,6ce63df,from synthesis with header pins clear of the M6 straps and the channel blockages; ECO and route again,-164.3,-7335,,0,0,,,top_signoff_names.rst
 ir-centred-1,imc_top,7dc9177,drop analysis alone on top-flow-13b with the bump rows centred (scratch; VDD 3.94%; VSS 3.52%),,,,,,,,top_signoff_names.rst
 bnk-tree-12,imc_bnk,5a98693,tree stage on bnk-flow-11's placement rebuilt (reference; insertion 492.3 ps; 7684 hold buffers),-93.0,-15840,9.6,,,,39405,bnk_clock_tree.rst
-bnk-tree-12a,imc_bnk,fc5052c,tree stage with gate copies for register groups of 120 um (trial; enables missed),-257.4,-41223,-3.8,,,,39253,bnk_clock_tree.rst
+bnk-tree-12a,imc_bnk,64250d2,tree stage with gate copies for register groups of 120 um (CLOCK_GATE_GROUP_SPAN=120; trial; enables missed),-257.4,-41223,-3.8,,,,39253,bnk_clock_tree.rst
 bnk-tree-12b,imc_bnk,64250d2,tree stage with scan chains in leaf order and the memory lead at FF (4706 hold buffers),-59.6,-5048,17.7,,,,36407,bnk_clock_tree.rst
 bnk-tree-12c,imc_bnk,64250d2,tree stage with gate copies for register groups of 250 um and leaf order (trial),-177.8,-1552,15.9,,,,37448,bnk_clock_tree.rst
