@@ -146,8 +146,14 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
      - A copy takes a bank only when, after every pick of the round, another bank of its BNK can still serve an original, so it no longer needs two credits in one bank.
        Any mover may exchange with an idle copy.
        Moves and exchanges first displace a quiet chain, whose port starts none of its packets in the next two rounds, then a calm one, which starts none in the next round, and a mover that does not continue its packet displaces only these (Dual-write scheduler).
-     - ``test=workload`` (0 conflict truncations, 0 copies not started, 3,000 original cells per 1000 cycles), ``test=line_rate``, assertion ``copy_leaves_original_bank``.
-       With seeds 2 to 9 the workload still loses up to two copies in a run, and no original.
+       With that rule ``test=workload`` at commit 5a98693 still lost one copy with seed 4, one with seed 6 and two each with seeds 7 and 8.
+       Every loss began with a running copy that shared its BNK with a writing original and found at most three credits on banks that could serve (BNK 3 at 0, 0, 1, 1 in seed 4, BNK 1 at 0, 0, 1, 1 in seed 6), so the copy rule gave it no bank behind the original's pick.
+       Three of these copies were cut, because no slot was open and every other copy was inside a packet.
+       The other three took over an idle copy whose port had a mirrored first cell in SCH's edge register, and that copy then had no pointer for it.
+       SCH's edge register on ``crd_return`` was removed, so a returned credit reaches the bank tables one edge sooner and the credit loop is one round shorter (Staging credits, Timing budgets).
+     - ``test=workload`` (0 conflict truncations, 0 copies not started, 3,000 original cells per 1000 cycles), ``test=line_rate``, assertion ``copy_leaves_original_bank``, bank pipeline model.
+       ``test=workload`` with seeds 1 to 9, run beside the bench, loses no copy and no original.
+       Over seeds 1 to 60 the workload lost 48 copies in 34 runs before the change and dropped six original packets in four runs (seeds 10, 29, 33 and 47), and loses none after it.
    * - P2
      - Found by the bank pipeline model: a stale or double free of an index that the counter or the free list hands out while the free travels from the egress pins to the allocated-bit check finds the bit set and is taken, so the index has two owners.
        The interface's row that a free and an allocation cannot meet does not hold for a bad free.

@@ -17,8 +17,8 @@ Fields that a state does not use are undefined, so that states differing only in
      - time
    * - ``bank_pipeline``
      - one bank, 3 cells, ``WR_STAGE_DEPTH`` 3
-     - 1,720,967
-     - 90 s
+     - 1,311,126
+     - 78 s
    * - ``pointer_life``
      - 2 BNKs of 2 banks of 2 cells, 2 ports, ``WR_STAGE_DEPTH`` 2
      - 898,097
@@ -83,7 +83,7 @@ The model leaves out the following.
 Bank pipeline
 -------------
 
-The model holds one bank and its path to SCH: SCH's credit register and credit count, the chain that holds a pointer in the bank, the pointer cache, both edge registers of the write, request and pointer links, the BNK's read and free input registers, the staging FIFO, the SRAM, the BNK's credit register, the free-list words, the allocated bits, the request queue and the reset counter.
+The model holds one bank and its path to SCH: SCH's credit count, which a returned credit reaches straight from the BNK's credit register, the chain that holds a pointer in the bank, the pointer cache, both edge registers of the write, request and pointer links, the BNK's read and free input registers, the staging FIFO, the SRAM, the BNK's credit register, the free-list words, the allocated bits, the request queue and the reset counter.
 In every cycle SCH can write the chain's cell and preallocate its next pointer, and egress can start a read of a delivered cell and free a delivered cell or send a double or stale free.
 Data is one bit wide and changes at every write of a cell, which is enough to tell the last write from an older one.
 
@@ -100,7 +100,7 @@ Data is one bit wide and changes at every write of a cell, which is enough to te
      - invariant
    * - the allocated bits match the free list
      - invariant
-   * - staging never overflows, and credits are conserved through both credit registers
+   * - staging never overflows, and credits are conserved through the BNK's credit register
      - assertion and invariant
    * - pointer requests are counted, and the cache never overflows
      - invariant and assertion

@@ -149,7 +149,7 @@ That bank is either a serving bank that no slot of the BNK picks in the round, o
 The other slot's held bank counts, because the original there can take that bank again when it writes.
 Within its BNK a chain takes the serving bank with the most credits (the lower bank number on a tie) and pops one pointer of that bank's cache.
 
-The round reads registered bank tables only.
+The round reads registered bank tables only, which count every credit that arrived at SCH's ``crd_return`` pins before the round's cycle (Staging credits).
 For every BNK and either kind of chain they hold the best serving bank, the best with any one bank left out, and the best after the best bank of either kind has been taken, each with a flag that such a bank exists.
 From these every slot has three candidate banks before the round starts: one for when the BNK's other slot keeps its pointer, which leaves out that slot's bank, one for when this slot picks first, and one for when the other slot picks first, which leaves out the other slot's best bank.
 The candidates of a copy follow from the number of serving banks in its BNK:
@@ -217,17 +217,18 @@ Staging credits
 
 Every bank has ``WR_STAGE_DEPTH`` staging credits, counted in SCH.
 A preallocation takes one credit of the chosen bank.
-BNK returns the credit when the write at that pointer reaches its SRAM, through the BNK's credit register and SCH's credit register.
-A returned credit is added to the bank table at the edge after it arrives in SCH's credit register, and is usable by the round from then on.
-The cycle lets the credit levels and the best banks of every BNK stand in registers at the start of each round, which the round needs to fit the 943 ps period.
-A credit is therefore away from SCH's decision to its return: SCH output register, BNK input register, SRAM write or staging, BNK credit register, SCH credit register, SCH bank table.
-For a direct write the credit is usable again five rounds after the round that writes the cell, and later while egress reads the bank.
+BNK returns the credit through its credit register when the write at that pointer reaches its SRAM.
+SCH's ``crd_return`` inputs have no edge register, so a returned credit is added to the bank table at the edge that ends the cycle in which it arrives, and is usable by the round from then on.
+The bank table holds the credit levels and the best banks of every BNK in registers at the start of each round, which the round needs to fit the 943 ps period.
+A credit is therefore away from SCH's decision to its return: SCH output register, BNK input register, SRAM write or staging, BNK credit register, SCH bank table.
+For a direct write the credit is usable again four rounds after the round that writes the cell, and later while egress reads the bank.
 Because every write holds a credit from its preallocation until its SRAM write, a bank's staging FIFO can never overflow.
 
-The preallocation comes at least one round before the write, so a slot that writes in every cycle keeps six credits away, and the two slots of a BNK twelve.
+The preallocation comes at least one round before the write, so a slot that writes in every cycle keeps five credits away, and the two slots of a BNK ten.
 ``WR_STAGE_DEPTH`` is 3, which gives 12 credits for each BNK.
-In the sustained run every port writes in three cycles of four, so an original and a running copy in one BNK keep about nine credits away and leave about three, spread over four banks.
+In the sustained run every port writes in three cycles of four, so an original and a running copy in one BNK keep about eight credits away and leave about four, spread over four banks.
 Two credits in one bank outside the other slot's bank are then rare, which is why the copy rule counts serving banks across the BNK instead (Dual-write scheduler).
+An edge register on ``crd_return`` would add a round to the loop and leave about three credits, with which the copy rule refuses a running copy often enough to lose copies in the sustained run.
 A depth of 2 (8 credits) does not cover the loop.
 
 Pointer caches
@@ -293,7 +294,7 @@ Top
 ---
 
 The top registers its ports at the die edge, except ``dsc_ready``.
-Every partition port except the header bus is registered at the partition's edge as well.
+Every partition port except the header bus and SCH's ``crd_return`` inputs is registered at the partition's edge as well.
 
 Egress read pipeline
 ^^^^^^^^^^^^^^^^^^^^
@@ -796,9 +797,10 @@ Inside a partition the current of a cell runs at most 4 um along a rail to an M5
 Timing budgets
 --------------
 
-Every partition port except the header bus is registered at the partition edge, so a path between two levels runs from one edge register to another.
+Every partition port except the header bus and SCH's ``crd_return`` inputs is registered at the partition edge, so a path between two levels runs from one edge register to another.
 Such a path has 943 - 28 = 915 ps at the SS corner, with the derates applied.
 A budget is the delay allowed outside the partition, as an input or output delay on its port, and the partition keeps 915 ps less that budget for its own part.
+The ``crd_return`` inputs feed SCH's bank tables directly (Staging credits), so their paths end in the bank table registers and must fit SCH's inside part of the budget of their port group.
 Minimum delays outside are 0 ps in the initial set, so each partition meets hold at its ports on its own.
 
 Partition budgets

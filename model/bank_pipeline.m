@@ -37,9 +37,8 @@ type
   end;
 
 var
-  -- SCH: credit counter, credit register, chain pointer, pointer cache
+  -- SCH: credit counter, chain pointer, pointer cache
   credit: credit_t;
-  credit_in: boolean;
   holder: pointer_r;
   cache_count: 0..CACHE_DEPTH;
   cache: array[0..CACHE_DEPTH-1] of index_t;
@@ -139,7 +138,6 @@ end;
 startstate "reset"
 begin
   credit := WR_STAGE_DEPTH - 1;
-  credit_in := false;
   holder.valid := true;
   holder.index := 0;
   undefine cache;
@@ -245,11 +243,10 @@ ruleset write: boolean; preallocate: boolean; read: 0..NO_READ; free: 0..NO_FREE
       end;
     end;
 
-    -- credit return: BNK register, SCH register, then the bank table
-    if credit_in then
+    -- credit return: BNK register, then the bank table
+    if credit_out then
       credit := credit + 1;
     end;
-    credit_in := credit_out;
     credit_out := sram_write;
 
     -- free list write, through the word mask, a cycle after the check
@@ -422,7 +419,7 @@ invariant "allocated bits match the free list"
   forall i: index_t do allocated[i] != is_free(i) endforall;
 
 invariant "staging credits are conserved"
-  credit + (credit_in ? 1 : 0) + (credit_out ? 1 : 0) + (holder.valid ? 1 : 0)
+  credit + (credit_out ? 1 : 0) + (holder.valid ? 1 : 0)
     + (write_out.valid ? 1 : 0) + (write_in.valid ? 1 : 0) + stage_count
   = WR_STAGE_DEPTH;
 

@@ -623,6 +623,34 @@ module imc_sch_tb;
     run_cycles(20);
   endtask
 
+  // ports 0 and 3 send a one-cell packet in every cycle, so slots 0 and 6 are open in every round and
+  // neither is calm. The original of port 2 runs out of pointers in BNK 2 and must take the open slot
+  // whose BNK has the higher free level
+  task automatic run_open();
+    int from;
+    int start;
+    for (int k = 0; k < BNKS; k++) begin
+      level[k] = (k == 0) ? 7 : 2;
+      for (int b = 0; b < BANKS; b++) supply[k][b] = (k != 2);
+    end
+    reset_block();
+    flood_session = 0;
+    flood[0] = 1;
+    flood[3] = 1;
+    run_cycles(10);
+
+    from = writes_of[2];
+    push_packet(2, 120, 0, 0);
+    start = cycle;
+    while ((writes_of[2] == from || last_slot[2] == 4) && cycle - start < 200) @(negedge clk);
+    if (last_slot[2] != 0) fail($sformatf("the original of port 2 left slot 4 for slot %0d, not for open slot 0", last_slot[2]));
+    if (writes_of[2] - from < 8) fail($sformatf("the original of port 2 left BNK 2 after %0d cells", writes_of[2] - from));
+    flood[0] = 0;
+    flood[3] = 0;
+    wait_queues_empty(400);
+    run_cycles(20);
+  endtask
+
   // the originals of ports 0 and 2 share BNK 2, which gets one pointer at a time, and neither port is
   // ever calm: a mover that does not continue displaces only a calm chain, so neither changes slot
   task automatic run_shared();
@@ -771,6 +799,7 @@ module imc_sch_tb;
       "moves": run_moves();
       "shared": run_shared();
       "ranks": run_ranks();
+      "open": run_open();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -159,7 +159,6 @@ module imc_sch
   logic [BNKS*2-1:0]        fp_valid_q;
   logic [BNKS*2*ADDR_W-1:0] fp_addr_q;
   logic [BNKS*LEVEL_W-1:0]  fp_level_q;
-  logic [BNKS*BANKS-1:0]    crd_return_q;
 
   assign fp_valid_in = {b3_fp_valid, b2_fp_valid, b1_fp_valid, b0_fp_valid};
   assign fp_addr_in = {b3_fp_addr, b2_fp_addr, b1_fp_addr, b0_fp_addr};
@@ -199,7 +198,6 @@ module imc_sch
       fp_valid_q <= '0;
       fp_addr_q <= '0;
       fp_level_q <= '0;
-      crd_return_q <= '0;
       dsc_credit_q <= '0;
       rb_valid_q <= 1'b0;
       rb_we_q <= 1'b0;
@@ -209,7 +207,6 @@ module imc_sch
       fp_valid_q <= fp_valid_in;
       fp_addr_q <= fp_addr_in;
       fp_level_q <= fp_level_in;
-      crd_return_q <= crd_return_in;
       dsc_credit_q <= dsc_credit;
       rb_valid_q <= rb_valid;
       rb_we_q <= rb_we;
@@ -238,6 +235,8 @@ module imc_sch
   );
 
   // credits and pointer caches
+  // credit returns skip the edge registers to take a round off the credit loop, so their paths run
+  // from the pins into the bank tables
   logic [15:0]           take;
   logic [47:0]           credit;
   logic [47:0]           table_credit;
@@ -256,7 +255,7 @@ module imc_sch
       ) u_bank (
         .clk          (clk),
         .rst_n        (rst_q),
-        .crd_return   (crd_return_q[4*k + b]),
+        .crd_return   (crd_return_in[4*k + b]),
         .fp_valid     (fp_valid_q[2*k +: 2]),
         .fp_addr      (fp_addr_q[2*ADDR_W*k +: 2*ADDR_W]),
         .take         (take[4*k + b]),

@@ -33,7 +33,7 @@ module imc_sch_bank
   localparam logic PLACE_PARITY = ^{2'(BNK), 2'(BANK)};
 
   // staging credits as a level code (000, 001, 011, 111)
-  // a returned credit is added one edge after SCH's credit register, so that the round reads registered tables only
+  // a returned credit joins the registered tables at the edge after it reaches the pin
   logic [2:0] credit_next;
 
   always_comb begin

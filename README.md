@@ -58,9 +58,9 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Flat timing misses setup on the outer write port into `u_bnk3` (-345.6 ps) and hold at FF inside the partitions (SCH -71.4 ps, BNK -28.9 ps); the revised budgets hold for the partitions' next build.
 - The memory clock branches of BNK miss their 60 ps lead by up to 44.5 ps (bnk-flow-11; 30.9 ps in bnk-flow-10), and each correction round moves away from the target.
 - Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
-- SCH: the sustained run writes every copy on its standard seed; on seeds 4, 6, 7 and 8 it still loses one or two copies (review row P1).
+- SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables. In a scratch run of the flow's synthesis step, timed at SS without wires, the worst of them (`b3_crd_return`) has 114 ps of slack, against 96 ps on the worst path before the change, and no placed or routed SCH has been timed with them yet.
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
-- Mutants at SCH: 28 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 23, and sign-off counts only the top bench at a release. The two survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
+- Mutants at SCH: 26 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 21, and sign-off counts only the top bench at a release. Two survivors are new since the credit loop lost a round (review row P1): `slot_quiet[6]` stuck at 1 in one displacement term of the mover in slot 4 (slot 6 against slot 1), and `spare_banks[1]` of BNK 3 stuck at 1 in the copy's first pick out of two banks. The top bench caught both before only through the copies they lost, and neither has a directed test yet (`test=open` checks the ranking of open slots but not that pair). The two older survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
 - Mutant survivors at the top: `u_alloc.slot_calm` stuck at 0 in the move choice and `u_pointer.rotate[1]` of a BNK stuck at 0 change only choices and refill timing, and the inverted `fill` compare of one pointer cache acts only on a push into a full cache, which the request count rules out.
 - The planted fault of review finding R16 (clock gate closed during reset) is caught only through the egress read-data registers, which the bench requires to read zero from E5 of a clk reset until the first read; the interface does not state that value yet. The gated registers in SCH reach no pin while their valid is low, so the reset term of their gates is not observed.
 - The top's scan scripts and the shared ones now take their common procedures from `flow/scripts/scan_util.tcl` (the same netlists as before on every level's databases, compared byte for byte); they keep apart where the top's differ (synchronizer flops kept plain, chains by clock). `bnk_cts_post.tcl` keeps its own clock-arrival procedure beside `flow/scripts/clock_util.tcl`, and the top's clock scripts repeat three small procedures (`trunk_arrival` and `balance_arrival`, the tree walk of `report_tree_top` and `clock_branch`, and a gate's register walk in `clock_report.tcl` and `clock_balance.tcl`), which `duplicates` lists; they stay as top-flow-13 ran them until the top's tree stage is run again.
