@@ -13,6 +13,8 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+source $::env(FLOW_SCRIPTS)/slack_util.tcl
+write_slack_table $::env(REPORTS_DIR)/5_1_grt_slack.csv
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

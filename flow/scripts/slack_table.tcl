@@ -1,6 +1,7 @@
 # worst setup and hold slack of every timing endpoint, with the parasitics
-# of one stage: placement or global route estimates, or extracted SPEF;
-# the tables of two stages are compared by scripts/slack_compare.py
+# of one stage: placement estimates or extracted SPEF. Guides read back
+# give no parasitics (GRT-0008), so the global route stage writes its own
+# table; scripts/slack_compare.py compares two tables
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SLACK_ODB)
@@ -17,10 +18,6 @@ switch $::env(SLACK_SOURCE) {
   placement {
     estimate_parasitics -placement
   }
-  global_route {
-    read_guides $::env(SLACK_GUIDES)
-    estimate_parasitics -global_routing
-  }
   spef {
     foreach corner {slow fast} {
       read_spef -corner $corner $::env(SLACK_SPEF)
@@ -31,16 +28,5 @@ switch $::env(SLACK_SOURCE) {
   }
 }
 
-set endpoints [concat [all_registers -data_pins] [all_outputs]]
-set table [open $::env(SLACK_TABLE) w]
-puts $table "endpoint,setup_ps,hold_ps"
-set written 0
-foreach pin $endpoints {
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  if {$setup eq "INF" && $hold eq "INF"} continue
-  puts $table [format "%s,%s,%s" [get_full_name $pin] $setup $hold]
-  incr written
-}
-close $table
-utl::info FLW 981 "$written endpoints written to $::env(SLACK_TABLE)"
+source $::env(FLOW_SCRIPTS)/slack_util.tcl
+write_slack_table $::env(SLACK_TABLE)
