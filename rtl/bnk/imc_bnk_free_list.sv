@@ -35,17 +35,18 @@ module imc_bnk_free_list
 
   assign allocated = allocated_bits[free_index];
 
-  // only a taken free clears its bit, so that a dropped free cannot undo a hand-out of its
-  // index in the same cycle
+  // a hand-out sets its bit even if a dropped free of the same index clears it in that cycle.
+  // The set wins rather than the clear waiting for the lookup, which pulled every clear enable
+  // onto the 256-way lookup and congested the placement.
   assign set_mask = {CELLS_PER_BANK{grant}} & (CELLS_PER_BANK'(1) << pop_index);
-  assign clear_mask = {CELLS_PER_BANK{free_hit & allocated}} & (CELLS_PER_BANK'(1) << free_index);
+  assign clear_mask = {CELLS_PER_BANK{free_hit}} & (CELLS_PER_BANK'(1) << free_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocated_bits <= RESET_ALLOCATED;
     end
     else begin
-      allocated_bits <= (allocated_bits | set_mask) & ~clear_mask;
+      allocated_bits <= set_mask | (allocated_bits & ~clear_mask);
     end
   end
 
