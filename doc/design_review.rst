@@ -27,7 +27,8 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
        The depth is chosen at first synthesis among those with which the sustained run and four originals at line rate show no truncation, and 3 is expected.
        A copy never takes a bank's last credit.
        Buffer full is declared only from free levels and empty caches, and the three end causes are counted apart (Chain ends).
-     - ``test=workload`` (3,000 original cells per 1000 cycles, no conflict truncation), ``test=line_rate``, planted fault ``r1_stage_depth``, Murphi bank pipeline model
+     - ``test=workload`` (3,000 original cells per 1000 cycles, no conflict truncation), ``test=line_rate``, planted fault ``r1_stage_depth``, Murphi bank pipeline model.
+       ``test=buffer_full`` first fills every cell, frees five cells of bank 3 and one of bank 2 in BNK 0, and checks the conflict and buffer-full counters apart for ends while the cache of bank 3 still holds a pointer and ends after all six cells are written.
    * - R2
      - With ``dsc_ready`` registered at the edge, a lane that sends one descriptor per cycle must pop before it sees ready.
        When ready falls, one descriptor is lost and its cells are never freed.
@@ -130,7 +131,8 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
        At 0.75 cells per cycle from each port that BNK fills in about 2,050 cycles of the sustained run while the others stay empty.
      - serious
      - The best slot lies in a BNK without another original, then in the BNK with the higher ``fp_level``, then in the one with more credits (Dual-write scheduler).
-     - ``test=workload``, 24,744 cycles, about twelve times the buffer's fill time
+     - ``test=workload``, 24,744 cycles, about twelve times the buffer's fill time.
+       ``test=stranded`` first runs the original of port 1 out of pointers twice after reset: it takes the pointer of the only quiet copy, its own, and then of the one quiet copy in a BNK without another original, ahead of quiet copies in BNKs with higher free levels.
    * - C3
      - The 631 partition nets of an outer BNK would have to leave SCH's north edge through the 12 um channel at its corner, which has about 437 M4 and M6 tracks.
      - serious

@@ -135,6 +135,11 @@ module imc_ref_model
   int live_idx [PTRS];
   logic [LINK_W-1:0] live_link [PTRS];
 
+  // ingress edge of the cell last read at each pointer, and the pointer of every original cell read,
+  // by ingress edge and port
+  int written_edge [PTRS];
+  int orig_cell_ptr [int];
+
   // read requests in flight
   int request_chain [BNKS][$];
   int request_index [BNKS][$];
@@ -271,10 +276,12 @@ module imc_ref_model
       live_chain[a] = -1;
       live_idx[a] = 0;
       live_link[a] = '0;
+      written_edge[a] = -1;
       last_taken_free[a] = -1000;
       free_meets_hand_out[a] = 0;
     end
     for (int s = 0; s < SESSIONS; s++) session_table[s] = '0;
+    orig_cell_ptr.delete();
   endfunction
 
   function automatic void start_reset();
@@ -670,6 +677,10 @@ module imc_ref_model
 
     chain_reads[c]++;
     chain_sum[c] += byte_count;
+    if (chain_packet[c] >= 0 && index < packet_cells[chain_packet[c]]) begin
+      written_edge[ptr] = cell_edge[packet_first[chain_packet[c]] + index];
+      if (!chain_copy[c]) orig_cell_ptr[written_edge[ptr] * PORTS + chain_port[c]] = ptr;
+    end
     live_state[ptr] = READ;
     live_link[ptr] = link;
     if (link[LINK_END]) begin
@@ -1039,6 +1050,11 @@ module imc_ref_model
       end
     end
     return n;
+  endfunction
+
+  function automatic int last_cell_edge(int c);
+    if (chain_packet[c] < 0 || chain_length[c] == 0) return -1;
+    return cell_edge[packet_first[chain_packet[c]] + chain_length[c] - 1];
   endfunction
 
   function automatic int header_stages();

@@ -653,7 +653,186 @@ module imc_tb;
     drain(4000);
   endtask
 
+  // every chain that egress has taken is read to its end, with the frees and the lanes held back left as they are
+  task automatic wait_reads_done(int limit);
+    int start;
+    int quiet;
+    logic [DSC_LANES-1:0] taking;
+    start = cycle;
+    quiet = 0;
+    while (quiet < 64) begin
+      @(negedge clk);
+      for (int l = 0; l < DSC_LANES; l++) taking[l] = u_egress.ready_mode[l] != READY_LOW;
+      if (u_egress.live_chains == 0 && (dsc_valid & taking) == '0) quiet++;
+      else quiet = 0;
+      if (cycle - start > limit) begin
+        fail("egress did not read every chain");
+        return;
+      end
+    end
+  endtask
+
+  function automatic int held_total();
+    return u_egress.held_cells(0) + u_egress.held_cells(1) + u_egress.held_cells(2) + u_egress.held_cells(3);
+  endfunction
+
+  // a BNK whose free cells lie in one bank, with copies in both its slots, is left alone by the copy rule;
+  // a held cell of a full bank gives it a second bank, which a copy takes and an original then exchanges for
+  function automatic void unstick(int i);
+    int count [BANKS];
+    logic [ADDR_W-1:0] address;
+    for (int b = 0; b < BANKS; b++) count[b] = 0;
+    foreach (u_egress.free_queue[i][k]) count[u_egress.free_queue[i][k][ADDR_W-1 -: BANK_W]]++;
+    foreach (u_egress.free_queue[i][k]) begin
+      address = u_egress.free_queue[i][k];
+      if (count[address[ADDR_W-1 -: BANK_W]] == CELLS_PER_BANK) begin
+        u_egress.free_queue[i].delete(k);
+        u_egress.inject[i].push_back(address);
+        $display("INFO lone cache: BNK %0d held at %0d cells, %03h freed", i, u_egress.held_cells(i) + 1, address);
+        return;
+      end
+    end
+  endfunction
+
+  // with every cell written and held, five cells of bank 3 and one of bank 2 in BNK 0 are freed. A slot of
+  // BNK 0 holds at most one of the five unwritten, so while three or fewer are written the cache of bank 3
+  // still holds one and an early end is a conflict truncation. Once all six are written, an early end finds
+  // the buffer full.
+  localparam int LONE_FREES = 5;
+  localparam int BUFFER_CELLS = BNKS * BANKS * CELLS_PER_BANK;
+
+  task automatic check_lone_cache();
+    int start;
+    int first_chain;
+    int watched [LONE_FREES];
+    int second;
+    int found;
+    int written;
+    int e;
+    int end_edge;
+    int ends;
+    int sure_conflict;
+    int sure_full;
+    int truncated;
+    int full;
+    logic [31:0] value;
+    logic [ADDR_W-1:0] address;
+    int before_truncated [PORTS];
+    int before_full [PORTS];
+    int held [BNKS];
+
+    port_pattern = PATTERN_FULL;
+    for (int i = 0; i < BNKS; i++) held[i] = 0;
+    set_generator(4, 12, 0, 0, 0);
+    for (int i = 0; i < BNKS; i++) u_egress.hold_free[i] = 1;
+    generators(1);
+    start = cycle;
+    while (held_total() < BUFFER_CELLS && cycle - start < 12000) begin
+      run_cycles(300);
+      for (int i = 0; i < BNKS; i++) begin
+        if (u_egress.held_cells(i) != held[i] || held[i] == BUFFER_CELLS / BNKS) continue;
+        unstick(i);
+      end
+      for (int i = 0; i < BNKS; i++) held[i] = u_egress.held_cells(i);
+    end
+    generators(0);
+    wait_queues_empty(500);
+    wait_reads_done(4000);
+    $display("INFO lone cache: egress holds %0d %0d %0d %0d cells", u_egress.held_cells(0), u_egress.held_cells(1),
+             u_egress.held_cells(2), u_egress.held_cells(3));
+    if (held_total() != BUFFER_CELLS) begin
+      fail($sformatf("lone cache: %0d of %0d cells written, the buffer never filled", held_total(), BUFFER_CELLS));
+      return;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read('h203 + 8 * p, value);
+      before_truncated[p] = int'(value);
+      reg_read('h204 + 8 * p, value);
+      before_full[p] = int'(value);
+    end
+
+    // five cells of bank 3 of BNK 0 go back to the free list
+    first_chain = u_model.chain_count;
+    found = 0;
+    for (int k = 0; k < u_egress.free_queue[0].size() && found < LONE_FREES; k++) begin
+      address = u_egress.free_queue[0][k];
+      if (address[ADDR_W-1 -: BANK_W] == 2'd3) begin
+        watched[found] = int'(address);
+        u_egress.free_queue[0].delete(k);
+        u_egress.inject[0].push_back(address);
+        found++;
+        k--;
+      end
+    end
+    if (found != LONE_FREES) fail($sformatf("lone cache: egress holds %0d cells of bank 3 in BNK 0", found));
+
+    // one cell of bank 2 as well, so that a copy in BNK 0 can take it and an original can then exchange for it
+    second = -1;
+    for (int k = 0; k < u_egress.free_queue[0].size(); k++) begin
+      address = u_egress.free_queue[0][k];
+      if (address[ADDR_W-1 -: BANK_W] == 2'd2) begin
+        second = int'(address);
+        u_egress.free_queue[0].delete(k);
+        u_egress.inject[0].push_back(address);
+        break;
+      end
+    end
+    run_cycles(60);
+
+    // long packets on every port, spaced so that the credits come back between them
+    for (int n = 0; n < 6; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        push_packet(p, 6, 32, 0, 0, p);
+        push_gap(p, 12);
+      end
+    end
+    wait_queues_empty(1000);
+    wait_reads_done(2000);
+
+    ends = 0;
+    sure_conflict = 0;
+    sure_full = 0;
+    for (int c = first_chain; c < u_model.chain_count; c++) begin
+      if (!u_model.chain_trunc[c] || u_model.chain_copy[c]) continue;
+      ends++;
+      end_edge = u_model.last_cell_edge(c);
+      written = 0;
+      for (int k = 0; k < LONE_FREES; k++) begin
+        e = u_model.written_edge[watched[k]];
+        if (e >= 0 && e <= end_edge) written++;
+      end
+      if (written + 1 < LONE_FREES) sure_conflict++;
+      e = u_model.written_edge[second];
+      if (written == LONE_FREES && e >= 0 && e <= end_edge) sure_full++;
+    end
+
+    truncated = 0;
+    full = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read('h203 + 8 * p, value);
+      truncated += int'(value) - before_truncated[p];
+      reg_read('h204 + 8 * p, value);
+      full += int'(value) - before_full[p];
+    end
+    $display("INFO lone cache: %0d early ends, %0d surely conflicts and %0d surely on a full buffer; counted %0d truncated and %0d full",
+             ends, sure_conflict, sure_full, truncated, full);
+    if (sure_conflict == 0) fail("lone cache: no early end came while bank 3 of BNK 0 still cached a pointer");
+    if (second < 0) fail("lone cache: egress holds no cell of bank 2 in BNK 0");
+    if (sure_full == 0) fail("lone cache: no early end came after the freed cells were all written");
+    if (truncated + full != ends) fail($sformatf("lone cache: %0d early ends counted as %0d truncated and %0d full", ends, truncated, full));
+    if (truncated < sure_conflict) fail($sformatf("lone cache: %0d conflict truncations counted, at least %0d expected", truncated, sure_conflict));
+    if (full < sure_full) fail($sformatf("lone cache: %0d buffer-full ends counted, at least %0d expected", full, sure_full));
+  endtask
+
   task automatic run_buffer_full(output int recovered);
+    int e5;
+    check_lone_cache();
+    assert_clk_reset();
+    run_cycles(6);
+    release_clk_reset(e5);
+    for (int i = 0; i < BNKS; i++) u_egress.hold_free[i] = 0;
+
     set_session(1, 1, MAX_LENGTH, 5);
     set_session(2, 1, MAX_LENGTH, 6);
     generator_sessions = {1, 2};
@@ -1042,6 +1221,89 @@ module imc_tb;
     u_egress.hold_free[0] = 0;
   endtask
 
+  // pointer of the first original cell of port p, sampled in [from_edge, to_edge), that lies outside BNK bnk
+  function automatic int first_outside(int p, int bnk, int from_edge, int to_edge, output int at_edge);
+    int key;
+    int ptr;
+    at_edge = -1;
+    if (u_model.orig_cell_ptr.first(key)) begin
+      do begin
+        ptr = u_model.orig_cell_ptr[key];
+        if (key >= from_edge * PORTS && key < to_edge * PORTS && key % PORTS == p && (ptr >> ADDR_W) != bnk) begin
+          at_edge = key / PORTS;
+          return ptr;
+        end
+      end while (u_model.orig_cell_ptr.next(key));
+    end
+    return -1;
+  endfunction
+
+  // the original of port 1 runs out of pointers twice and takes the pointer of an idle copy each time.
+  // First it continues a packet and the only quiet copy is its own, which holds d00 from reset in slot
+  // (3, 1), so its copy lands in slot (1, 0) beside the copy of port 3. Four freed cells of bank 0 keep a
+  // second bank in BNK 1 for that copy. Then it writes single-cell packets while ports 0, 2 and 3 stay
+  // inside packets that their lanes, out of credits, drop: their copies are quiet and the copy of port 1
+  // is not, so of the quiet copies only that of port 3 stands in a BNK without another original, and the
+  // original takes 500, its pointer since reset.
+  task automatic check_moves();
+    int start;
+    int ptr;
+    int at_edge;
+    int found;
+    logic [ADDR_W-1:0] address;
+
+    port_pattern = PATTERN_FULL;
+    u_egress.hold_free[1] = 1;
+    u_egress.hold_free[3] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 1) continue;
+      u_egress.ready_mode[p] = READY_LOW;
+      for (int n = 0; n < DSC_FIFO_DEPTH; n++) begin
+        push_packet(p, 1, 32, 0, 0, p);
+        push_gap(p, 1);
+      end
+    end
+    wait_queues_empty(200);
+    run_cycles(20);
+
+    // port 1 alone, until BNK 1 keeps only the bank that the copy beside it holds
+    start = u_model.edge_num;
+    for (int n = 0; n < 10; n++) push_packet(1, 100, 32, 0, 0, 1);
+    wait_queues_empty(2000);
+    wait_reads_done(2000);
+    ptr = first_outside(1, 1, start, u_model.edge_num, at_edge);
+    $display("INFO moves: the original of port 1 left BNK 1 for %03h at edge %0d", ptr, at_edge);
+    if (ptr != 12'hd00) fail($sformatf("moves: the original of port 1 left BNK 1 for %03h at edge %0d, not for d00", ptr, at_edge));
+
+    // four cells of bank 0 in BNK 1 come back
+    found = 0;
+    for (int k = 0; k < u_egress.free_queue[1].size() && found < 4; k++) begin
+      address = u_egress.free_queue[1][k];
+      if (address[ADDR_W-1 -: BANK_W] == 2'd0) begin
+        u_egress.free_queue[1].delete(k);
+        u_egress.inject[1].push_back(address);
+        found++;
+        k--;
+      end
+    end
+    if (found != 4) fail($sformatf("moves: egress holds %0d cells of bank 0 in BNK 1", found));
+    run_cycles(40);
+
+    // single cells on port 1 until BNK 3 has no pointer left for it
+    start = u_model.edge_num;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 1) push_packet(p, 900, 32, 0, 0, p);
+    end
+    run_cycles(10);
+    for (int n = 0; n < 700; n++) push_packet(1, 1, 32, 0, 0, 1);
+    wait_queues_empty(2000);
+    for (int p = 0; p < PORTS; p++) u_egress.ready_mode[p] = READY_HIGH;
+    wait_reads_done(3000);
+    ptr = first_outside(1, 3, start, u_model.edge_num, at_edge);
+    $display("INFO moves: the original of port 1 left BNK 3 for %03h at edge %0d", ptr, at_edge);
+    if (ptr != 12'h500) fail($sformatf("moves: the original of port 1 left BNK 3 for %03h at edge %0d, not for 500", ptr, at_edge));
+  endtask
+
   // each BNK in turn is held full by its egress lane
   int stranded_order [BNKS] = '{1, 2, 3, 0};
   int stranded_from [BNKS];
@@ -1052,6 +1314,13 @@ module imc_tb;
     int full;
     int held;
     int still;
+    int e5;
+    check_moves();
+    assert_clk_reset();
+    run_cycles(6);
+    release_clk_reset(e5);
+    for (int i = 0; i < BNKS; i++) u_egress.hold_free[i] = 0;
+
     set_session(1, 1, MAX_LENGTH, 11);
     set_session(2, 1, MAX_LENGTH, 12);
     generator_sessions = {1, 2};
