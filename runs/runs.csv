@@ -41,7 +41,9 @@ flat-15,whole,6ce63df,flat timing of top-flow-13b with bnk-eco-10 and sch-flow-1
 flat-16,whole,7dc9177,flat timing mode shift at SS after rst_n took the test inputs' delay there,7702.3,0,,,,,,top_signoff_names.rst
 bnk-flow-11,imc_bnk,6ce63df,from synthesis with header pins clear of the M6 straps and the channel blockages; ECO and route again,-164.3,-7335,,0,0,,,top_signoff_names.rst
 ir-centred-1,imc_top,7dc9177,drop analysis alone on top-flow-13b with the bump rows centred (scratch; VDD 3.94%; VSS 3.52%),,,,,,,,top_signoff_names.rst
-bnk-tree-12,imc_bnk,5a98693,tree stage on bnk-flow-11's placement rebuilt (reference; insertion 492.3 ps; 7684 hold buffers),-93.0,-15840,9.6,,,,39405,bnk_clock_tree.rst
-bnk-tree-12a,imc_bnk,64250d2,tree stage with gate copies for register groups of 120 um (CLOCK_GATE_GROUP_SPAN=120; trial; enables missed),-257.4,-41223,-3.8,,,,39253,bnk_clock_tree.rst
-bnk-tree-12b,imc_bnk,64250d2,tree stage with scan chains in leaf order and the memory lead at FF (4706 hold buffers),-59.6,-5048,17.7,,,,36407,bnk_clock_tree.rst
-bnk-tree-12c,imc_bnk,64250d2,tree stage with gate copies for register groups of 250 um and leaf order (trial),-177.8,-1552,15.9,,,,37448,bnk_clock_tree.rst
+bnk-tree-12,imc_bnk,5a98693,tree stage on bnk-flow-11's placement rebuilt (reference; insertion 492.3 ps; 7684 hold buffers),-93.0,-15840,9.6,,,,39405,clock_trees.rst
+bnk-tree-12a,imc_bnk,64250d2,tree stage with gate copies for register groups of 120 um (CLOCK_GATE_GROUP_SPAN=120; trial; enables missed),-257.4,-41223,-3.8,,,,39253,clock_trees.rst
+bnk-tree-12b,imc_bnk,64250d2,tree stage with scan chains in leaf order and the memory lead at FF (4706 hold buffers),-59.6,-5048,17.7,,,,36407,clock_trees.rst
+bnk-tree-12c,imc_bnk,64250d2,tree stage with gate copies for register groups of 250 um and leaf order (trial),-177.8,-1552,15.9,,,,37448,clock_trees.rst
+bnk-flow-13,imc_bnk,1a72833,from synthesis on the RTL after P1 and P2 (allocated-bit clear gated by the lookup) to global route; 12487 overflow; not routed,-247.2,-59778,-83.1,12487,,,,clock_trees.rst
+sch-tree-16,imc_sch,64250d2,tree stage with scan chains in leaf order on the RTL before the credit change (2302 hold buffers),-19.6,-577,9.1,,,,54152,clock_trees.rst

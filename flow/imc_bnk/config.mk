@@ -52,7 +52,7 @@ export BNK_MEMORY_CLOCK_LEAD = 55
 
 # gate copies for physical register groups (clock_gate_groups.tcl) are left
 # out: the enables then crossed the block and missed setup by 257 ps
-# (runs/bnk_clock_tree.rst)
+# (runs/clock_trees.rst)
 export CLOCK_GATE_GROUP_SPAN = 0
 
 # port budgets follow the tree, so repair waits for the constraints to be
@@ -60,8 +60,9 @@ export CLOCK_GATE_GROUP_SPAN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_CONSTRAINTS = $(SDC_FILE)
 
-# the staging entries need hold buffers behind every write-port register;
-# at the common 25 ps margin they took 8,193 cells, so BNK keeps 20
+# hold margin after the tree: of the endpoints within 40 ps of a miss
+# there, the global route took 2.1% more than 20 ps further (bnk-flow-14);
+# the routed block's ECO repairs those (specification, Clock trees)
 export HOLD_SLACK_MARGIN = 20
 # with the channel blockages the flops' latency rose from 455.0 to 487.8 ps
 # and hold repair after the tree reached the 20% cap at 7,448 buffers

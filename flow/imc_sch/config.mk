@@ -50,9 +50,9 @@ export LEVEL_CONSTRAINTS = $(SDC_FILE)
 export TNS_END_PERCENT = 5
 export SETUP_SLACK_MARGIN = 10
 
-# hold repair at the common 25 ps margin put a delay cell on nearly every
-# scan input, 9,012 endpoints; 12 ps covers the 4 to 6 ps that flat timing
-# loses against the block alone and the fast corner's read of the SPEF
+# hold margin after the tree: of the endpoints within 40 ps of a miss
+# there, the global route took 1.4% more than 12 ps further (sch-flow-17);
+# the routed block's ECO repairs those (specification, Clock trees)
 export HOLD_SLACK_MARGIN = 12
 export CTS_REPAIR_ARGS = -max_iterations 300
 

@@ -13,6 +13,8 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 3 \
+  -fields {slew cap fanout} -digits 1 -format full_clock_expanded
 source $::env(FLOW_SCRIPTS)/slack_util.tcl
 write_slack_table $::env(REPORTS_DIR)/5_1_grt_slack.csv
 

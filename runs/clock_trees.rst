@@ -1,5 +1,5 @@
-BNK clock tree from its registers
-=================================
+Clock trees from their registers
+================================
 
 These runs built BNK's tree again on one placement, the placement of bnk-flow-11 rebuilt from synthesis at 5a98693 (8 threads, setup -2.4 ps at SS, the same as bnk-flow-11).
 Each tree stage ran in a folder of its own at 3 or 4 threads and was read with the project's clock report (``4_clock.rpt``, cts_report.tcl of 2698458).
@@ -133,3 +133,76 @@ Insertion histograms at SS (flops per 10 ps bin):
 
 Not met: insertion near 300 ps and within about 50 ps, gated branches placed at their registers, the lead within 15 ps at every memory (28.1 to 65.3 ps at FF), and hold buffers under 5%.
 bnk-tree-12b's scripts are those of 64250d2; the next BNK build takes them from synthesis on the RTL after review row P2.
+
+The builds after the RTL changes
+--------------------------------
+
+bnk-flow-13 and bnk-flow-14 were built from synthesis with 64250d2's tree scripts on the RTL after review rows P1 and P2 (8 threads); they differ only in the free list's allocated-bit update (``runs/function_p1_p2.rst``).
+bnk-flow-13's placement overflowed at the south memory row (9,015 edges in the placement's global route, 12,487 after the tree) and was not routed.
+
+.. list-table:: BNK tree stage
+   :header-rows: 1
+
+   * - figure
+     - bnk-flow-13
+     - bnk-flow-14
+   * - flop insertion at SS, mean and range
+     - 397.6 (356.0 to 470.8)
+     - 489.7 (437.6 to 577.3)
+   * - port registers at SS, from their mean
+     - -13.6 to +23.0
+     - -29.2 to +66.5
+   * - gated branch means at SS
+     - 381.2 to 405.3
+     - 480.6 to 503.2
+   * - memory lead at FF, mean and range
+     - 48.8 (19.1 to 64.5)
+     - 53.9 (20.9 to 91.9)
+   * - memory lead at SS, mean and range
+     - 93.4 (33.9 to 128.2)
+     - 89.3 (43.0 to 158.8)
+   * - hold buffers, share of cells
+     - 4,673, 13.0%
+     - 4,163, 11.4%
+   * - setup and hold after repair
+     - -19.8, +17.5
+     - -46.4, +11.3
+
+The same scripts gave a 92 ps shorter tree on one placement than on the other, so the tree builder's result follows the placement more than its settings; neither reached 300 ps.
+The memory lead's correction rounds still move away from the target (bnk-flow-14: worst error 50.9 ps in the first round, 91.2 ps in the fifth, 37.2 ps after sizing), which leaves the lead 20.9 to 91.9 ps at FF against 55 ps within 15 ps.
+
+SCH
+---
+
+SCH's tree takes the same leaf order of its scan chains (``cts_post.tcl``); its hold margin stays 12 ps.
+sch-tree-16 ran on the RTL before the credit change and sch-flow-17 after it, each from synthesis on this session's flow (4 threads).
+
+.. list-table:: SCH tree stage
+   :header-rows: 1
+
+   * - figure
+     - sch-flow-15 (earlier session)
+     - sch-tree-16
+     - sch-flow-17
+   * - flop insertion at SS, mean and range
+     - not recorded
+     - 314.8 (281.0 to 389.6)
+     - 300.3 (260.0 to 369.2)
+   * - port registers at SS, from their mean
+     - not recorded
+     - -35.9 to +71.6
+     - -43.9 to +65.1
+   * - worst gated branch at SS, from the ungated mean
+     - write-port gate branches up to 464.7 against 287.8 after routing
+     - +35.6 (``g_take[2]``)
+     - +40.2 (``g_slot[2].u_write``)
+   * - hold buffers, share of cells
+     - 2,899
+     - 2,302, 4.3%
+     - 2,136, 3.9%
+   * - setup and hold after repair
+     - -29.3, +12.0
+     - -19.6, +9.1
+     - -16.6, +11.6
+
+SCH's hold buffers are under 5% of its cells; its port registers spread over 109 ps, more than twice the sign-off's 47.15 ps, led by the write ports' gated branches.

@@ -8,6 +8,7 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
+Since then SCH's credit returns reach its bank tables without an edge register (review row P1, a failing sustained run), a hand-out's set wins over a free's clear of one allocated bit (review row P2) and each BNK bank registers its readiness for the pointer choice (BNK's worst path at sign-off); runs/function_p1_p2.rst records the runs.
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 379.08 um (specification, Floorplan, Outlines).
 BNK was built again from synthesis with its header pins clear of its M6 straps and the memory channels kept free of cells, routed clean with its timing ECO and run through the whole sign-off (SIGNOFF FAIL, run bnk-flow-11, recorded in runs/signoff.csv): LVS, equivalence and gatesim pass; setup (-164.3 ps on 361 endpoints, from -198.6 ps on 1,277 in bnk-eco-10), hold (-0.2 ps), slew, port-register skew and static drop (1.06%) are open, and one M3 corner spacing hit fails routing and DRC.
 SCH is routed with 378 violations left at its ten-pass limit and has run through the whole sign-off (SIGNOFF FAIL, run sch-flow-15, recorded): static drop, equivalence and gatesim pass, and routing, DRC, LVS (27 shorts at the routing violations), setup (-244.6 ps), hold (-71.4 ps), port-register skew and slew fail.
@@ -31,6 +32,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | DRC, LVS, antennas | clean | BNK: LVS passes, 1 M3 corner spacing hit; SCH: 378 routing violations, 35 DRC hits and 27 shorts where detailed routing stopped at its pass limit; top: 4 M6 spacing violations at header pins beside the BNKs' supply straps (the BNK pins now keep clear, bnk-flow-11), and SCH's violations seen again in the merged layout (2 shorts, 11 DRC hits); no antenna rules in the kit | bnk-flow-11, sch-flow-15, top-flow-13b |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
+| sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
 | egress read latency | at most 7 cycles | 5 | as above |
 | bench runs | all pass | 12 of 12, and from random starts on the BNK netlists | as above; gatesim in a scratch run after e6c9b03 |
@@ -57,10 +59,9 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Top: top-flow-13b keeps 4 routing violations, M6 spacing between header pins on the BNK row's outer edges and the BNKs' own supply straps (BNK's pins keep the spacing table's distance from bnk-flow-11 on). Its setup and hold misses go with port-register skew (52.0 ps): hold repair put two delay cells on the `dsc_ready` input stems for a lane register clocked 104 ps late, and the setup path through them misses by 209.1 ps. Its drop (3.79%) is worst in the side and north strips, 20 to 33 um from the nearest bump column or row; centring the bump rows took the north strip from 22.1 to 15.4 mV but left the side strips at 26.5 mV (scratch run ir-centred-1), so the next floorplan also needs a VDD column nearer each side edge or wider M8 straps. Placement leads with the fan-out of `u_reset.core_rst_n`, and the top's own cells stand 14 above sign-off's bar of 30,000 (gate cloning added 99).
 - Flat timing misses setup on the outer write port into `u_bnk3` (-345.6 ps) and hold at FF inside the partitions (SCH -71.4 ps, BNK -28.9 ps); the revised budgets hold for the partitions' next build.
 - The memory clock branches of BNK miss their 60 ps lead by up to 44.5 ps (bnk-flow-11; 30.9 ps in bnk-flow-10), and each correction round moves away from the target.
-- Review row P2: the outcome of a stale or double free that meets a hand-out of the same cell is measured and recorded as open in the interface; the specification must set it.
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables. In a scratch run of the flow's synthesis step, timed at SS without wires, the worst of them (`b3_crd_return`) has 114 ps of slack, against 96 ps on the worst path before the change, and no placed or routed SCH has been timed with them yet.
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
-- Mutants at SCH: 26 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 21, and sign-off counts only the top bench at a release. Two survivors are new since the credit loop lost a round (review row P1): `slot_quiet[6]` stuck at 1 in one displacement term of the mover in slot 4 (slot 6 against slot 1), and `spare_banks[1]` of BNK 3 stuck at 1 in the copy's first pick out of two banks. The top bench caught both before only through the copies they lost, and neither has a directed test yet (`test=open` checks the ranking of open slots but not that pair). The two older survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
+- Mutants at SCH: 26 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 24 of 30 in a scratch run with SCH's own bench left out, as at a release (a63a05c, release bar 85%; 26 on the RTL before the credit change, after two new top-bench checks). Two survivors are new since the credit loop lost a round (review row P1): `slot_quiet[6]` stuck at 1 in one displacement term of the mover in slot 4 (slot 6 against slot 1), and `spare_banks[1]` of BNK 3 stuck at 1 in the copy's first pick out of two banks. The top bench caught both before only through the copies they lost, and neither has a directed test yet (`test=open` checks the ranking of open slots but not that pair). The two older survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
 - Mutant survivors at the top: `u_alloc.slot_calm` stuck at 0 in the move choice and `u_pointer.rotate[1]` of a BNK stuck at 0 change only choices and refill timing, and the inverted `fill` compare of one pointer cache acts only on a push into a full cache, which the request count rules out.
 - The planted fault of review finding R16 (clock gate closed during reset) is caught only through the egress read-data registers, which the bench requires to read zero from E5 of a clk reset until the first read; the interface does not state that value yet. The gated registers in SCH reach no pin while their valid is low, so the reset term of their gates is not observed.
 - The top's scan scripts and the shared ones now take their common procedures from `flow/scripts/scan_util.tcl` (the same netlists as before on every level's databases, compared byte for byte); they keep apart where the top's differ (synchronizer flops kept plain, chains by clock). `bnk_cts_post.tcl` keeps its own clock-arrival procedure beside `flow/scripts/clock_util.tcl`, and the top's clock scripts repeat three small procedures (`trunk_arrival` and `balance_arrival`, the tree walk of `report_tree_top` and `clock_branch`, and a gate's register walk in `clock_report.tcl` and `clock_balance.tcl`), which `duplicates` lists; they stay as top-flow-13 ran them until the top's tree stage is run again.
@@ -71,7 +72,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` (package, clock gate, synchronizers, SRAM wrappers), `bnk/`, `sch/`, `top/` |
 | `models/` | simulation models of the SRAMs, the register file and the clock gate cell |
-| `tb/` | the top testbench and its reference model; `tb/pending` lists its known misses |
+| `tb/` | the top testbench and its reference model, SCH's own bench, the scan and reset benches |
 | `model/` | Murphi models of the cell buffer's ownership and ordering rules (`make model`) |
 | `constraints/` | SDC by level, with the mode chosen by `SIGNOFF_MODE` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
@@ -118,6 +119,7 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation of the top in Icarus Verilog 13, and the planted faults that it must reject (outside CI) |
 | `make workload-seeds` | `test=workload` of the top bench on seeds 1 to 9, two at a time and outside sign-off, with each seed's figures; fails when a seed misses a goal of the sustained run (`WORKLOAD_SEEDS`, `WORKLOAD_JOBS` and `WORKLOAD_OUT` narrow it, results in `build/workload_seeds`) |
 | `make scan-shift`, `make scan-shift-bad` | traces every scan chain in the latest stitched netlist of each level and shifts a pattern through it in Verilator, with the length and result of each chain. The bad target leaves one SI of a BNK chain open in a copy of the netlist, which must be rejected (outside CI, results in `build/scan`) |
+| `make slack-imc_bnk-cts` (and `-place`, `-route`, `imc_sch`) | every endpoint's worst setup and hold slack at one stage, into `build/LEVEL/slack_STAGE.csv`; the global route stage writes its own table, and `scripts/slack_compare.py` sets two tables side by side |
 | `make flat-timing` | flat timing of the top with the partitions' final netlists and parasitics, modes func and shift at SS (setup) and FF (hold), two sessions at a time; reports in `build/flat_timing/` |
 | `make flat-timing-bad` | a flat timing run without the parasitics of `u_bnk2`, which the check must reject |
 | `make budget-record` | partition budgets against their use in the flat timing, into `runs/budget_table.rst` |
