@@ -58,7 +58,9 @@ proc eco_extract {spef} {
   write_spef $spef
   # repair takes the extracted figures alone: with placement estimates
   # read underneath them, repair_design stops with EST-0104
-  read_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 # port registers that the tree clocks more than tolerance ps from their
@@ -156,6 +158,8 @@ proc eco_port_clocks {block tolerance} {
 
 eco_extract $::env(OBJECTS_DIR)/eco_routed.spef
 eco_report "routed, before repair"
+source $::env(FLOW_SCRIPTS)/slack_util.tcl
+write_slack_table $::env(REPORTS_DIR)/5_4_routed_slack.csv
 
 remove_fillers
 set insts_before [dict create]
