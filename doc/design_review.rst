@@ -185,7 +185,7 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
        It is buffer delay, so 60 ps at SS is about 30 ps at FF, where the SRAMs' 50 ps hold binds, and every SRAM input that a nearby flop drives needs a hold buffer (about 1,840 pins a BNK).
      - serious
      - The lead is stated at FF with every term and built at SS at about twice that, met within about 15 ps at both corners (Clock trees).
-     - BNK clock report of the lead at SS and FF, and the hold buffer count in the run record (planned)
+     - BNK clock report of the lead at SS and FF and the hold buffer count (runs/clock_trees.rst: at FF 33.9 ps mean before, 53.9 ps mean, 20.9 to 91.9 ps in bnk-flow-14, not yet within 15 ps)
    * - S2
      - About 650 ps of top clock split near the port gives every edge-to-edge path across the channel about 32 ps of OCV at FF, against 20 to 30 ps of hold slack there, so about 1,260 hold cells.
      - serious
