@@ -47,3 +47,6 @@ bnk-tree-12b,imc_bnk,64250d2,tree stage with scan chains in leaf order and the m
 bnk-tree-12c,imc_bnk,64250d2,tree stage with gate copies for register groups of 250 um and leaf order (trial),-177.8,-1552,15.9,,,,37448,clock_trees.rst
 bnk-flow-13,imc_bnk,1a72833,from synthesis on the RTL after P1 and P2 (allocated-bit clear gated by the lookup) to global route; 12487 overflow; not routed,-247.2,-59778,-83.1,12487,,,,clock_trees.rst
 sch-tree-16,imc_sch,64250d2,tree stage with scan chains in leaf order on the RTL before the credit change (2302 hold buffers),-19.6,-577,9.1,,,,54152,clock_trees.rst
+sch-flow-17,imc_sch,1a72833,from synthesis on the RTL after P1 to global route (tree -16.6 ps; 2136 hold buffers),-286.8,-30370,-9.3,0,,,54621,stage_correlation.rst
+sch-grt-17b,imc_sch,e1974ad,sch-flow-17's tree routed globally with the critical tenth of the nets on low-resistance layers,-57.4,-7631,3.6,0,,,,stage_correlation.rst
+bnk-flow-14,imc_bnk,f9d737c,from synthesis on the RTL after P1 and P2 (set wins) to global route (tree -46.4 ps; 4163 hold buffers),-127.0,-6222,-24.0,72,,,36609,stage_correlation.rst
