@@ -43,12 +43,7 @@ proc scan_out_sink {chain} {
   set net [$bterm getNet]
   set sink ""
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       utl::error FLW 972 "scan_out\[$chain\] has no driver"
     }

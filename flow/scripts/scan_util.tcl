@@ -99,6 +99,16 @@ proc scan_swap_flop {inst scan_enable} {
   return 1
 }
 
+# the instance that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # the tie cell that holds scan_out[chain] low, behind any port buffers:
 # returns the pin or port that it drives, its net, the tie cell, and
 # whether a buffer stands between it and the port
@@ -108,12 +118,7 @@ proc scan_out_tie {chain} {
   set net [$sink getNet]
   set buffered 0
   while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       utl::error FLW 933 "scan_out\[$chain\] has no driver"
     }

@@ -13,6 +13,8 @@ The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 u
 BNK was built again from synthesis with its header pins clear of its M6 straps and the memory channels kept free of cells, routed clean with its timing ECO and run through the whole sign-off (SIGNOFF FAIL, run bnk-flow-11, recorded in runs/signoff.csv): LVS, equivalence and gatesim pass; setup (-164.3 ps on 361 endpoints, from -198.6 ps on 1,277 in bnk-eco-10), hold (-0.2 ps), slew, port-register skew and static drop (1.06%) are open, and one M3 corner spacing hit fails routing and DRC.
 SCH is routed with 378 violations left at its ten-pass limit and has run through the whole sign-off (SIGNOFF FAIL, run sch-flow-15, recorded): static drop, equivalence and gatesim pass, and routing, DRC, LVS (27 shorts at the routing violations), setup (-244.6 ps), hold (-71.4 ps), port-register skew and slew fail.
 The top is built on both partitions' routed views (bnk-eco-10, sch-flow-15) with the BNK row on the M6 grid and clock trunks to the north strip, routed to 4 violations with hold repaired after the tree, taken to GDS with its trunk nets named apart from their buffers and a wire of its own on each abutted header net, and run through the whole sign-off (SIGNOFF FAIL, run top-flow-13b, recorded): 22 checks pass, among them parasitics, equivalence, gatesim, crossings and power; setup (-209.1 ps), hold (-35.7 ps), port-register skew (52.0 ps), static drop (3.79%), the 4 routing violations, SCH's 2 shorts and 11 DRC hits inside SCH, and the cell count fail or are open. The views in the build folder are now bnk-flow-11's, on which the top is to be built next.
+The figures above and in the table are those of the last signed-off builds, made before the RTL changes below.
+On the changed RTL, BNK (bnk-flow-14) and SCH (sch-flow-17) have been built from synthesis through the global route with scan chains ordered by clock leaf after the tree and BNK's memory lead set at FF: hold buffers after the tree fell to 4,163 at BNK (7,684 before on one placement) and 2,136 at SCH (3.9% of its cells), and with its critical nets on the layers of least resistance SCH's global route reads -57.4 ps where it read -286.8 ps (runs/clock_trees.rst, runs/stage_correlation.rst).
 The whole design has been timed flat in both modes at SS and FF with every net annotated (flat-15), and the partitions' budgets were revised once from the first flat timing (runs/budget_record.rst, runs/routed_top_flat.rst, runs/top_signoff_names.rst).
 
 ## Targets and results
