@@ -50,3 +50,4 @@ sch-tree-16,imc_sch,64250d2,tree stage with scan chains in leaf order on the RTL
 sch-flow-17,imc_sch,1a72833,from synthesis on the RTL after P1 to global route (tree -16.6 ps; 2136 hold buffers),-286.8,-30370,-9.3,0,,,54621,stage_correlation.rst
 sch-grt-17b,imc_sch,e1974ad,sch-flow-17's tree routed globally with the critical tenth of the nets on low-resistance layers,-57.4,-7631,3.6,0,,,,stage_correlation.rst
 bnk-flow-14,imc_bnk,f9d737c,from synthesis on the RTL after P1 and P2 (set wins) to global route (tree -46.4 ps; 4163 hold buffers),-127.0,-6222,-24.0,72,,,36609,stage_correlation.rst
+bnk-grt-14b,imc_bnk,e1974ad,bnk-flow-14's tree routed globally with the critical tenth of the nets on low-resistance layers,-87.4,-4701,-18.7,72,,,,stage_correlation.rst

@@ -67,6 +67,9 @@ With ``-critical_nets_percentage 10 -resistance_aware`` the global route puts th
 The worst endpoints now lose 31 to 62 ps from the tree stage (``g_slot[3].u_write.wr_link[31]`` +2.5 to -57.4 ps, ``u_alloc.has_ptr[7]`` -5.3 to -51.8 ps).
 SCH's global route takes these settings from now on.
 
+The same settings on bnk-flow-14's tree (bnk-grt-14b, 4 threads) took BNK's global route from -127.0 ps (TNS -6,222 ps) to -87.4 ps (TNS -4,701 ps) and hold from -24.0 to -18.7 ps, with the same 72 overflowed edges; BNK's global route takes them too.
+bnk-flow-14 itself was routed on the default layers.
+
 BNK's tree-to-route change in bnk-flow-14 (default layers): setup -85.0 ps at the 1st percentile and -5.0 ps at the median, hold -38.1 ps at the 1st percentile and -20.5 ps at the 5th.
 Its worst endpoints are the free lists' new ``available_q`` register (+28.1 to -127.0 ps) and bank 0's register-file write data (+134 to -83 ps), which synthesis feeds from one ``write_index`` register merged from the four banks' copies, so one driver reaches all four banks.
 

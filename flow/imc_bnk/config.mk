@@ -81,8 +81,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/bnk_route_pre.tcl
 
 # the route after the tree keeps a few hundred overflowed edges at the
 # mouths of the memory channels, and the flow drops a route that ends
-# congested; detailed routing takes those guides as they are
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# congested; detailed routing takes those guides as they are. The critical
+# tenth of the nets go on the layers of least resistance, as at SCH: on
+# bnk-flow-14's tree setup -127.0 to -87.4 ps, hold -24.0 to -18.7 ps
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -critical_nets_percentage 10 -resistance_aware
 
 # the flow's repair inside the global route stage spent over 50 minutes in
 # one incremental reroute of the congested cells (bnk-flow-7), so the stage
