@@ -99,4 +99,13 @@ Of the endpoints within 40 ps of a hold miss at the tree stage, the global route
      - 0.1%
 
 BNK keeps 20 ps and SCH 12 ps; the ECO on the routed block repairs what routing takes beyond them.
-The change from the global route to the extracted block is not in these figures.
+
+Global route to the extracted block
+-----------------------------------
+
+bnk-flow-14 was routed in 35.5 minutes at 8 threads (0 violations, 23.0 GB at its peak), and the ECO's first step extracted it and wrote its table before any repair.
+From the global route (default layers) to the extracted block, setup changed by -50.2 ps at the 1st percentile, -34.1 ps at the 5th and +0.8 ps at the median, and hold by -19.3 ps and -13.6 ps.
+The routed block read -158.4 ps (TNS -17,671 ps) and hold -29.1 ps at FF, against -127.0 ps and -24.0 ps at its global route; the worst endpoints were the same, ``available_q`` of bank 3 (-127.0 to -158.4 ps), the register-file write data of bank 0 (about -83 to -107 ps) and memory write data (``wd_in``, 35 to 70 ps worse than at the global route).
+From the tree stage to the extracted block, 4.9% of BNK's endpoints within 40 ps of a hold miss lost more than its 20 ps margin, 1.8% more than 30 ps.
+
+The register-file write data of all four banks came from one ``write_index`` register, since synthesis merged the four banks' identical copies; each bank now loads its own only on its own frees, which synthesis keeps apart (32 registers in a scratch synthesis, 143 cells more).

@@ -1,26 +1,8 @@
-# Timing ECO on the routed partition, first half: 5_route.odb in,
-# 5_4_eco.odb out, which eco_reroute.tcl routes again to 6_1_fill.odb
-# (the platform has no density fill, so the flow's 6_1_fill is a plain
-# copy that these stages replace).
-#
-# The global route stage keeps the main route without the flow's repair
-# (its incremental reroutes stop on kept congestion), so long routed nets
-# break the slew limit and setup at the slow corner. This stage repairs on
-# the extracted parasitics of the routed block: extract, remove fillers,
-# move port registers that the tree clocks apart onto a leaf of their own
-# clock branch nearer the mean, repair design, setup and hold, and
-# legalize the new and resized cells alone.
-#
-# The changed nets alone were first rerouted in place: an incremental
-# global route on a database read from disk holds no routes and stopped
-# the first setup move (GRT-0703), and started after the edits it gave no
-# guides to the nets that repair had made; detailed routing over the kept
-# wires with a new global route then opened with 918,893 violations and
-# 22 GB at a third of its first pass. So every signal wire goes, and the
-# next stage routes the block again, as the route stages do.
-#
-# Nets that repair changes are timed without the extracted figures.
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN are in ps.
+# Putting back only the changed nets failed: an incremental global route on
+# a database read from disk holds no routes (GRT-0703), gave no guides to
+# the nets that repair made, and detailed routing over the kept wires
+# opened with 918,893 violations. So every signal wire goes, and
+# eco_reroute.tcl routes the block again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
