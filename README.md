@@ -60,8 +60,8 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - SCH: 378 routing violations left at the ten-pass limit of detailed routing, with 35 DRC hits and 27 shorts there; the top's two LVS shorts and its 11 DRC hits are these, seen in the merged layout. The ECO again with the revised budgets and a 24-pass route (sch-eco-17) was started in its own build folder and had not ended when this session landed.
 - Top: top-flow-13b keeps 4 routing violations, M6 spacing between header pins on the BNK row's outer edges and the BNKs' own supply straps (BNK's pins keep the spacing table's distance from bnk-flow-11 on). Its setup and hold misses go with port-register skew (52.0 ps): hold repair put two delay cells on the `dsc_ready` input stems for a lane register clocked 104 ps late, and the setup path through them misses by 209.1 ps. Its drop (3.79%) is worst in the side and north strips, 20 to 33 um from the nearest bump column or row; centring the bump rows took the north strip from 22.1 to 15.4 mV but left the side strips at 26.5 mV (scratch run ir-centred-1), so the next floorplan also needs a VDD column nearer each side edge or wider M8 straps. Placement leads with the fan-out of `u_reset.core_rst_n`, and the top's own cells stand 14 above sign-off's bar of 30,000 (gate cloning added 99).
 - Flat timing misses setup on the outer write port into `u_bnk3` (-345.6 ps) and hold at FF inside the partitions (SCH -71.4 ps, BNK -28.9 ps); the revised budgets hold for the partitions' next build.
-- The memory clock branches of BNK miss their 60 ps lead by up to 44.5 ps (bnk-flow-11; 30.9 ps in bnk-flow-10), and each correction round moves away from the target.
-- SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables. In a scratch run of the flow's synthesis step, timed at SS without wires, the worst of them (`b3_crd_return`) has 114 ps of slack, against 96 ps on the worst path before the change, and no placed or routed SCH has been timed with them yet.
+- BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-14 leaves it 20.9 to 91.9 ps at FF (53.9 ps mean) against 15 ps of tolerance. BNK's flop insertion stays near 490 ps (397.6 ps on one placement, bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
+- SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
 - Mutants at SCH: 26 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 24 of 30 in a scratch run with SCH's own bench left out, as at a release (a63a05c, release bar 85%; 26 on the RTL before the credit change, after two new top-bench checks). Two survivors are new since the credit loop lost a round (review row P1): `slot_quiet[6]` stuck at 1 in one displacement term of the mover in slot 4 (slot 6 against slot 1), and `spare_banks[1]` of BNK 3 stuck at 1 in the copy's first pick out of two banks. The top bench caught both before only through the copies they lost, and neither has a directed test yet (`test=open` checks the ranking of open slots but not that pair). The two older survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
 - Mutant survivors at the top: `u_alloc.slot_calm` stuck at 0 in the move choice and `u_pointer.rotate[1]` of a BNK stuck at 0 change only choices and refill timing, and the inverted `fill` compare of one pointer cache acts only on a push into a full cache, which the request count rules out.
