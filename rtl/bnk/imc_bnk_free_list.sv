@@ -63,8 +63,12 @@ module imc_bnk_free_list
     end
   end
 
+  // loaded on this bank's frees only, which also keeps synthesis from merging the four banks'
+  // copies into one register whose output would cross the block to every register file
   always_ff @(posedge clk) begin
-    write_index <= free_index;
+    if (free_hit) begin
+      write_index <= free_index;
+    end
   end
 
   assign fifo_write = write_valid;
