@@ -10,7 +10,7 @@ The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 Since then SCH's credit returns reach its bank tables without an edge register (review row P1, a failing sustained run), a hand-out's set wins over a free's clear of one allocated bit (review row P2) and each BNK bank registers its readiness for the pointer choice (BNK's worst path at sign-off); runs/function_p1_p2.rst records the runs.
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 379.08 um (specification, Floorplan, Outlines).
-BNK was built again from synthesis with its header pins clear of its M6 straps and the memory channels kept free of cells, routed clean with its timing ECO and run through the whole sign-off (SIGNOFF FAIL, run bnk-flow-11, recorded in runs/signoff.csv): LVS, equivalence and gatesim pass; setup (-164.3 ps on 361 endpoints, from -198.6 ps on 1,277 in bnk-eco-10), hold (-0.2 ps), slew, port-register skew and static drop (1.06%) are open, and one M3 corner spacing hit fails routing and DRC.
+BNK was built again from synthesis on the changed RTL below, routed clean with its timing ECO and run through the whole sign-off (SIGNOFF FAIL, run bnk-flow-14, recorded in runs/signoff.csv and runs/bnk_flow_14.rst): routing, DRC, LVS, equivalence and hold pass; setup (-110.8 ps on 266 endpoints, from -164.3 ps in bnk-flow-11), slew (40 pins), port-register skew (50.2 ps) and static drop (0.73%) are open, and the gate simulation fails on SCH's credit assertion from a random start (not yet diagnosed).
 SCH is routed with 378 violations left at its ten-pass limit and has run through the whole sign-off (SIGNOFF FAIL, run sch-flow-15, recorded): static drop, equivalence and gatesim pass, and routing, DRC, LVS (27 shorts at the routing violations), setup (-244.6 ps), hold (-71.4 ps), port-register skew and slew fail.
 The top is built on both partitions' routed views (bnk-eco-10, sch-flow-15) with the BNK row on the M6 grid and clock trunks to the north strip, routed to 4 violations with hold repaired after the tree, taken to GDS with its trunk nets named apart from their buffers and a wire of its own on each abutted header net, and run through the whole sign-off (SIGNOFF FAIL, run top-flow-13b, recorded): 22 checks pass, among them parasitics, equivalence, gatesim, crossings and power; setup (-209.1 ps), hold (-35.7 ps), port-register skew (52.0 ps), static drop (3.79%), the 4 routing violations, SCH's 2 shorts and 11 DRC hits inside SCH, and the cell count fail or are open. The views in the build folder are now bnk-flow-11's, on which the top is to be built next.
 The figures above and in the table are those of the last signed-off builds, made before the RTL changes below.
@@ -24,14 +24,14 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -164.3 ps (361 endpoints, 8.15 ns in all), hold at FF -0.2 ps (1 endpoint); in bnk-eco-10 -198.6 ps (1,277 endpoints) and -29.0 ps | bnk-flow-11 (6ce63df); bnk-eco-10 (0645a6c) |
+| main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -110.8 ps (266 endpoints, 4.26 ns in all, worst into an SRAM's write data), hold at FF passes; -164.3 ps (361 endpoints) and -0.2 ps in bnk-flow-11 | bnk-flow-14 (f9d737c, signed off at 6e65205); bnk-flow-11 (6ce63df) |
 | main clock at SS, SCH | as above | routed without the ECO: setup -215.7 ps inside (829 endpoints) and -244.6 ps at the outputs, hold at FF -71.4 ps (100 endpoints); -29.3 ps after the tree on placement parasitics | sch-flow-15 (6db1b30, routed at 1c196c4) |
 | main clock at SS, top | as above | at sign-off: setup -209.1 ps (288 endpoints, `dsc_ready[1]` into a descriptor lane through two hold delay cells on the input stem), hold at FF -35.7 ps (73 endpoints), output hold passes | top-flow-13b (6ce63df) |
 | global route overflow | none left to detailed routing | BNK 0 with the channel blockages (742 in bnk-flow-10); SCH 0; top 0 | bnk-flow-11, sch-flow-15, top-flow-13 |
-| port-register skew, clock slew | sign-off's bars | BNK 82.5 ps at SS against 47.15 ps (14 of 1,331 over, `free_drop` 82 ps late), clock slew passes; SCH 176.9 ps (306 of 3,885 over, the registers of one write port's gate up to 464.7 ps against a mean of 287.8 ps); top 52.0 ps (131 of 3,428 over) | bnk-flow-11, sch-flow-15, top-flow-13b |
-| static IR, partitions | 0.5% per partition | BNK 1.06% on VDD, 0.80% on VSS (7.44 mV at a memory clock buffer at the foot of the south row's middle channel; 0.80% in bnk-eco-10); SCH within 0.5% | bnk-flow-11; sch-flow-15 |
+| port-register skew, clock slew | sign-off's bars | BNK 50.2 ps at SS against 47.15 ps (2 of 1,330 over, `rd_addr_q[8]` and `[9]`; 82.5 ps in bnk-flow-11), clock slew passes; SCH 176.9 ps (306 of 3,885 over, the registers of one write port's gate up to 464.7 ps against a mean of 287.8 ps); top 52.0 ps (131 of 3,428 over) | bnk-flow-11, sch-flow-15, top-flow-13b |
+| static IR, partitions | 0.5% per partition | BNK 0.73% on VDD, 0.72% on VSS (5.14 mV at a memory clock buffer; 1.06% in bnk-flow-11); SCH within 0.5% | bnk-flow-14; sch-flow-15 |
 | static IR, top | 2.5%, bumps every 40 um per rail | 3.79% on VDD, 3.91% on VSS: the top's own cells up to 25.1 mV in the side and north strips, 20 to 33 um from the nearest bump column or row; each BNK copy 26.5 mV at one node (not traced) | top-flow-13b |
-| DRC, LVS, antennas | clean | BNK: LVS passes, 1 M3 corner spacing hit; SCH: 378 routing violations, 35 DRC hits and 27 shorts where detailed routing stopped at its pass limit; top: 4 M6 spacing violations at header pins beside the BNKs' supply straps (the BNK pins now keep clear, bnk-flow-11), and SCH's violations seen again in the merged layout (2 shorts, 11 DRC hits); no antenna rules in the kit | bnk-flow-11, sch-flow-15, top-flow-13b |
+| DRC, LVS, antennas | clean | BNK: clean, LVS passes (bnk-flow-14; 1 M3 corner spacing hit in bnk-flow-11); SCH: 378 routing violations, 35 DRC hits and 27 shorts where detailed routing stopped at its pass limit; top: 4 M6 spacing violations at header pins beside the BNKs' supply straps (the BNK pins now keep clear, bnk-flow-11), and SCH's violations seen again in the merged layout (2 shorts, 11 DRC hits); no antenna rules in the kit | bnk-flow-11, sch-flow-15, top-flow-13b |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
