@@ -96,3 +96,5 @@ The gate simulation fails at 1 ns in every test::
 
 The assertion is SCH's (in RTL in this simulation), and it watches the credit count that ``crd_return`` from BNK's pins now changes without an edge register in SCH.
 With the BNK netlist started from random register values, a credit return seen around reset is the first suspect; it is not yet diagnosed, and the miss stands in signoff/pending.
+
+The layout picture of the routed block is `doc/images/imc_bnk_route.png` (make bnk-route-image).
