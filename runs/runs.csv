@@ -52,3 +52,4 @@ sch-grt-17b,imc_sch,e1974ad,sch-flow-17's tree routed globally with the critical
 bnk-flow-14,imc_bnk,f9d737c,from synthesis on the RTL after P1 and P2 (set wins) to global route (tree -46.4 ps; 4163 hold buffers),-127.0,-6222,-24.0,72,,,36609,stage_correlation.rst
 bnk-grt-14b,imc_bnk,e1974ad,bnk-flow-14's tree routed globally with the critical tenth of the nets on low-resistance layers,-87.4,-4701,-18.7,72,,,,stage_correlation.rst
 bnk-flow-14,imc_bnk,f9d737c,ECO and route again to GDS; signed off with --record (FAIL: gatesim; routing and DRC clean),-110.8,-4262,,0,0,,,bnk_flow_14.rst
+sch-route-17,imc_sch,e1974ad,detailed route of sch-flow-17 on the low-resistance-layer guides (6 threads) stopped at landing in its second pass; 52291 violations after the first (56302 in sch-flow-15),,,,0,52291,,,stage_correlation.rst

@@ -109,3 +109,5 @@ The routed block read -158.4 ps (TNS -17,671 ps) and hold -29.1 ps at FF, agains
 From the tree stage to the extracted block, 4.9% of BNK's endpoints within 40 ps of a hold miss lost more than its 20 ps margin, 1.8% more than 30 ps.
 
 The register-file write data of all four banks came from one ``write_index`` register, since synthesis merged the four banks' identical copies; each bank now loads its own only on its own frees, which synthesis keeps apart (32 registers in a scratch synthesis, 143 cells more).
+
+SCH's detailed route on these guides (sch-route-17, 6 threads) ended its first pass with 52,291 violations, against 56,302 in sch-flow-15, and was stopped in its second pass when this work landed; whether SCH's south-west corner now converges is not known yet.
