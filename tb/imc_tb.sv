@@ -1574,6 +1574,13 @@ module imc_tb;
     w1 = 1;
     recovered = 0;
 
+    // the reset synchronizers are asserted by an edge, which a random start may not give
+    rst_n = 1;
+    reg_rst_n = 1;
+    #0.1ns;
+    rst_n = 0;
+    reg_rst_n = 0;
+
     power_on_reset();
 
     case (test)

@@ -204,11 +204,14 @@ module imc_bnk
     .hdr_out_data  (hdr_out_data)
   );
 
-  // rst_n_q has no reset, so checks wait for the first edge that sees it low
+  // the reset registers start at random, so checks wait until rst_n_q has been low at two edges
+  // in a row, by which time every partition has taken the reset
+  logic reset_low = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) reset_seen <= 1'b1;
+    reset_low <= !rst_n_q;
+    if (!rst_n_q && reset_low) reset_seen <= 1'b1;
   end
 
   // checks

@@ -117,11 +117,14 @@ module imc_bnk_pointer
     end
   end
 
-  // rst_n comes from a register without reset, so checks wait for the first edge that sees it low
+  // the reset registers start at random, so checks wait until rst_n has been low at two edges
+  // in a row, by which time every partition has taken the reset
+  logic reset_low = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) reset_seen <= 1'b1;
   end
 
   // checks

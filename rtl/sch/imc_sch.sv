@@ -490,11 +490,14 @@ module imc_sch
   assign b3_wr1_data = wr_data[7*DATA_W +: DATA_W];
   assign b3_wr1_link = wr_link[7*LINK_W +: LINK_W];
 
-  // rst_q has no reset, so checks wait for the first edge that sees it low
+  // the reset registers start at random, so checks wait until rst_q has been low at two edges
+  // in a row, by which time every partition has taken the reset
+  logic reset_low = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_q) reset_seen <= 1'b1;
+    reset_low <= !rst_q;
+    if (!rst_q && reset_low) reset_seen <= 1'b1;
   end
 
   // every bank write through one BNK port, and the two ports of a BNK in different banks
