@@ -151,6 +151,8 @@ foreach inst [$block getInsts] {
 set cells_before [dict size $insts_before]
 
 eco_port_clocks $block $port_tolerance
+source $::env(FLOW_SCRIPTS)/hold_cleanup.tcl
+remove_spare_hold_buffers $hold_margin $setup_margin
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 # the platform bars the delay cells, which hold repair needs
