@@ -8,5 +8,6 @@ CARNAC-IMC is the ingress mirror copier and shared cell buffer of one switch pip
 
    specification
    interface
+   integration
    models
    design_review

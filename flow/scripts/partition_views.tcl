@@ -24,6 +24,8 @@ if {[info exists ::env(VIEW_SPEF)]} {
 # constraints are read without their set_driving_cell
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
+# the views are for mode func
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_CONSTRAINTS)
 rename set_driving_cell {}
