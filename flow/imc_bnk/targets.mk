@@ -46,9 +46,18 @@ bnk-eco:
 	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 
+# a second round takes off the hold buffers that the first round's hold
+# repair added and the route again left spare, where setup fails
+.PHONY: bnk-eco-hold
+bnk-eco-hold:
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_ROUND=2
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_route ECO_ROUND=2
+
+BNK_ECO_ROUNDS ?= 2
 bnk-final:
 	$(call orfs,imc_bnk) do-6_1_fill.sdc do-6_final.sdc
 	$(MAKE) bnk-eco
+	$(if $(filter 2,$(BNK_ECO_ROUNDS)),$(MAKE) bnk-eco-hold)
 	$(call orfs,imc_bnk) do-6_report
 	$(call orfs,imc_bnk) do-gds
 
