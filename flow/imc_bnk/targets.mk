@@ -39,25 +39,33 @@ bnk-grt:
 bnk-route:
 	$(call orfs,imc_bnk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# the timing ECO on the routed block, repair on its extracted parasitics
-# and the route again, takes the place of the flow's copy from
-# 5_route.odb to 6_1_fill.odb (the platform has no density fill)
+# the timing ECO on the routed block swaps threshold voltages alone and
+# keeps its wires, in place of the flow's copy from 5_route.odb to
+# 6_1_fill.odb (the platform has no density fill). Repair with new cells
+# and a route again lost more than it gained on BNK (bnk-flow-15)
 bnk-eco:
-	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  ECO_VT_SOURCE=5_route ECO_VT_GUIDES=route.guide
+	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply \
+	  ECO_VT_SOURCE=5_route
 
-# a second round takes off the hold buffers that the first round's hold
-# repair added and the route again left spare, where setup fails
-.PHONY: bnk-eco-hold
-bnk-eco-hold:
-	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco ECO_ROUND=2
-	$(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_eco_route ECO_ROUND=2
+# the swap check on a list that swaps a port register to another family,
+# on BNK's routed block: it must stop with FLW-0963 and write nothing
+.PHONY: bnk-eco-vt-bad
+bnk-eco-vt-bad:
+	@if $(call orfs,imc_bnk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=eco_vt_apply_bad \
+	  ECO_VT_SOURCE=5_route ECO_VT_SWAPS=$(CURDIR)/tests/cases/eco_vt_swaps_bad.txt \
+	  ECO_VT_TARGET=$(BUILD)/imc_bnk/eco_vt_bad.odb > $(BUILD)/imc_bnk/eco_vt_bad.log 2>&1; then \
+	  echo "eco_vt_apply.tcl took a swap to another family"; exit 1; \
+	elif grep -q "FLW-0963" $(BUILD)/imc_bnk/eco_vt_bad.log; then \
+	  echo "eco_vt_apply.tcl rejected the swap to another family, as it must"; \
+	else \
+	  echo "eco_vt_apply.tcl stopped without judging its bad list:"; tail -n 5 $(BUILD)/imc_bnk/eco_vt_bad.log; exit 1; \
+	fi
 
-BNK_ECO_ROUNDS ?= 2
 bnk-final:
 	$(call orfs,imc_bnk) do-6_1_fill.sdc do-6_final.sdc
 	$(MAKE) bnk-eco
-	$(if $(filter 2,$(BNK_ECO_ROUNDS)),$(MAKE) bnk-eco-hold)
 	$(call orfs,imc_bnk) do-6_report
 	$(call orfs,imc_bnk) do-gds
 

@@ -56,10 +56,16 @@ sch-route:
 
 # the timing ECO on the routed block, repair on its extracted parasitics
 # and the route again, takes the place of the flow's copy from
-# 5_route.odb to 6_1_fill.odb (the platform has no density fill)
+# 5_route.odb to 6_1_fill.odb (the platform has no density fill); the
+# route again also clears what the first detailed route left. Threshold
+# voltage swaps on the block routed again follow, which keep its wires
 sch-eco:
 	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt \
+	  ECO_VT_SOURCE=6_1_fill ECO_VT_GUIDES=5_4_eco_route.guide
+	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_7_eco_vt_apply \
+	  ECO_VT_SOURCE=6_1_fill
 
 # SCH_ECO = 0 takes the routed block to GDS as it is, where a second
 # detailed route would not fit in the run

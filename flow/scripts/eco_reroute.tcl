@@ -3,7 +3,7 @@
 # route it (the level's global route settings, then detailed routing with
 # antenna repair and fill), to 6_1_fill.odb
 source $::env(SCRIPTS_DIR)/load.tcl
-set source [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2 ? "5_6_eco" : "5_4_eco"}]
+set source 5_4_eco
 load_design $source.odb $source.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 set_propagated_clock [all_clocks]

@@ -4,13 +4,7 @@
 # opened with 918,893 violations. So every signal wire goes, and
 # eco_reroute.tcl routes the block again.
 source $::env(SCRIPTS_DIR)/load.tcl
-# the first round repairs the routed block; a second round on the block
-# that the first routed again takes off the hold buffers that its own hold
-# repair added against nets it could not time, and repairs setup only
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source [expr {$round == 1 ? "5_route" : "6_1_fill"}]
-set target [expr {$round == 1 ? "5_4_eco" : "5_6_eco"}]
-load_design $source.odb $source.sdc
+load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 # the level's layer adjustments and clock net rules, as its global route
 # stage reads them
@@ -144,10 +138,10 @@ proc eco_port_clocks {block tolerance} {
     [dict size $ports] $mean $moved $left $removed]
 }
 
-eco_extract $::env(OBJECTS_DIR)/eco_routed_$round.spef
+eco_extract $::env(OBJECTS_DIR)/eco_routed.spef
 eco_report "routed, before repair"
 source $::env(FLOW_SCRIPTS)/slack_util.tcl
-write_slack_table $::env(REPORTS_DIR)/${target}_routed_slack.csv
+write_slack_table $::env(REPORTS_DIR)/5_4_eco_routed_slack.csv
 
 remove_fillers
 set insts_before [dict create]
@@ -157,22 +151,14 @@ foreach inst [$block getInsts] {
 set cells_before [dict size $insts_before]
 
 source $::env(FLOW_SCRIPTS)/hold_cleanup.tcl
-if {$round == 1} {
-  eco_port_clocks $block $port_tolerance
-  remove_spare_hold_buffers $hold_margin $setup_margin
-} else {
-  # the bypassed nets keep only part of their extracted figures, which
-  # times them early, so hold repair would put the buffers back
-  remove_spare_hold_buffers $hold_margin 0
-}
+eco_port_clocks $block $port_tolerance
+remove_spare_hold_buffers $hold_margin $setup_margin
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-if {$round == 1} {
-  # the platform bars the delay cells, which hold repair needs
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-}
+# the platform bars the delay cells, which hold repair needs
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 eco_report "after repair, changed nets unextracted"
 
 # legalize the new and resized cells alone: the others are locked meanwhile
@@ -200,5 +186,5 @@ foreach net [$block getNets] {
   incr wires
 }
 utl::info FLW 970 "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added; wires of $wires nets removed for the route again"
-orfs_write_db $::env(RESULTS_DIR)/$target.odb
-orfs_write_sdc $::env(RESULTS_DIR)/$target.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -106,7 +106,7 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make bnk-place`, `make sch-place`, `make top-place` | a level's flow through placement, with its timing and congestion report |
 | `make model` | builds and runs the Murphi models (outside CI) |
 | `make bnk-cts`, `bnk-grt`, `bnk-route`, `bnk-final` (and `sch-`, `top-` alike) | the later stages, each from the database of the stage before, to GDS; `bnk-final` and `sch-final` run the timing ECO first, which `SCH_ECO=0` leaves out at SCH (as in sch-flow-15); `top-final` renames nets that share an instance's name and wires the abutted partition nets before the final report |
-| `make bnk-eco`, `make sch-eco` | the timing ECO on the routed partition: repair on its extracted parasitics, port registers moved to a clock leaf nearer their mean, and the block routed again (`flow/scripts/eco_route.tcl`, `eco_reroute.tcl`) |
+| `make bnk-eco`, `make sch-eco` | the timing ECO on the routed partition. At BNK it swaps threshold voltages alone and keeps every wire (`flow/scripts/eco_vt.tcl`): faster twins for setup, then slower twins where hold misses and setup allows. At SCH it first repairs on the extracted parasitics, moves port registers to a clock leaf nearer their mean and routes the block again (`eco_route.tcl`, `eco_reroute.tcl`), then swaps threshold voltages on the block routed again |
 | `make bnk-views`, `make sch-views` | a routed partition's Liberty views, one corner a session, with its abstract, netlist and register clock latency, into `build/imc_top/views` |
 | `make bnk-route-image`, `make sch-route-image` | the routed partition's layout picture into `doc/images` |
 | `make top-bumps` | the top's supply feed points at the bump sites, into `signoff/imc_top_bumps.toml` (generated, committed) |
