@@ -32,7 +32,7 @@ top-flow-11,imc_top,1c196c4,global route on the partitions' routed views,-483.1,
 bnk-eco-10,imc_bnk,1c196c4,ECO on bnk-flow-10 routed again (flow's final report; not signed off),-198.6,-49726,-29.6,831,0,,,grid_corners_gates.rst
 bnk-eco-10,imc_bnk,1c196c4,ECO routed again and signed off (OPEN),-198.6,-53690,-29.0,831,0,,,routed_top_flat.rst
 bnk-chan-1,imc_bnk,0645a6c,global route with the memory channels blocked (scratch; all six channels),-93.1,-4679,-4.2,0,,,,bnk_channel_blockages.rst
-top-route-12,imc_top,0645a6c,detailed route on top-flow-11 stopped at pass 30 (1,768 violations at the BNK row outer header pins),,,,,1768,,,routed_top_flat.rst
+top-route-12,imc_top,0645a6c,detailed route on top-flow-11 stopped at pass 30 (1768 violations at the BNK row outer header pins),,,,,1768,,,routed_top_flat.rst
 top-route-13,imc_top,41aac8c,top-flow-11 routed with a five-pass limit and taken to GDS (sign-off stopped),,,,0,2401,,,routed_top_flat.rst
 top-flow-13,imc_top,f799386,from the floorplan with the row on the M6 grid and the clock trunks; routed and signed off,-189.9,-29150,-93.1,0,4,,,routed_top_flat.rst
 sch-eco-16,imc_sch,b89c0c4,ECO repair on sch-flow-15 (extracted parasitics; its route again stopped),-89.9,-3043,10.0,,,,,routed_top_flat.rst
@@ -53,3 +53,10 @@ bnk-flow-14,imc_bnk,f9d737c,from synthesis on the RTL after P1 and P2 (set wins)
 bnk-grt-14b,imc_bnk,e1974ad,bnk-flow-14's tree routed globally with the critical tenth of the nets on low-resistance layers,-87.4,-4701,-18.7,72,,,,stage_correlation.rst
 bnk-flow-14,imc_bnk,f9d737c,ECO and route again to GDS; signed off with --record (FAIL: gatesim; routing and DRC clean),-110.8,-4262,,0,0,,,bnk_flow_14.rst
 sch-route-17,imc_sch,e1974ad,detailed route of sch-flow-17 on the low-resistance-layer guides (6 threads) stopped at landing in its second pass; 52291 violations after the first (56302 in sch-flow-15),,,,0,52291,,,stage_correlation.rst
+bnk-flow-15,imc_bnk,06c0a49,from synthesis on the RTL with one write index per bank to global route (tree 3637 hold buffers; insertion 512.5 ps mean),-14.7,-125,-3.4,0,,,37070,routed_eco_vt.rst
+bnk-flow-15,imc_bnk,06c0a49,detailed route (8 threads; 37.4 min) extracted before any ECO,-83.7,-8879,-2.0,,0,,,routed_eco_vt.rst
+bnk-flow-15,imc_bnk,b85b6ed,route-again ECO in two rounds to its final report (discarded),-228.4,-32952,,0,0,,,routed_eco_vt.rst
+bnk-flow-15,imc_bnk,7e64e16,threshold voltage ECO on the routed block (582 swaps) to GDS; signed off with --record,-29.0,-622,-7.3,,0,,,routed_eco_vt.rst
+sch-route-17,imc_sch,e1974ad,detailed route of sch-flow-17 at its ten-pass limit (10 threads; 1 h 20 min; 22.8 GB) extracted,-106.2,-27500,3.9,0,77,,,routed_eco_vt.rst
+sch-flow-17,imc_sch,b85b6ed,route-again ECO (24-pass route from 52816 to 0 violations) to its final report; signed off with --record,-140.0,-40375,,0,0,,,routed_eco_vt.rst
+sch-flow-17,imc_sch,7e64e16,threshold voltage ECO on the block routed again (1979 swaps) to GDS; signed off with --record,-96.6,-10982,-7.0,0,0,,,routed_eco_vt.rst

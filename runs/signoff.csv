@@ -5,35 +5,36 @@ imc_bnk,bench_cycles,24744
 imc_bnk,bench_egr_read_latency,5
 imc_bnk,bench_hdr_stages,6
 imc_bnk,bench_orig_cells_per_kcycle,3000
-imc_bnk,cell_area_um2,6080.17
+imc_bnk,cell_area_um2,5717.26
 imc_bnk,core_area_um2,34525.4
 imc_bnk,die_area_um2,35389.5
 imc_bnk,excepted_endpoints,0
 imc_bnk,exceptions,4
-imc_bnk,hold_slack_ns,0.00924
+imc_bnk,hold_slack_ns,-0.001956
 imc_bnk,period_ns,0.943
-imc_bnk,power_mw,168.105
-imc_bnk,setup_slack_ns,-0.110828
-imc_bnk,synth_cells,26622
-imc_bnk,timed_endpoints,30638
-imc_bnk,wire_length_um,848805
+imc_bnk,power_mw,167.828
+imc_bnk,setup_slack_ns,-0.037317
+imc_bnk,synth_cells,26710
+imc_bnk,timed_endpoints,30734
+imc_bnk,wire_length_um,831051
 imc_sch,bench_conflict_truncations,0
+imc_sch,bench_copy_cells_missing,0
 imc_sch,bench_cycles,24744
 imc_sch,bench_egr_read_latency,5
 imc_sch,bench_hdr_stages,6
 imc_sch,bench_orig_cells_per_kcycle,3000
-imc_sch,cell_area_um2,7437.14
+imc_sch,cell_area_um2,7489.19
 imc_sch,core_area_um2,12556.1
 imc_sch,die_area_um2,13102.4
 imc_sch,excepted_endpoints,0
 imc_sch,exceptions,4
-imc_sch,hold_slack_ns,-0.071409
+imc_sch,hold_slack_ns,-0.004395
 imc_sch,period_ns,0.943
-imc_sch,power_mw,27.7252
-imc_sch,setup_slack_ns,-0.244599
-imc_sch,synth_cells,45102
-imc_sch,timed_endpoints,35974
-imc_sch,wire_length_um,643626
+imc_sch,power_mw,27.6802
+imc_sch,setup_slack_ns,-0.096628
+imc_sch,synth_cells,45391
+imc_sch,timed_endpoints,35910
+imc_sch,wire_length_um,633928
 imc_top,bench_conflict_truncations,0
 imc_top,bench_cycles,24744
 imc_top,bench_egr_read_latency,5
