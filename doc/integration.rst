@@ -6,7 +6,7 @@ The chip team receives the abstracts of BNK and SCH, the partition budget record
 Behaviour at the ports is given in the specification (CARNAC-IMC specification) and in the interface document (CARNAC-IMC interface).
 
 The design is not signed off.
-The last sign-off run of every level ends in SIGNOFF FAIL (BNK bnk-flow-14, SCH sch-flow-15, top top-flow-13b), and the items that remain are listed under Open items.
+The last sign-off runs end in SIGNOFF FAIL at BNK (bnk-flow-15, on two stale pending rows since removed), SIGNOFF OPEN at SCH (sch-flow-17) and SIGNOFF FAIL at the top (top-flow-13b), and the items that remain are listed under Open items.
 
 Levels and floorplan
 --------------------
@@ -56,7 +56,7 @@ The SRAMs have only a typical view, which BNK's slow and fast views read as well
 It fails when a level has no final database.
 
 top-flow-13b was built on the views of bnk-eco-10 and sch-flow-15 and merges their layouts.
-BNK has since been built again (bnk-flow-11, then bnk-flow-14), and the top has not yet been built on a later BNK.
+BNK and SCH have since been built again (bnk-flow-15, sch-flow-17), and the top has not yet been built on them.
 
 Pins and budgets
 ----------------
@@ -152,8 +152,8 @@ The top's tree stage reads the slow latency file of each partition to time its b
    :header: "figure", "value", "run"
 
    "BNK register latency in its views at SS, TT and FF", "472.8, 360.4 and 298.9 ps", "bnk-flow-11"
-   "BNK flop insertion at SS after its tree, mean (range)", "489.7 ps (437.6 to 577.3)", "bnk-flow-14"
-   "BNK memory lead at FF, mean (range), against 55 ps", "53.9 ps (20.9 to 91.9), estimate", "bnk-flow-14"
+   "BNK flop insertion at SS after its tree, mean (range)", "512.5 ps (423.1 to 565.2)", "bnk-flow-15"
+   "BNK memory lead at FF, mean (range), against 55 ps", "50.8 ps (14.5 to 65.8), estimate", "bnk-flow-15"
    "SCH flop insertion at SS after its tree, mean (range)", "300.3 ps (260.0 to 369.2)", "sch-flow-17"
    "top root buffers and register latency at SS, partitions' registers", "6 buffers, 707.8 ps, partitions at 699.2 to 708.4 ps", "top-flow-11"
    "top registers on ``clk`` at SS after the tree", "691.4 to 753.3 ps", "top-flow-13"
@@ -261,8 +261,8 @@ A cell inside a partition sees the top's drop and the partition's own in series,
 .. csv-table:: Static drop by level
    :header: "level", "share", "measured", "run"
 
-   "BNK", "0.5% (3.5 mV)", "0.73% on VDD, 0.72% on VSS, at the memory clock buffers", "bnk-flow-14"
-   "SCH", "0.5%", "passes", "sch-flow-15"
+   "BNK", "0.5% (3.5 mV)", "0.60% on VDD, 0.59% on VSS, at the free lists' register files", "bnk-flow-15"
+   "SCH", "0.5%", "passes", "sch-flow-17"
    "top", "2.5%", "3.79% on VDD, 3.91% on VSS, worst in the side and north strips", "top-flow-13b"
 
 Abutment
@@ -287,12 +287,11 @@ Power and drop take 8 mW for each ``fakeram_256x128`` and 3 mW for each other me
 .. csv-table:: Figures that rest on the typical-only SRAM views
    :header: "figure", "value (estimate)", "run"
 
-   "BNK worst setup at SS, into an SRAM's write data", "-110.8 ps", "bnk-flow-14"
-   "BNK memory lead at FF, against 55 ps", "53.9 ps mean, 20.9 to 91.9 ps", "bnk-flow-14"
-   "BNK memory lead at SS", "89.3 ps mean, 43.0 to 158.8 ps", "bnk-flow-14"
-   "BNK power at sign-off", "168.1 mW", "bnk-flow-14"
+   "BNK memory lead at FF, against 55 ps", "50.8 ps mean, 14.5 to 65.8 ps", "bnk-flow-15"
+   "BNK memory lead at SS", "86.7 ps mean, 37.0 to 123.9 ps", "bnk-flow-15"
+   "BNK power at sign-off", "167.8 mW", "bnk-flow-15"
    "top power at sign-off", "693.3 mW", "top-flow-13b"
-   "static drop, BNK and top", "as in Supplies and grid", "bnk-flow-14, top-flow-13b"
+   "static drop, BNK and top", "as in Supplies and grid", "bnk-flow-15, top-flow-13b"
 
 Open items
 ----------
@@ -303,18 +302,13 @@ Every row below stands on the sign-off's pending list and is still run and print
 .. csv-table:: Not signed off
    :header: "level and check", "figure", "run"
 
-   "BNK slack", "setup -110.8 ps at SS on 266 of 14,611 endpoints, worst ``wr0_data_q[170]`` into an SRAM's write data. Hold passes.", "bnk-flow-14"
-   "BNK electrical", "slew up to 0.437 ns against 0.32 ns on 40 pins at SS", "bnk-flow-14"
-   "BNK ir", "0.73% on VDD and 0.72% on VSS against 0.5%, at the memory clock buffers", "bnk-flow-14"
-   "BNK clocks", "port-register skew 50.2 ps at SS against 47.15 ps, 2 of 1,330 over (``rd_addr_q[8]``, ``rd_addr_q[9]``)", "bnk-flow-14"
-   "BNK gatesim", "fails from seed 3 on the synthesized and final netlists, SCH's ``credit_range`` assertion at 1 ns from random register values, not yet diagnosed", "bnk-flow-14"
+   "BNK slack", "setup -37.3 ps at SS on 117 of 14,659 endpoints, worst the write-port inputs into their port registers. Hold -2.0 ps at FF on 6 endpoints.", "bnk-flow-15"
+   "BNK electrical", "slew up to 0.530 ns against 0.32 ns on 134 pins at SS", "bnk-flow-15"
+   "BNK ir", "0.60% on VDD and 0.59% on VSS against 0.5%, at the free lists' register files", "bnk-flow-15"
    "flat timing", "setup at SS -345.6 ps into ``u_bnk3`` from SCH's ``b3_*`` outputs. Hold at FF -71.4 ps inside SCH and -28.9 ps inside each BNK copy. Mode ``shift`` at SS passes (flat-16).", "flat-15 (top-flow-13b, bnk-eco-10, sch-flow-15)"
-   "SCH routing", "378 routing violations left at the ten-pass limit of detailed routing", "sch-flow-15"
-   "SCH drc", "35 rule hits along the south edge, where routing left its violations", "sch-flow-15"
-   "SCH lvs", "27 shorts, among them VDD and VSS to signal nets", "sch-flow-15"
-   "SCH slack", "setup -215.7 ps at SS on 829 endpoints, outputs -244.6 ps on 76. Hold -71.4 ps at FF on 100 endpoints.", "sch-flow-15"
-   "SCH clocks", "port-register skew 176.9 ps at SS, 306 of 3,885 over, and one clock pin at 60.005 ps of slew at TT against 60 ps", "sch-flow-15"
-   "SCH electrical", "slew up to 0.829 ns on 369 pins at SS, and 5 hold buffers over their load limit (32.7 fF against 23.04 fF)", "sch-flow-15"
+   "SCH slack", "setup -96.6 ps at SS on 260 endpoints, outputs -19.2 ps on 2. Hold -4.4 ps at FF on 4 endpoints.", "sch-flow-17"
+   "SCH clocks", "port-register skew 76.9 ps at SS, 19 of 4,164 over, and 10 clock pins up to 79.3 ps of slew at TT against 60 ps", "sch-flow-17"
+   "SCH electrical", "slew up to 0.552 ns on 161 pins at SS", "sch-flow-17"
    "top size", "30,014 own cells against the bar of 30,000 then in force, not yet signed off against the present ceiling of 64,000", "top-flow-13b"
    "top slack", "setup -209.1 ps at SS on 288 of 21,760 endpoints, worst ``dsc_ready[1]`` into ``g_dsc[1].u_lane.out_data[14]``. Hold -35.7 ps at FF on 73 endpoints.", "top-flow-13b"
    "top clocks", "port-register skew 52.0 ps at SS, 131 of 3,428 over", "top-flow-13b"

@@ -10,11 +10,11 @@ The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 Since then SCH's credit returns reach its bank tables without an edge register (review row P1, a failing sustained run), a hand-out's set wins over a free's clear of one allocated bit (review row P2) and each BNK bank registers its readiness for the pointer choice (BNK's worst path at sign-off); runs/function_p1_p2.rst records the runs.
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 379.08 um (specification, Floorplan, Outlines).
-BNK was built again from synthesis on the changed RTL below, routed clean with its timing ECO and run through the whole sign-off (SIGNOFF FAIL, run bnk-flow-14, recorded in runs/signoff.csv and runs/bnk_flow_14.rst): routing, DRC, LVS, equivalence and hold pass; setup (-110.8 ps on 266 endpoints, from -164.3 ps in bnk-flow-11), slew (40 pins), port-register skew (50.2 ps) and static drop (0.73%) are open, and the gate simulation fails on SCH's credit assertion from a random start (not yet diagnosed).
-SCH is routed with 378 violations left at its ten-pass limit and has run through the whole sign-off (SIGNOFF FAIL, run sch-flow-15, recorded): static drop, equivalence and gatesim pass, and routing, DRC, LVS (27 shorts at the routing violations), setup (-244.6 ps), hold (-71.4 ps), port-register skew and slew fail.
-The top is built on both partitions' routed views (bnk-eco-10, sch-flow-15) with the BNK row on the M6 grid and clock trunks to the north strip, routed to 4 violations with hold repaired after the tree, taken to GDS with its trunk nets named apart from their buffers and a wire of its own on each abutted header net, and run through the whole sign-off (SIGNOFF FAIL, run top-flow-13b, recorded): 22 checks pass, among them parasitics, equivalence, gatesim, crossings and power; setup (-209.1 ps), hold (-35.7 ps), port-register skew (52.0 ps), static drop (3.79%), the 4 routing violations, SCH's 2 shorts and 11 DRC hits inside SCH, and the cell count fail or are open. The views in the build folder are now bnk-flow-11's, on which the top is to be built next.
-The figures above and in the table are those of the last signed-off builds, made before the RTL changes below.
-On the changed RTL, BNK (bnk-flow-14) and SCH (sch-flow-17) have been built from synthesis through the global route with scan chains ordered by clock leaf after the tree and BNK's memory lead set at FF: hold buffers after the tree fell to 4,163 at BNK (7,684 before on one placement) and 2,136 at SCH (3.9% of its cells), and with its critical nets on the layers of least resistance SCH's global route reads -57.4 ps where it read -286.8 ps (runs/clock_trees.rst, runs/stage_correlation.rst).
+BNK was built again from synthesis on the changed RTL (bnk-flow-15, 06c0a49), routed clean, given a timing ECO that changes threshold voltages alone on the routed block, and run through the whole sign-off (SIGNOFF FAIL only on two pending rows whose misses are gone, gatesim and clocks, now removed, with 23 checks passed and slack, drop and slew open; runs/routed_eco_vt.rst, runs/signoff.csv).
+SCH was routed on sch-flow-17's guides to 77 violations, then routed again to none by its timing ECO, given the same threshold voltage ECO and run through the whole sign-off (SIGNOFF OPEN, 24 checks passed among them routing, DRC, LVS, gatesim and drop, with slack, port-register skew and slew open).
+The ECO that repairs with new cells and routes the block again is kept at SCH, where its route again cleared the first route's violations, and dropped at BNK, where it took setup from -83.7 to -228.4 ps.
+The top is built on both partitions' earlier routed views (bnk-eco-10, sch-flow-15) with the BNK row on the M6 grid and clock trunks to the north strip, routed to 4 violations with hold repaired after the tree, taken to GDS with its trunk nets named apart from their buffers and a wire of its own on each abutted header net, and run through the whole sign-off (SIGNOFF FAIL, run top-flow-13b, recorded): 22 checks pass, among them parasitics, equivalence, gatesim, crossings and power; setup (-209.1 ps), hold (-35.7 ps), port-register skew (52.0 ps), static drop (3.79%), the 4 routing violations, SCH's 2 shorts and 11 DRC hits inside SCH (gone from SCH's own layout since sch-flow-17), and the cell count fail or are open. The top has not been built on the later partitions.
+Scan chains are ordered by clock leaf after each tree and BNK's memory lead is set at FF: hold buffers after the tree fell to 3,637 at BNK (7,684 before on one placement) and 2,136 at SCH (3.9% of its cells), and with its critical nets on the layers of least resistance SCH's global route reads -57.4 ps where it read -286.8 ps (runs/clock_trees.rst, runs/stage_correlation.rst).
 The whole design has been timed flat in both modes at SS and FF with every net annotated (flat-15), and the partitions' budgets were revised once from the first flat timing (runs/budget_record.rst, runs/routed_top_flat.rst, runs/top_signoff_names.rst).
 
 ## Targets and results
@@ -24,43 +24,43 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -110.8 ps (266 endpoints, 4.26 ns in all, worst into an SRAM's write data), hold at FF passes; -164.3 ps (361 endpoints) and -0.2 ps in bnk-flow-11 | bnk-flow-14 (f9d737c, signed off at 6e65205); bnk-flow-11 (6ce63df) |
-| main clock at SS, SCH | as above | routed without the ECO: setup -215.7 ps inside (829 endpoints) and -244.6 ps at the outputs, hold at FF -71.4 ps (100 endpoints); -29.3 ps after the tree on placement parasitics | sch-flow-15 (6db1b30, routed at 1c196c4) |
+| main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -37.3 ps (117 endpoints, 1.33 ns in all, worst write-port inputs into their port registers), hold at FF -2.0 ps (6 endpoints); -110.8 ps (266 endpoints) in bnk-flow-14 | bnk-flow-15 (06c0a49, its ECO at 7e64e16); bnk-flow-14 (f9d737c) |
+| main clock at SS, SCH | as above | at sign-off: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -4.4 ps (4 endpoints); -215.7 ps, -244.6 ps and -71.4 ps in sch-flow-15 | sch-flow-17 (1a72833, its ECOs at b85b6ed and 7e64e16); sch-flow-15 |
 | main clock at SS, top | as above | at sign-off: setup -209.1 ps (288 endpoints, `dsc_ready[1]` into a descriptor lane through two hold delay cells on the input stem), hold at FF -35.7 ps (73 endpoints), output hold passes | top-flow-13b (6ce63df) |
-| global route overflow | none left to detailed routing | BNK 0 with the channel blockages (742 in bnk-flow-10); SCH 0; top 0 | bnk-flow-11, sch-flow-15, top-flow-13 |
-| port-register skew, clock slew | sign-off's bars | BNK 50.2 ps at SS against 47.15 ps (2 of 1,330 over, `rd_addr_q[8]` and `[9]`; 82.5 ps in bnk-flow-11), clock slew passes; SCH 176.9 ps (306 of 3,885 over, the registers of one write port's gate up to 464.7 ps against a mean of 287.8 ps); top 52.0 ps (131 of 3,428 over) | bnk-flow-11, sch-flow-15, top-flow-13b |
-| static IR, partitions | 0.5% per partition | BNK 0.73% on VDD, 0.72% on VSS (5.14 mV at a memory clock buffer; 1.06% in bnk-flow-11); SCH within 0.5% | bnk-flow-14; sch-flow-15 |
+| global route overflow | none left to detailed routing | BNK 0; SCH 0; top 0 | bnk-flow-15, sch-flow-17, top-flow-13 |
+| port-register skew, clock slew | sign-off's bars | BNK passes (50.2 ps and 2 over in bnk-flow-14); SCH 76.9 ps at SS against 47.15 ps (19 of 4,164 over, worst `g_slot[3].u_write.wr_link[6]`), and 10 clock pins up to 79.3 ps of slew at TT against 60 ps (176.9 ps and 306 over in sch-flow-15); top 52.0 ps (131 of 3,428 over) | bnk-flow-15, sch-flow-17, top-flow-13b |
+| static IR, partitions | 0.5% per partition | BNK 0.60% on VDD, 0.59% on VSS (4.2 mV at a free-list register file; 0.73% at the memory clock buffers in bnk-flow-14); SCH passes | bnk-flow-15; sch-flow-17 |
 | static IR, top | 2.5%, bumps every 40 um per rail | 3.79% on VDD, 3.91% on VSS: the top's own cells up to 25.1 mV in the side and north strips, 20 to 33 um from the nearest bump column or row; each BNK copy 26.5 mV at one node (not traced) | top-flow-13b |
-| DRC, LVS, antennas | clean | BNK: clean, LVS passes (bnk-flow-14; 1 M3 corner spacing hit in bnk-flow-11); SCH: 378 routing violations, 35 DRC hits and 27 shorts where detailed routing stopped at its pass limit; top: 4 M6 spacing violations at header pins beside the BNKs' supply straps (the BNK pins now keep clear, bnk-flow-11), and SCH's violations seen again in the merged layout (2 shorts, 11 DRC hits); no antenna rules in the kit | bnk-flow-11, sch-flow-15, top-flow-13b |
+| DRC, LVS, antennas | clean | BNK clean, LVS passes; SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top: 4 M6 spacing violations at header pins beside the BNKs' supply straps (the BNK pins now keep clear, bnk-flow-11), and sch-flow-15's violations seen again in the merged layout (2 shorts, 11 DRC hits); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-13b |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
 | egress read latency | at most 7 cycles | 5 | as above |
-| bench runs | all pass | 12 of 12, and from random starts on the BNK netlists | as above; gatesim in a scratch run after e6c9b03 |
+| bench runs | all pass | 12 of 12, and the gate simulation from random starts on both partitions' netlists | as above; gatesim at sign-off of bnk-flow-15 and sch-flow-17 |
 | mutants | 26 of 30 and 14 of 20 caught | BNK and top pass (e830372); SCH 28 of 30 with its own bench, passed | `signoff --only mutants` (e830372; SCH at 6dbf240) |
 | coverage, lines and branches | 90% each, in CI from RTL freeze | BNK 100% and 100%, SCH 100% and 100%, top 99.8% and 99.4% | `signoff --only coverage` (6e2daa8) |
-| cells, BNK | about 26,000 (estimate, as revised after the first synthesis) | 26,622 synthesized (sign-off's count); 36,609 after the tree with 4,163 hold buffers (11.4%), against 39,405 and 7,684 on bnk-flow-11's placement | bnk-flow-14; bnk-tree-12 |
+| cells, BNK | about 26,000 (estimate, as revised after the first synthesis) | 26,710 synthesized (sign-off's count); 37,070 after the tree with 3,637 hold buffers (9.8%), against 36,609 and 4,163 in bnk-flow-14 | bnk-flow-15 |
 | cells, SCH | about 45,000 (estimate, as revised) | 45,391 synthesized; 54,621 after the tree with 2,136 hold buffers (3.9%); 54,676 routed in sch-flow-15 | sch-flow-17; sch-flow-15 |
 | cells, top's own | about 32,000 own (estimate, as revised; ceiling 64,000) | 30,014 without buffers and ties, counted against the bar of 30,000 then in force (99 of them clones from timing repair) | top-flow-13b |
 | outlines | rectangular, 52% utilization | BNK 51.92%, SCH 51.12% by `make check-utilization` on the floorplan databases; 56.00% and 59.23% routed | bnk-flow-10, sch-flow-15 |
 | top channels and strips | at most 12 um | channel 11.856 um, strips 10.368 to 11.904 um | `make check-channels` on top-flow-13 |
 | routing layers | partitions M1 to M6, top to M7 | as set in the flows; sign-off's routing check passed at BNK | bnk-route-1 |
-| SLVT share | at most 32% of cells | BNK 11.7% and SCH 15.4% (routed), top 11.9%, whole design 12.5% | `make check-vt-mix` on bnk-flow-11, sch-flow-15, top-flow-13b |
+| SLVT share | at most 32% of cells | BNK 15.8% (5,856 of 37,070) and SCH 21.4% (11,712 of 54,784) after their threshold voltage ECOs, by the ECO's own count; by `make check-vt-mix` BNK 11.7% and SCH 15.4% (routed), top 11.9%, whole design 12.5% | bnk-flow-15, sch-flow-17 (ECO log); `make check-vt-mix` on bnk-flow-11, sch-flow-15, top-flow-13b |
 | scan chains | 24, every one flushes | 4 in BNK and 4 in SCH on their routed netlists, and at the top its own 4 with the 20 partition chains passed through: all flush at their traced lengths | `make scan-shift` on bnk-flow-10, sch-flow-15, top-flow-11 |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | flat timing, every mode and corner | clean | fails: setup at SS -345.6 ps into `u_bnk3` from SCH's `b3_*` outputs, -198.6 to -207.8 ps inside the BNK copies; hold at FF -71.4 ps inside SCH and -28.9 ps inside each BNK copy, the partitions' own; every net annotated; mode shift at SS passes once `rst_n` has the test inputs' delay there | flat-15 on top-flow-13b (6ce63df), flat-16 (7dc9177) |
 | budget record | both versions | initial and revised budgets of every BNK and SCH port group (runs/budget_table.rst); the write ports of `u_bnk1` to `u_bnk3` and BNK `rst_n` keep their initial budgets, since their flat paths miss | flat-13 (`make budget-record`) |
-| sign-off | SIGNOFF PASS at every level | BNK FAIL: 21 checks passed (routing, DRC, LVS, equivalence, mutants, coverage among them; routing and DRC failed only on their stale pending rows, since removed), gatesim fails, slack, clocks, electrical and ir open (bnk-flow-14); SCH FAIL: 19 passed (ir, equivalence, gatesim among them), routing, DRC, LVS, slack, clocks and electrical fail; top FAIL: 22 passed (parasitics, equivalence, gatesim, crossings, power, coverage, mutants among them), ir, DRC (inside SCH) and levels fail, size, routing, LVS (SCH's shorts), slack and clocks open; figures in runs/signoff.csv | bnk-flow-14, sch-flow-15, top-flow-13b (all `--record`) |
+| sign-off | SIGNOFF PASS at every level | BNK FAIL only on the two stale pending rows (gatesim and clocks now pass, rows removed): 23 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage among them), slack, ir and electrical open; SCH OPEN: 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top FAIL: 22 passed (parasitics, equivalence, gatesim, crossings, power, coverage, mutants among them), ir, DRC (inside SCH) and levels fail, size, routing, LVS (SCH's shorts), slack and clocks open; figures in runs/signoff.csv | bnk-flow-15, sch-flow-17, top-flow-13b (all `--record`) |
 
 ## What is open
 
-- BNK timing (bnk-flow-14): setup misses by 110.8 ps on 266 endpoints, led by SRAM write data from the write-port and staging registers, which lose the memory lead at SS (89.3 ps mean); the free lists' path between banks, the worst in bnk-flow-11, is gone. Bank 0's register-file write data came from one `write_index` register that synthesis had merged from the four banks' copies (-107 ps before the ECO); the RTL now keeps one per bank (3f1c03d), not yet built. Its global route takes the critical nets onto low-resistance layers from e1974ad on (-127.0 to -87.4 ps on bnk-flow-14's tree). 40 pins still break the slew limit, and two port registers (`rd_addr_q[8]`, `[9]`) sit 50 ps late with no leaf of their branch nearby.
-- BNK static drop 0.73% on VDD and 0.72% on VSS (bnk-flow-14): the worst nodes are still the BUFx12 memory clock buffers. BNK's gate simulation from random register values fails on SCH's `credit_range` assertion at 1 ns in every run since SCH's credit returns lost their edge register; not yet diagnosed.
-- SCH: 378 routing violations left at the ten-pass limit of detailed routing, with 35 DRC hits and 27 shorts there; the top's two LVS shorts and its 11 DRC hits are these, seen in the merged layout. The ECO again with the revised budgets and a 24-pass route (sch-eco-17) was started in its own build folder and had not ended when this session landed.
+- BNK timing (bnk-flow-15): setup misses by 37.3 ps on 117 endpoints, led by the write-port inputs into their port registers (550 ps of the period outside BNK by the budget), with no SRAM path among the ten worst of the ECO's last report; hold misses by 2.0 ps on 6 endpoints at FF. The threshold voltage ECO swaps no cell within 20 ps of a hold miss and repairs no hold, so these stay; the route-again ECO, which could, lost 145 ps on this block. 134 pins break the slew limit (0.530 ns), led by the scan-enable pins of bank 3's staging-entry clock gates, since this ECO adds no buffer (40 pins in bnk-flow-14).
+- BNK static drop 0.60% on VDD and 0.59% on VSS (bnk-flow-15): the worst nodes are now the free lists' register files (0.73% at the memory clock buffers in bnk-flow-14). BNK's gate simulation from random register values passes since the bench and checks wait for a reset that every partition has taken (runs/routed_eco_vt.rst).
+- SCH timing (sch-flow-17): setup misses by 96.6 ps on 260 endpoints, led by `u_alloc.slot_owner` into `u_alloc.has_ptr`, logic depth that threshold voltages alone do not cover; its outputs miss by 19.2 ps on 2 endpoints and hold by 4.4 ps on 4 ingress inputs. Its route-again ECO reached -15.5 ps on unextracted nets and -140.0 ps after the route. Port registers spread 76.9 ps (19 over), 10 clock pins reach 79.3 ps of slew at TT (one pin at 60.005 ps in sch-flow-15; not yet traced), and 161 pins break the slew limit (0.552 ns).
 - Top: top-flow-13b keeps 4 routing violations, M6 spacing between header pins on the BNK row's outer edges and the BNKs' own supply straps (BNK's pins keep the spacing table's distance from bnk-flow-11 on). Its setup and hold misses go with port-register skew (52.0 ps): hold repair put two delay cells on the `dsc_ready` input stems for a lane register clocked 104 ps late, and the setup path through them misses by 209.1 ps. Its drop (3.79%) is worst in the side and north strips, 20 to 33 um from the nearest bump column or row; centring the bump rows took the north strip from 22.1 to 15.4 mV but left the side strips at 26.5 mV (scratch run ir-centred-1), so the next floorplan also needs a VDD column nearer each side edge or wider M8 straps. Placement leads with the fan-out of `u_reset.core_rst_n`, and the top's own cells stand 14 above sign-off's bar of 30,000 (gate cloning added 99).
 - Flat timing misses setup on the outer write port into `u_bnk3` (-345.6 ps) and hold at FF inside the partitions (SCH -71.4 ps, BNK -28.9 ps); the revised budgets hold for the partitions' next build.
-- BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-14 leaves it 20.9 to 91.9 ps at FF (53.9 ps mean) against 15 ps of tolerance. BNK's flop insertion stays near 490 ps (397.6 ps on one placement, bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
+- BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-15 leaves it 14.5 to 65.8 ps at FF (50.8 ps mean; 53.9 ps in bnk-flow-14) against 15 ps of tolerance. BNK's flop insertion stays near 500 ps (512.5 ps mean in bnk-flow-15, 397.6 ps on one placement in bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
 - Mutants at SCH: 26 of 30 are caught with SCH's own bench (`tb/imc_sch_tb.sv`), which drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports; the top bench alone catches 24 of 30 in a scratch run with SCH's own bench left out, as at a release (a63a05c, release bar 85%; 26 on the RTL before the credit change, after two new top-bench checks). Two survivors are new since the credit loop lost a round (review row P1): `slot_quiet[6]` stuck at 1 in one displacement term of the mover in slot 4 (slot 6 against slot 1), and `spare_banks[1]` of BNK 3 stuck at 1 in the copy's first pick out of two banks. The top bench caught both before only through the copies they lost, and neither has a directed test yet (`test=open` checks the ranking of open slots but not that pair). The two older survivors are the reset term of a take-data clock gate, whose registers reach a pin only with a valid write, and a slot merit compare that is equivalent in every reachable state, since a best bank's credit code is one of 000, 001, 011 and 111.
