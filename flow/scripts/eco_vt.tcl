@@ -1,7 +1,7 @@
 # Timing ECO on a routed block by threshold voltage alone. A cell and its
 # SLVT, LVT and RVT twins share one footprint and the same pin shapes, so
 # every wire stays where it is and the extracted parasitics hold after the
-# swap. Setup is repaired with faster twins.
+# swap. Setup is repaired with faster twins, then hold with slower ones.
 source $::env(SCRIPTS_DIR)/load.tcl
 set source $::env(ECO_VT_SOURCE)
 load_design $source.odb $source.sdc
@@ -50,12 +50,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(FLOW_SCRIPTS)/slack_util.tcl
 write_slack_table $::env(REPORTS_DIR)/5_4_eco_vt_routed_slack.csv
 
-# a faster twin shortens hold paths too, and hold is not repaired here, so
-# hold buffers and every cell on a path within hold_guard ps of a hold miss
-# are left as they are
+# a faster twin shortens hold paths too, so hold buffers and every cell on
+# a path within hold_guard ps of a hold miss are left as they are while
+# setup is repaired
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_guard [expr {[info exists ::env(ECO_HOLD_GUARD)] ? $::env(ECO_HOLD_GUARD) : 20}]
 set guarded 0
+set guarded_cells {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
   if {![string match "*_ASAP7_75t_*" $master]} {
@@ -70,6 +71,7 @@ foreach inst [get_cells *] {
   }
   if {$keep} {
     set_dont_touch $inst
+    lappend guarded_cells $inst
     incr guarded
   }
 }
@@ -104,6 +106,91 @@ for {set round 0} {$round < 8} {incr round} {
   read_extracted
   vt_report "after faster twins, round $round"
 }
+
+# hold: on each path that misses hold, from its endpoint back, the first
+# cell whose slower twin leaves no setup miss through it. Path objects do
+# not outlive a swap, so each pass notes its paths first, swaps one cell on
+# each, and takes back the swaps that cost setup once the parasitics are
+# read again
+proc slower_twin {master} {
+  if {[regsub {_SL$} $master {_L} slower] || [regsub {_L$} $master {_R} slower]} {
+    return $slower
+  }
+  return ""
+}
+
+foreach inst $guarded_cells {
+  unset_dont_touch $inst
+}
+set slowed 0
+set refused [dict create]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= 0} {
+      continue
+    }
+    # the points begin with the clock network, which is left alone
+    set cells {}
+    set data 0
+    set startpoint [get_full_name [get_property $path startpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $startpoint} {
+        set data 1
+      } elseif {$data && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $pin]]]
+      }
+    }
+    lappend failing $cells
+  }
+  utl::info FLW 962 "hold pass $pass: [llength $failing] paths miss hold"
+  set taken [dict create]
+  foreach cells $failing {
+    foreach name $cells {
+      if {[dict exists $refused $name]} {
+        continue
+      }
+      if {[dict exists $taken $name]} {
+        break
+      }
+      set master [get_property [get_cells $name] ref_name]
+      set slower [slower_twin $master]
+      if {$slower eq "" || [llength [get_lib_cells -quiet $slower]] == 0} {
+        continue
+      }
+      if {[replace_cell $name $slower]} {
+        dict set taken $name $master
+        break
+      }
+    }
+  }
+  if {[dict size $taken] == 0} {
+    break
+  }
+  read_extracted
+
+  set kept 0
+  dict for {name master} $taken {
+    set worst 0
+    foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < 0} {
+      replace_cell $name $master
+      dict set refused $name 1
+    } else {
+      incr kept
+    }
+  }
+  read_extracted
+  incr slowed $kept
+}
+utl::info FLW 967 "hold: $slowed cells set to a slower twin"
+vt_report "after slower twins"
 
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
