@@ -306,7 +306,7 @@ Every row below stands on the sign-off's pending list and is still run and print
    "BNK electrical", "slew up to 0.530 ns against 0.32 ns on 134 pins at SS", "bnk-flow-15"
    "BNK ir", "0.60% on VDD and 0.59% on VSS against 0.5%, at the free lists' register files", "bnk-flow-15"
    "flat timing", "setup at SS -345.6 ps into ``u_bnk3`` from SCH's ``b3_*`` outputs. Hold at FF -71.4 ps inside SCH and -28.9 ps inside each BNK copy. Mode ``shift`` at SS passes (flat-16).", "flat-15 (top-flow-13b, bnk-eco-10, sch-flow-15)"
-   "SCH slack", "setup -96.6 ps at SS on 260 endpoints, outputs -19.2 ps on 2. Hold -4.4 ps at FF on 4 endpoints.", "sch-flow-17"
+   "SCH slack", "setup -96.6 ps at SS on 260 endpoints, outputs -19.2 ps on 2. Hold -1.4 ps at FF on 2 endpoints.", "sch-flow-17"
    "SCH clocks", "port-register skew 76.9 ps at SS, 19 of 4,164 over, and 10 clock pins up to 79.3 ps of slew at TT against 60 ps", "sch-flow-17"
    "SCH electrical", "slew up to 0.552 ns on 161 pins at SS", "sch-flow-17"
    "top size", "30,014 own cells against the bar of 30,000 then in force, not yet signed off against the present ceiling of 64,000", "top-flow-13b"

@@ -70,6 +70,10 @@ The first trials showed four faults, each now guarded:
 - hold buffers and cells near a hold miss were made faster, so hold buffers and every cell within 20 ps of a hold miss are left alone;
 - a swap in the repair session takes the wires off the nets at its cell (1,343 nets open at sign-off after 582 swaps), so the session writes only a list of swaps, and ``eco_vt_apply.tcl`` applies it to the routed block in a session of the database alone, then stops if any net has lost its wire.
 
+After the setup rounds, a hold pass takes each path that misses hold and gives the first cell from its endpoint whose slower twin leaves no setup miss through it its slower twin, with the parasitics read again before the setup check.
+At BNK it found 6 paths and took no cell: each runs from a port register (SDFHx1, LVT) through one RVT gate into a staging entry, and the register's other paths fail setup.
+At SCH it set 5 cells to a slower twin and took hold from -6.3 to -1.8 ps in its session.
+
 By round, on the final version (WNS and TNS at SS in ps, read after the extracted parasitics were read again):
 
 .. list-table::
@@ -110,7 +114,7 @@ Extracted, before the ECO, it read -106.2 ps (TNS -27.5 ns) and hold +3.9 ps, ag
 The route-again ECO moved 66 port registers to a nearer leaf (43 had none near), added 73 buffers for slew and 50 hold buffers, and resized 2,476 cells (163 cells added).
 Its route again, with a cap of 24 passes, went from 52,816 violations to 0 in 14 passes, so SCH is routed clean for the first time.
 Its timing is worse than the repair expected: -15.5 ps after repair on unextracted nets, -78.1 ps at the global route, -140.0 ps (TNS -40.4 ns) at the final report.
-The threshold voltage ECO on that block swapped 1,979 cells and took setup to -96.6 ps (TNS -11.0 ns) at the final report.
+The threshold voltage ECO on that block swapped 1,979 cells and took setup to -96.6 ps (TNS -11.0 ns) at the final report; with its hold pass (a5711c8) it swapped 1,984.
 
 Sign-off
 --------
@@ -119,6 +123,9 @@ Both blocks were signed off with ``--record -j 6`` at 7e64e16, side by side, in 
 
    SIGNOFF FAIL imc_bnk (not signed off): 23 passed; failed: gatesim, clocks; open: ir, slack, electrical
    SIGNOFF OPEN imc_sch (not signed off): 24 passed; open: slack, clocks, electrical
+
+SCH was signed off again with the hold pass at a5711c8 (30 minutes): SIGNOFF OPEN with the same 24 checks passed, hold -1.4 ps at FF on 2 endpoints (a scan path inside ``g_slot[4].u_write``) where it read -4.4 ps on 4, and every other figure unchanged.
+The table gives that run for sch-flow-17.
 
 BNK's gatesim and clocks failed only on their pending rows, whose misses are gone, and the rows are removed; SCH's routing, DRC and LVS rows went the same way in the sign-off of its block before the threshold voltage ECO.
 That earlier SCH sign-off (at b85b6ed) read setup -140.0 ps on 728 endpoints, outputs -56.4 ps on 13, hold -4.4 ps and slew on 162 pins.
@@ -145,7 +152,7 @@ That earlier SCH sign-off (at b85b6ed) read setup -140.0 ps on 728 endpoints, ou
      - passes
      - -2.0 ps, 6 endpoints
      - -71.4 ps, 100 endpoints
-     - -4.4 ps, 4 endpoints
+     - -1.4 ps, 2 endpoints
    * - port-register skew at SS
      - 50.2 ps, 2 over
      - passes
@@ -184,7 +191,9 @@ SCH's ten clock pins over the slew limit at TT are new with sch-flow-17 and are 
 The gate simulation passes at BNK since the checks wait for a reset that every partition has taken and the bench asserts the power-on reset by an edge (06c0a49).
 A random start had left SCH one cycle out of reset beside a BNK that was not, which fired SCH's ``credit_range`` assertion at 1 ns (seed 3), and ``reg_ack`` stayed high while ``reg_rst_n`` was low when the synchronizer saw no falling edge (seed 15).
 
-Not run on these blocks: ``make check-vt-mix`` (this build folder holds no top database; the ECO's own count gives BNK 15.8% and SCH 21.4% SLVT), the partitions' views, flat timing and the top.
+The top was built on the new views to its global route (top-flow-14, 4 threads, 6729e06): overflow 0, 8,095 hold buffers after its tree, setup -499.2 ps (TNS -86.7 ns, worst ``test_mode`` into ``u_reg_front.reg_rdata``) and hold -41.1 ps; it was not analysed or routed in this session.
+
+Not run on these blocks: ``make check-vt-mix`` (the build folder held no top database when it was wanted; the ECO's own count gives BNK 15.8% and SCH 21.4% SLVT), flat timing and the top's route. The partitions' views were written from both final databases before the hold pass (SCH's views therefore lack its 5 slower cells).
 The threshold voltage ECO's choices were made at 4 threads; ``make bnk-eco`` runs at the level's thread count, which need not repeat them exactly.
 
 The layout pictures of the routed blocks are ``doc/images/imc_bnk_route.png`` and ``doc/images/imc_sch_route.png``.

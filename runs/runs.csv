@@ -60,3 +60,5 @@ bnk-flow-15,imc_bnk,7e64e16,threshold voltage ECO on the routed block (582 swaps
 sch-route-17,imc_sch,e1974ad,detailed route of sch-flow-17 at its ten-pass limit (10 threads; 1 h 20 min; 22.8 GB) extracted,-106.2,-27500,3.9,0,77,,,routed_eco_vt.rst
 sch-flow-17,imc_sch,b85b6ed,route-again ECO (24-pass route from 52816 to 0 violations) to its final report; signed off with --record,-140.0,-40375,,0,0,,,routed_eco_vt.rst
 sch-flow-17,imc_sch,7e64e16,threshold voltage ECO on the block routed again (1979 swaps) to GDS; signed off with --record,-96.6,-10982,-7.0,0,0,,,routed_eco_vt.rst
+sch-flow-17,imc_sch,a5711c8,threshold voltage ECO with its hold pass (1984 swaps) to GDS; signed off with --record,-96.6,-10982,-2.5,0,0,,,routed_eco_vt.rst
+top-flow-14,imc_top,6729e06,on the views of bnk-flow-15 and sch-flow-17 to global route (8095 hold buffers after the tree; worst test_mode into u_reg_front.reg_rdata; not analysed),-499.2,-86712,-41.1,0,,,,routed_eco_vt.rst

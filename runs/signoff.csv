@@ -28,9 +28,9 @@ imc_sch,core_area_um2,12556.1
 imc_sch,die_area_um2,13102.4
 imc_sch,excepted_endpoints,0
 imc_sch,exceptions,4
-imc_sch,hold_slack_ns,-0.004395
+imc_sch,hold_slack_ns,-0.00141
 imc_sch,period_ns,0.943
-imc_sch,power_mw,27.6802
+imc_sch,power_mw,27.6799
 imc_sch,setup_slack_ns,-0.096628
 imc_sch,synth_cells,45391
 imc_sch,timed_endpoints,35910

@@ -25,7 +25,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -37.3 ps (117 endpoints, 1.33 ns in all, worst write-port inputs into their port registers), hold at FF -2.0 ps (6 endpoints); -110.8 ps (266 endpoints) in bnk-flow-14 | bnk-flow-15 (06c0a49, its ECO at 7e64e16); bnk-flow-14 (f9d737c) |
-| main clock at SS, SCH | as above | at sign-off: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -4.4 ps (4 endpoints); -215.7 ps, -244.6 ps and -71.4 ps in sch-flow-15 | sch-flow-17 (1a72833, its ECOs at b85b6ed and 7e64e16); sch-flow-15 |
+| main clock at SS, SCH | as above | at sign-off: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -1.4 ps (2 endpoints); -215.7 ps, -244.6 ps and -71.4 ps in sch-flow-15 | sch-flow-17 (1a72833, its ECOs at b85b6ed and a5711c8); sch-flow-15 |
 | main clock at SS, top | as above | at sign-off: setup -209.1 ps (288 endpoints, `dsc_ready[1]` into a descriptor lane through two hold delay cells on the input stem), hold at FF -35.7 ps (73 endpoints), output hold passes | top-flow-13b (6ce63df) |
 | global route overflow | none left to detailed routing | BNK 0; SCH 0; top 0 | bnk-flow-15, sch-flow-17, top-flow-13 |
 | port-register skew, clock slew | sign-off's bars | BNK passes (50.2 ps and 2 over in bnk-flow-14); SCH 76.9 ps at SS against 47.15 ps (19 of 4,164 over, worst `g_slot[3].u_write.wr_link[6]`), and 10 clock pins up to 79.3 ps of slew at TT against 60 ps (176.9 ps and 306 over in sch-flow-15); top 52.0 ps (131 of 3,428 over) | bnk-flow-15, sch-flow-17, top-flow-13b |
@@ -51,13 +51,13 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | flat timing, every mode and corner | clean | fails: setup at SS -345.6 ps into `u_bnk3` from SCH's `b3_*` outputs, -198.6 to -207.8 ps inside the BNK copies; hold at FF -71.4 ps inside SCH and -28.9 ps inside each BNK copy, the partitions' own; every net annotated; mode shift at SS passes once `rst_n` has the test inputs' delay there | flat-15 on top-flow-13b (6ce63df), flat-16 (7dc9177) |
 | budget record | both versions | initial and revised budgets of every BNK and SCH port group (runs/budget_table.rst); the write ports of `u_bnk1` to `u_bnk3` and BNK `rst_n` keep their initial budgets, since their flat paths miss | flat-13 (`make budget-record`) |
-| sign-off | SIGNOFF PASS at every level | BNK FAIL only on the two stale pending rows (gatesim and clocks now pass, rows removed): 23 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage among them), slack, ir and electrical open; SCH OPEN: 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top FAIL: 22 passed (parasitics, equivalence, gatesim, crossings, power, coverage, mutants among them), ir, DRC (inside SCH) and levels fail, size, routing, LVS (SCH's shorts), slack and clocks open; figures in runs/signoff.csv | bnk-flow-15, sch-flow-17, top-flow-13b (all `--record`) |
+| sign-off | SIGNOFF PASS at every level | BNK FAIL only on the two stale pending rows (gatesim and clocks now pass, rows removed): 23 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage among them), slack, ir and electrical open; SCH OPEN (a5711c8): 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top FAIL: 22 passed (parasitics, equivalence, gatesim, crossings, power, coverage, mutants among them), ir, DRC (inside SCH) and levels fail, size, routing, LVS (SCH's shorts), slack and clocks open; figures in runs/signoff.csv | bnk-flow-15, sch-flow-17, top-flow-13b (all `--record`) |
 
 ## What is open
 
 - BNK timing (bnk-flow-15): setup misses by 37.3 ps on 117 endpoints, led by the write-port inputs into their port registers (550 ps of the period outside BNK by the budget), with no SRAM path among the ten worst of the ECO's last report; hold misses by 2.0 ps on 6 endpoints at FF. The threshold voltage ECO swaps no cell within 20 ps of a hold miss and repairs no hold, so these stay; the route-again ECO, which could, lost 145 ps on this block. 134 pins break the slew limit (0.530 ns), led by the scan-enable pins of bank 3's staging-entry clock gates, since this ECO adds no buffer (40 pins in bnk-flow-14).
 - BNK static drop 0.60% on VDD and 0.59% on VSS (bnk-flow-15): the worst nodes are now the free lists' register files (0.73% at the memory clock buffers in bnk-flow-14). BNK's gate simulation from random register values passes since the bench and checks wait for a reset that every partition has taken (runs/routed_eco_vt.rst).
-- SCH timing (sch-flow-17): setup misses by 96.6 ps on 260 endpoints, led by `u_alloc.slot_owner` into `u_alloc.has_ptr`, logic depth that threshold voltages alone do not cover; its outputs miss by 19.2 ps on 2 endpoints and hold by 4.4 ps on 4 ingress inputs. Its route-again ECO reached -15.5 ps on unextracted nets and -140.0 ps after the route. Port registers spread 76.9 ps (19 over), 10 clock pins reach 79.3 ps of slew at TT (one pin at 60.005 ps in sch-flow-15; not yet traced), and 161 pins break the slew limit (0.552 ns).
+- SCH timing (sch-flow-17): setup misses by 96.6 ps on 260 endpoints, led by `u_alloc.slot_owner` into `u_alloc.has_ptr`, logic depth that threshold voltages alone do not cover; its outputs miss by 19.2 ps on 2 endpoints and hold by 1.4 ps on 2 scan paths. Its route-again ECO reached -15.5 ps on unextracted nets and -140.0 ps after the route. Port registers spread 76.9 ps (19 over), 10 clock pins reach 79.3 ps of slew at TT (one pin at 60.005 ps in sch-flow-15; not yet traced), and 161 pins break the slew limit (0.552 ns).
 - Top: top-flow-13b keeps 4 routing violations, M6 spacing between header pins on the BNK row's outer edges and the BNKs' own supply straps (BNK's pins keep the spacing table's distance from bnk-flow-11 on). Its setup and hold misses go with port-register skew (52.0 ps): hold repair put two delay cells on the `dsc_ready` input stems for a lane register clocked 104 ps late, and the setup path through them misses by 209.1 ps. Its drop (3.79%) is worst in the side and north strips, 20 to 33 um from the nearest bump column or row; centring the bump rows took the north strip from 22.1 to 15.4 mV but left the side strips at 26.5 mV (scratch run ir-centred-1), so the next floorplan also needs a VDD column nearer each side edge or wider M8 straps. Placement leads with the fan-out of `u_reset.core_rst_n`, and the top's own cells stand 14 above sign-off's bar of 30,000 (gate cloning added 99).
 - Flat timing misses setup on the outer write port into `u_bnk3` (-345.6 ps) and hold at FF inside the partitions (SCH -71.4 ps, BNK -28.9 ps); the revised budgets hold for the partitions' next build.
 - BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-15 leaves it 14.5 to 65.8 ps at FF (50.8 ps mean; 53.9 ps in bnk-flow-14) against 15 ps of tolerance. BNK's flop insertion stays near 500 ps (512.5 ps mean in bnk-flow-15, 397.6 ps on one placement in bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
