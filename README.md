@@ -111,7 +111,7 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make bnk-views`, `make sch-views` | a routed partition's Liberty views, one corner a session, with its abstract, netlist and register clock latency, into `build/imc_top/views` |
 | `make bnk-route-image`, `make sch-route-image` | the routed partition's layout picture into `doc/images` |
 | `make top-bumps` | the top's supply feed points at the bump sites, into `signoff/imc_top_bumps.toml` (generated, committed) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level and the project's checks; hours, outside CI, and its failures are the next work |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level and the project's checks; each partition's sign-off runs beside the next level's flow; longer than a working day, so run again in the same checkout at the same commit it skips the steps that passed or reached a verdict; outside CI, and its failures are the next work |
 | `make checks` | the target checks below, each on the furthest stage that a level's flow has written |
 | `make check-utilization` | utilization of BNK and SCH (standard cells and macros over the core, without tap, fill and decap cells), and the outline that these areas need at 52% |
 | `make check-channels` | widths of the top's strips, of the channel between SCH and the BNK row and of the gaps in the row, against 12 um |
