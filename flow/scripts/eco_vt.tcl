@@ -130,7 +130,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {[get_property $path slack] >= 0} {
       continue
     }
-    # the points begin with the clock network, which is left alone
+    # the points begin with the clock network, which is left alone; the
+    # launching register is a candidate, since its clock-to-output counts
     set cells {}
     set data 0
     set startpoint [get_full_name [get_property $path startpoint]]
@@ -138,7 +139,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
       set pin [get_property $point pin]
       if {[get_full_name $pin] eq $startpoint} {
         set data 1
-      } elseif {$data && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      }
+      if {$data && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
         set cells [linsert $cells 0 [get_full_name [get_cells -of_objects $pin]]]
       }
     }
@@ -173,8 +175,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set kept 0
   dict for {name master} $taken {
     set worst 0
-    foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-      set slack [get_property $output slack_max]
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set slack [get_property $pin slack_max]
       if {$slack ne "INF" && $slack < $worst} {
         set worst $slack
       }
