@@ -69,3 +69,5 @@ top-t16,imc_top,6df94cd,scratch from top-flow-14's placement: hold margin 12 ps 
 top-t17,imc_top,6df94cd,scratch from top-flow-14's floorplan: t16 with the flow-only test_mode bound and scan output buffers to global route (7600 hold buffers after the tree; flow mode),-209.9,,-15.6,0,,,54066,top_flow_14.rst
 bnk-eco-buffer-1,imc_bnk,6df94cd,scratch repair with new cells on bnk-flow-15's routed block and incremental route (292 cells; stopped by DRT-1231 in the first detailed pass),,,5.1,,,,,top_flow_14.rst
 top-flow-15,imc_top,2e7f3a1,from synthesis with the slew limit and the 12 ps hold margin to global route at 4 threads (3294 hold buffers after the tree; lanes -52.1 and u_hdr_west -40.9 with constraints read again; worst the flow-only test_mode paths; not routed),-279.3,-35976,-57.7,0,,,54197,top_flow_14.rst
+bnk-eco-vt-2,imc_bnk,b560caf,scratch threshold voltage ECO on bnk-flow-15's routed block with the launching register a hold candidate (584 swaps; 2 port registers slowed; not applied),-29.0,-622,-1.4,,,,,closure_attempts.rst
+bnk-flow-15,imc_bnk,517bff0,signed off again with --record on the same database (SIGNOFF OPEN: 25 passed; ir slack and electrical open; figures unchanged),,,,,,,,closure_attempts.rst
