@@ -97,6 +97,15 @@ what = "constant_output"
 names = ["dsc_data[41]", "dsc_data[42]", "dsc_data[43]", "dsc_data[45]", "dsc_data[46]", "dsc_data[47]", "dsc_data[90]", "dsc_data[91]", "dsc_data[93]", "dsc_data[94]", "dsc_data[95]", "dsc_data[137]", "dsc_data[139]", "dsc_data[141]", "dsc_data[142]", "dsc_data[143]", "dsc_data[187]", "dsc_data[189]", "dsc_data[190]", "dsc_data[191]", "dsc_data[237]", "dsc_data[238]", "dsc_data[239]"]
 reason = "each lane carries its own port number and copy = 0 in descriptor bits 43:41, and bits 47:45 are zero (specification, Descriptor lanes, Descriptor)"
 
+# mode func takes no setup from the scan inputs, which only shift uses, so
+# the crossing search takes them as asynchronous there
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bnk*.scan_in", "u_sch.scan_in"]
+modes = ["func"]
+reason = "scan data reaches only the scan inputs of flip-flops, which scan_en = 0 deselects in mode func, so its value never enters a register there (equivalence at scan_en = 0 at every level)"
+
 # SCH ties the unused bits of a session entry low, so its view gives those
 # outputs no clock arc and the crossing search takes them as asynchronous
 [[crossing]]
