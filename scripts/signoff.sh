@@ -65,27 +65,30 @@ check() {
   step "$@"
 }
 
-# partitions, then the top on their views; each partition's sign-off runs
-# beside the next level's flow (eight threads and four)
+# a partition's sign-off runs in the background, beside the next level's
+# flow (eight threads and four)
+partition_signoff=0
+signoff_beside() {
+  if due "signoff_$1"; then
+    step "signoff_$1" signoff run "signoff/$1.toml" -j 8 &
+    partition_signoff=1
+  fi
+}
+
+# partitions, then the top on their views
 build bnk_flow make bnk-place bnk-cts bnk-grt bnk-route bnk-final
 build bnk_views make bnk-views
-if due signoff_imc_bnk; then
-  step signoff_imc_bnk signoff run signoff/imc_bnk.toml -j 8 &
-  partition_signoff=1
-fi
+signoff_beside imc_bnk
 build sch_flow make sch-place sch-cts sch-grt sch-route sch-final
 build sch_views make sch-views
 wait
-if due signoff_imc_sch; then
-  step signoff_imc_sch signoff run signoff/imc_sch.toml -j 8 &
-  partition_signoff=1
-fi
+signoff_beside imc_sch
 build top_flow make top-place top-cts top-grt top-route top-final
 build top_bumps make top-bumps
 wait
 
 # the top last, since its levels check reads the partitions' reports
-if [[ -n ${partition_signoff:-} ]]; then
+if ((partition_signoff)); then
   fresh=1
 fi
 check signoff_imc_top signoff run signoff/imc_top.toml -j 8
