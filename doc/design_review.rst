@@ -196,13 +196,13 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
        The header bus between abutted BNKs has 85 ps between the two halves' budgets, about 35 ps of it OCV, and fails by 2 ps.
      - serious
      - Every partition's mean register arrival is matched to one common arrival within about 10 ps, and the top's port registers are held to it (Clock trees).
-     - Top clock report; flat timing of the header bus (planned)
+     - Top clock report; flat timing of the header bus (flat-18: the partitions' means lie at 695.6 to 702.9 ps and the top's at 691.0 ps, within 12 ps, without the spine; the top's own registers still spread about 117 ps around the reference register of the ``dsc_ready`` inputs)
    * - S4
      - With both partitions' insides at their budgets the top has 185 ps for an outer write port, and a route of 300 um costs 146 to 194 ps with OCV.
        Moving BNK's write pins toward one outer copy costs the other copy the same, since BNK is one abstract in one orientation.
      - serious
      - BNK's write pins stay centred on its south edge; SCH's ``b0_*`` and ``b3_*`` groups move toward the north ends of its side edges, driven from registers at the pins, and SCH's own budget for them may be tightened to about 150 ps, which leaves the top about 400 ps (Floorplan, Timing budgets).
-     - Flat timing of ``b0_*`` into ``u_bnk0`` and ``b3_*`` into ``u_bnk3``; budget record (flat-17 measures -462.2 ps into ``u_bnk3`` on nets that the top left unbuffered; SCH's pins are not moved yet)
+     - Flat timing of ``b0_*`` into ``u_bnk0`` and ``b3_*`` into ``u_bnk3``; budget record (flat-17 measured -462.2 ps into ``u_bnk3`` on nets that the top left unbuffered; with them buffered, flat-18 measures -106.9 ps; SCH's pins are not moved yet)
    * - S5
      - The top's worst drop (3.79%, 26.5 mV) is a node at the centre of each BNK copy, not in the strips, so grid work in the strips cannot move the reported figure.
      - moderate

@@ -6,7 +6,7 @@ The chip team receives the abstracts of BNK and SCH, the partition budget record
 Behaviour at the ports is given in the specification (CARNAC-IMC specification) and in the interface document (CARNAC-IMC interface).
 
 The design is not signed off.
-The last sign-off runs end in SIGNOFF FAIL at BNK (bnk-flow-15, on two stale pending rows since removed), SIGNOFF OPEN at SCH (sch-flow-17) and SIGNOFF FAIL at the top (top-flow-14), and the items that remain are listed under Open items.
+The last sign-off runs end in SIGNOFF OPEN at BNK (bnk-flow-15) and at SCH (sch-flow-17) and in SIGNOFF FAIL at the top (top-flow-15), and the items that remain are listed under Open items.
 
 Levels and floorplan
 --------------------
@@ -55,7 +55,7 @@ The SRAMs have only a typical view, which BNK's slow and fast views read as well
 ``make views`` collects every view of the three levels into ``build/views``, one folder a level, with ``views.txt`` listing each file with its date and the commit it was built from, and a ``source.txt`` naming each partition's database.
 It fails when a level has no final database.
 
-top-flow-14 was built on the views of bnk-flow-15 and sch-flow-17 and merges their layouts; ``make views`` ran end to end on these three databases.
+top-flow-15 was built on the views of bnk-flow-15 and sch-flow-17 and merges their layouts; ``make views`` ran end to end on bnk-flow-15, sch-flow-17 and the earlier top-flow-14.
 
 Pins and budgets
 ----------------
@@ -156,9 +156,9 @@ The top's tree stage reads the slow latency file of each partition to time its b
    "SCH flop insertion at SS after its tree, mean (range)", "300.3 ps (260.0 to 369.2)", "sch-flow-17"
    "top root buffers and register latency at SS, partitions' registers", "6 buffers, 707.8 ps, partitions at 699.2 to 708.4 ps", "top-flow-11"
    "top registers on ``clk`` at SS after the tree", "691.4 to 753.3 ps", "top-flow-13"
-   "top port registers at SS, mean and skew", "692.1 ps, 54.9 ps against 47.15 ps", "top-flow-14"
+   "top port registers at SS, mean and skew", "691.0 ps, 59.6 ps against 47.15 ps", "top-flow-15"
    "top registers on ``clk`` at SS, extracted", "637.1 to 736.0 ps, mean 698.5 ps of the ungated ones", "top-flow-14"
-   "partitions' mean register arrival in the flat design at SS", "679.4 ps (``u_bnk0``) to 707.3 ps, top 692.1 ps", "flat-17"
+   "partitions' mean register arrival in the flat design at SS", "695.6 ps (``u_bnk3``) to 702.9 ps, top 691.0 ps", "flat-18"
 
 Modes
 -----
@@ -254,7 +254,7 @@ Partitions route signals on M2 to M6 and the top up to M7, and M8 and M9 carry o
 
 A partition's supply pins are its M6 straps at the outline, one pin shape per strap.
 Over each partition the top's M7 straps cross those pins and join them with vias at a cut pitch of 0.34 by 0.08 um, because the default via array broke the deck's via spacing.
-The supplies are fed at bump sites on M9, 40 um apart on each rail with VDD and VSS interleaved, and top-flow-14's drop analysis fed 468 VDD and 504 VSS points there.
+The supplies are fed at bump sites on M9, 40 um apart on each rail with VDD and VSS interleaved, and top-flow-15's drop analysis fed 468 VDD and 504 VSS points there.
 
 The static drop is at most 3% (21 mV) on each rail for any cell.
 A cell inside a partition sees the top's drop and the partition's own in series, each level is analysed for its own part, and the two limits add (specification, Static drop).
@@ -265,7 +265,7 @@ The top's analysis sets each partition's power, from the partition's own sign-of
 
    "BNK", "0.5% (3.5 mV)", "0.60% on VDD, 0.59% on VSS, at the free lists' register files", "bnk-flow-15"
    "SCH", "0.5%", "passes", "sch-flow-17"
-   "top", "2.5%", "4.57% on VDD at the clock's root buffers, 4.86% on VSS at the one node that carries SCH's current", "top-flow-14"
+   "top", "2.5%", "4.50% on VDD at the clock's buffers at the south edge, 4.86% on VSS at the one node that carries SCH's current", "top-flow-15"
 
 Abutment
 --------
@@ -293,7 +293,7 @@ Power and drop take 8 mW for each ``fakeram_256x128`` and 3 mW for each other me
    "BNK memory lead at SS", "86.7 ps mean, 37.0 to 123.9 ps", "bnk-flow-15"
    "BNK power at sign-off", "167.8 mW", "bnk-flow-15"
    "top power at sign-off", "723.4 mW", "top-flow-14"
-   "static drop, BNK and top", "as in Supplies and grid", "bnk-flow-15, top-flow-14"
+   "static drop, BNK and top", "as in Supplies and grid", "bnk-flow-15, top-flow-15"
 
 Open items
 ----------
@@ -307,12 +307,13 @@ Every row below stands on the sign-off's pending list and is still run and print
    "BNK slack", "setup -37.3 ps at SS on 117 of 14,659 endpoints, worst the write-port inputs into their port registers. Hold -2.0 ps at FF on 6 endpoints.", "bnk-flow-15"
    "BNK electrical", "slew up to 0.530 ns against 0.32 ns on 134 pins at SS", "bnk-flow-15"
    "BNK ir", "0.60% on VDD and 0.59% on VSS against 0.5%, at the free lists' register files", "bnk-flow-15"
-   "flat timing", "setup at SS -462.2 ps into ``u_bnk3`` from SCH's ``b3_*`` outputs over nets that the top left unbuffered. Hold at FF -11.4 ps at ``dsc_ready``, with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH). Mode ``shift`` at SS passes.", "flat-17 (top-flow-14, bnk-flow-15, sch-flow-17)"
+   "flat timing", "setup at SS -106.9 ps into ``u_bnk3``'s ``wr0_*`` inputs from SCH's ``b3_*`` outputs. Hold at FF -27.4 ps at ``dsc_ready`` (mode ``func``) and -20.7 ps (mode ``shift``), with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH). Mode ``shift`` at SS passes.", "flat-18 (top-flow-15, bnk-flow-15, sch-flow-17)"
    "SCH slack", "setup -96.6 ps at SS on 260 endpoints, outputs -19.2 ps on 2. Hold -1.4 ps at FF on 2 endpoints.", "sch-flow-17"
    "SCH clocks", "port-register skew 76.9 ps at SS, 19 of 4,164 over, and 10 clock pins up to 79.3 ps of slew at TT against 60 ps", "sch-flow-17"
    "SCH electrical", "slew up to 0.552 ns on 161 pins at SS", "sch-flow-17"
-   "top slack", "setup -179.7 ps at SS on 298 of 21,760 endpoints, worst ``scan_in[1]`` into ``u_bnk0``, a path of mode ``shift`` alone, whose setup the constraints now take there (-106.7 ps with them, at ``dsc_ready``). Hold -11.4 ps at FF on 28 endpoints.", "top-flow-14"
-   "top electrical", "slew up to 0.3725 ns on 17 pins at SS, and ``scan_out[21]`` without a port buffer", "top-flow-14"
-   "top clocks", "port-register skew 54.9 ps at SS, 312 of 3,428 over, the egress data registers early", "top-flow-14"
-   "top ir", "4.57% on VDD and 4.86% on VSS against 2.5%. The analysis puts each partition's current on one node at its centre, and SCH's is the worst VSS node.", "top-flow-14"
-   "top levels", "BNK's report of its sign-off at 7e64e16 reads FAIL on two pending rows removed after it, and SCH's reads OPEN", "top-flow-14"
+   "top slack", "setup -83.4 ps at SS on 414 of 21,736 endpoints and hold -27.4 ps at FF on 5, both at the unregistered ``dsc_ready`` inputs into the descriptor lanes, whose registers are clocked away from the reference register of those inputs (117 ps before it at SS, 83 ps after it at FF)", "top-flow-15"
+   "top electrical", "slew up to 0.3852 ns on 18 pins at SS (34 at FF)", "top-flow-15"
+   "top clocks", "port-register skew 59.6 ps at SS, 325 of 3,426 over, the egress data registers early", "top-flow-15"
+   "top ir", "4.50% on VDD and 4.86% on VSS against 2.5%. The analysis puts each partition's current on one node at its centre, and SCH's is the worst VSS node.", "top-flow-15"
+   "top routing", "2 violations at partition pins after 64 detailed routing passes: an M4 spacing at ``u_bnk0``'s west header pins and a 3 nm M6 overlap beside one of SCH's east pins", "top-flow-15"
+   "top levels", "BNK and SCH read SIGNOFF OPEN, and the check needs PASS at both", "top-flow-15"

@@ -1,7 +1,7 @@
 Open misses and the attempts at them
 ====================================
 
-This record sets each miss that sign-off still holds pending at BNK, at SCH and in flat timing beside its best figure, its cause and the attempts made at it.
+This record sets each miss that sign-off still holds pending at BNK, at SCH, at the top and in flat timing beside its best figure, its cause and the attempts made at it.
 A target that three different, well-founded attempts have missed stays pending with its best figure and its cause while the rest of the work goes on, and the last column shows where each row stands against that rule.
 
 .. list-table::
@@ -63,9 +63,34 @@ A target that three different, well-founded attempts have missed stays pending w
      - 1
      - no
    * - ``flat_timing``, outer write port
-     - -462.2 ps at SS into ``u_bnk3``
-     - -335.4 ps, flat-13
-     - 1, not yet routed
+     - -106.9 ps at SS into ``u_bnk3``
+     - the same, flat-18 (e13ba3c)
+     - 1
+     - no
+   * - ``imc_top:slack``
+     - setup -83.4 ps at SS, hold -27.4 ps at FF
+     - setup the same, top-flow-15; hold -11.4 ps, top-flow-14
+     - 4
+     - yes, none at the cause
+   * - ``imc_top:electrical``
+     - 18 pins, 0.3852 ns at SS
+     - 17 pins, 0.3725 ns, top-flow-14
+     - 1
+     - no
+   * - ``imc_top:clocks``
+     - 59.6 ps at SS, 325 over
+     - 52.0 ps, top-flow-13b
+     - 1
+     - no
+   * - ``imc_top:ir``
+     - 4.50% VDD, 4.86% VSS
+     - 3.79% VDD, 3.91% VSS, top-flow-13b
+     - 2
+     - no
+   * - ``imc_top:routing``
+     - 2 violations
+     - none, top-flow-14
+     - 1
      - no
 
 BNK
@@ -535,16 +560,17 @@ Whole design
 flat_timing
 ~~~~~~~~~~~
 
-flat-17 (73f7d09) timed top-flow-14 with bnk-flow-15 and sch-flow-17 with all nets annotated, and failed in modes func (SS and FF) and shift (FF).
-Its top part, hold at ``dsc_ready``, follows the top's next build.
+flat-18 (e13ba3c) timed top-flow-15 with bnk-flow-15 and sch-flow-17 with all nets annotated, and failed in modes func (SS and FF) and shift (FF).
+Setup at SS misses by 106.9 ps into ``u_bnk3``'s ``wr0_*`` inputs, and hold at FF by 27.4 ps (func) and 20.7 ps (shift) at ``dsc_ready``, which follows the row ``imc_top:slack`` below.
+Inside the partitions the BNK copies miss setup by 21.1 ps on 9 endpoints each.
 
-The partitions' parts of flat-17 are their hold misses, -2.0 ps in the BNK copies and -1.4 ps in SCH, which follow the rows ``imc_bnk:slack`` and ``imc_sch:slack`` above.
+The partitions' parts of flat-17 and flat-18 are their hold misses, -2.0 ps in the BNK copies and -1.4 ps in SCH, which follow the rows ``imc_bnk:slack`` and ``imc_sch:slack`` above.
 flat-15 read -198.6 to -207.8 ps of setup inside the BNK copies, -28.9 ps of hold in each copy and -71.4 ps inside SCH.
 The record of flat-17 gives no setup figure inside the partitions.
 
 Setup at SS into ``u_bnk3`` from SCH's ``b3_*`` outputs along the outer write port leads each flat timing so far.
 Its best figure is -335.4 ps in flat-13, which has no row in runs.csv.
-In flat-17 it reads -462.2 ps (TNS -44.0 ns).
+In flat-17 it read -462.2 ps (TNS -44.0 ns), and in flat-18 -106.9 ps (TNS -27.5 ns).
 The partitions' views carry no slew limit, so the top's repair saw no violation and left each net between partitions a single wire of about 400 um (1.33 ns of slew at ``u_bnk3``'s pin).
 The same endpoint read +103.6 ps in the top's timing on the partitions' views at the global route.
 The budget revision from flat-13 left the write-port groups at their initial 550 ps, since their flat paths missed.
@@ -582,19 +608,137 @@ The budget revision from flat-13 left the write-port groups at their initial 550
      - single wires
      - 1,441 buffers on 762 nets at placement, not routed, no flat timing
      - top_flow_14.rst
-   * - top-flow-15 (2e7f3a1)
-     - the top from synthesis with the slew limit
-     - single wires
-     - 858 nets buffered at placement, not routed, no flat timing
-     - top_flow_14.rst
+   * - flat-18 (e13ba3c)
+     - top-flow-15, built from synthesis with the slew limit (858 nets buffered at placement) and routed
+     - -462.2 ps (flat-17)
+     - -106.9 ps; ``wr0_*`` inputs see 533 ps outside BNK against 550 ps, ``b3_*`` outputs 758 ps outside SCH against 550 ps
+     - top_flow_15.rst
 
-One attempt aimed at the outer write port is under way, and it has no flat figure yet.
+One attempt aimed at the outer write port itself, buffering its route, has been made.
+The BNK side now sees less than its budget outside, and BNK's own sign-off misses on the same inputs, whose stems carry two hold delay cells (``imc_bnk:slack`` above).
 Moving SCH's ``b0_*`` and ``b3_*`` groups toward the north ends of its side edges, driven from registers at the pins, has not been made (Design review, row S4).
 
 Top
 ---
 
-The top's rows other than levels follow its next sign-off.
+The present database is top-flow-15, built from synthesis at 2e7f3a1 on the views of bnk-flow-15 and sch-flow-17 and routed at e13ba3c (top_flow_15.rst).
+
+imc_top:slack
+~~~~~~~~~~~~~
+
+Setup misses by 83.4 ps at SS on 414 endpoints and hold by 27.4 ps at FF on 5, both at the unregistered ``dsc_ready`` inputs into the descriptor lanes (review row R2).
+Their input delay counts from a register that the constraints choose near the top's mean clock arrival, and the lane registers are clocked 117 ps before it at SS and 83 ps after it at FF, with a 126 ps hold delay cell left on the stem.
+The cause is the spread of the top's own registers, which one common arrival (review rows S2 and S3) would remove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and commit
+     - what changed
+     - setup before, after
+     - hold before, after
+     - record
+   * - top-flow-13b (6ce63df)
+     - clock trunks to the north strip and balanced gates, trunk nets renamed so that they carry parasitics
+     - -189.9, -209.1 (top-flow-13)
+     - -93.1, -35.7
+     - top_signoff_names.rst
+   * - top-flow-14 (6729e06)
+     - built on the signed-off partitions' views, hold margin 25 ps
+     - -209.1, -179.7 (``scan_in[1]``, a path of mode shift alone)
+     - -35.7, -11.4
+     - top_flow_14.rst
+   * - top-t15 (6df94cd)
+     - ``dsc_ready`` input buffers placed at their pins (scratch, global route)
+     - lanes -88.3, -108.1
+     - hold repair moved its cells onto the stem
+     - top_flow_14.rst
+   * - top-flow-15 (2e7f3a1)
+     - slew limit on every pin, scan inputs timed for setup in mode shift alone, hold margin 12 ps
+     - -179.7, -83.4
+     - -11.4, -27.4
+     - top_flow_15.rst
+
+Three different attempts exist, and none aimed at the clock arrival of the lane registers against their reference, which is the cause named above.
+
+imc_top:electrical
+~~~~~~~~~~~~~~~~~~
+
+Slew reaches 0.3852 ns on 18 pins at SS (34 at FF), worst ``wire10721/A``.
+top-flow-14 had 17 pins at SS and 614 with the slew limit on the partitions' pins, which its constraints did not yet set; top-flow-15 builds with that limit.
+Every scan output now has its buffer.
+One attempt at the slew itself exists (the limit on every pin); the 18 pins are not traced.
+
+imc_top:clocks
+~~~~~~~~~~~~~~
+
+Port registers spread 59.6 ps at SS against 47.15 ps, 325 of 3,426 over, led by the egress data registers behind the trunk to the north strip, which runs on upper layers whose resistance is below the M5 figure that the tree is built with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and commit
+     - what changed
+     - figure before
+     - figure after
+     - record
+   * - top-flow-13b (6ce63df)
+     - trunks to the north strip, risers and balanced gates (top-flow-13), with the trunk nets carrying parasitics
+     - 178.8 ps, 2,787 over (top-flow-13, trunk nets without parasitics)
+     - 52.0 ps, 131 over
+     - top_signoff_names.rst
+   * - top-flow-14 (6729e06)
+     - the same tree on the signed-off partitions' views
+     - 52.0 ps
+     - 54.9 ps, 312 over
+     - top_flow_14.rst
+   * - top-flow-15 (2e7f3a1)
+     - the same tree, with the slew limit and 3,294 hold buffers
+     - 54.9 ps
+     - 59.6 ps, 325 over
+     - top_flow_15.rst
+
+One kind of attempt exists, the trunks and gate balancing of top-flow-13, measured on three builds.
+Building the trunk with the RC of the layers it is routed on, or one spine (review row S2), has not been tried.
+
+imc_top:ir
+~~~~~~~~~~
+
+The drop is 4.50% on VDD (31.5 mV at the clock's buffers at the south edge) and 4.86% on VSS (34 mV at the node of ``u_sch``) against 2.5%.
+The analysis sets each hardened partition's own-run power on one node at its centre, so the worst VSS node is where all of SCH's current enters, and the drop at the partitions' supply pins is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and commit
+     - what changed
+     - figure before
+     - figure after
+     - record
+   * - ir-centred-1 (7dc9177)
+     - bump rows centred (scratch, drop analysis alone on top-flow-13b)
+     - 3.79% VDD, 3.91% VSS
+     - 3.94% VDD, 3.52% VSS
+     - runs.csv
+   * - top-flow-14 (6729e06)
+     - the partitions of bnk-flow-15 and sch-flow-17, and the way the analysis joins a partition traced
+     - 3.79%, 3.91% (top-flow-13b)
+     - 4.57%, 4.86%
+     - top_flow_14.rst
+   * - top-flow-15 (2e7f3a1)
+     - the same grid
+     - 4.57%, 4.86%
+     - 4.50%, 4.86%
+     - top_flow_15.rst
+
+Two attempts exist, the bump rows and the trace, and none changes the grid where the current enters.
+
+imc_top:routing
+~~~~~~~~~~~~~~~
+
+Detailed routing of top-flow-15 left 2 violations at partition pins after its 64 passes (none in top-flow-14).
+Further passes on the routed block began a new first pass over the whole block and stopped on DRT-1231; that run was stopped for sign-off.
+One attempt exists.
 
 Levels
 ------

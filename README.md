@@ -4,19 +4,19 @@ CARNAC-IMC is the ingress mirror copier and shared cell buffer of one switch pip
 Four ingress ports write 32-byte cells into a 4,096-cell buffer kept as linked cell chains, a mirrored packet is written twice as it arrives, and egress reads the cells back over four lanes.
 It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer partition (`imc_bnk`), one scheduler partition (`imc_sch`) and the top (`imc_top`), with 64 SRAM macros.
 
-![Routed imc_top (top-flow-14)](doc/images/imc_top_route.png)
+![Routed imc_top (top-flow-15)](doc/images/imc_top_route.png)
 
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 Since then SCH's credit returns reach its bank tables without an edge register (review row P1, a failing sustained run), a hand-out's set wins over a free's clear of one allocated bit (review row P2) and each BNK bank registers its readiness for the pointer choice (BNK's worst path at sign-off); runs/function_p1_p2.rst records the runs.
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 379.08 um (specification, Floorplan, Outlines).
-BNK was built again from synthesis on the changed RTL (bnk-flow-15, 06c0a49), routed clean, given a timing ECO that changes threshold voltages alone on the routed block, and run through the whole sign-off (SIGNOFF FAIL only on two pending rows whose misses are gone, gatesim and clocks, now removed, with 23 checks passed and slack, drop and slew open; runs/routed_eco_vt.rst, runs/signoff.csv).
+BNK was built again from synthesis on the changed RTL (bnk-flow-15, 06c0a49), routed clean, given a timing ECO that changes threshold voltages alone on the routed block, and run through the whole sign-off, again at 517bff0 (SIGNOFF OPEN, 25 checks passed, with slack, drop and slew open; runs/routed_eco_vt.rst, runs/signoff.csv).
 SCH was routed on sch-flow-17's guides to 77 violations, then routed again to none by its timing ECO, given the same threshold voltage ECO and run through the whole sign-off (SIGNOFF OPEN, 24 checks passed among them routing, DRC, LVS, gatesim and drop, with slack, port-register skew and slew open).
 The ECO that repairs with new cells and routes the block again is kept at SCH, where its route again cleared the first route's violations, and dropped at BNK, where it took setup from -83.7 to -228.4 ps.
-The top is built on the views of bnk-flow-15 and sch-flow-17 (top-flow-14), routed clean at 4 threads and run through the whole sign-off (SIGNOFF FAIL, recorded; runs/top_flow_14.rst): 21 checks pass, among them routing, DRC, LVS, parasitics, equivalence, gatesim and crossings; size, routing, DRC and LVS failed only on pending rows whose misses are gone (rows removed); electrical fails on 17 slew pins and one scan output without a buffer (the scan stitch now adds one), and setup (-179.7 ps), hold (-11.4 ps), port-register skew (54.9 ps), static drop (4.57%) and levels are open.
-The top's constraints now set the specification's slew limit on every pin, since the partitions' views carry none and the nets between partitions stayed single wires of about 400 um, take setup from the scan inputs in mode shift alone, and its hold margin after the tree is 12 ps; a trial from top-flow-14's placement (t16) buffered 762 such nets and needed 3,497 hold buffers after the tree against 8,095. The top built with them from synthesis (top-flow-15, 2e7f3a1) reached its global route with 3,294 hold buffers after the tree, no overflow and its lanes at -52.1 ps; it has not been routed.
+The top is built on the views of bnk-flow-15 and sch-flow-17 with constraints that set the specification's slew limit on every pin and take setup from the scan inputs in mode shift alone, and a hold margin of 12 ps after the tree (top-flow-15, 2e7f3a1, routed at e13ba3c; runs/top_flow_15.rst). Detailed routing left 2 violations at partition pins after its 64 passes; the whole sign-off (recorded) passes 24 checks, among them LVS, parasitics, equivalence, gatesim and port buffers, and its setup improved from -179.7 to -83.4 ps, while hold (-27.4 ps), slew (18 pins), port-register skew (59.6 ps), static drop (4.50%), routing, levels and crossings fail or stay open. Crossings failed only because the scan inputs, which mode func no longer times for setup, read as asynchronous there; the configuration now lists them as static, and that check alone passes on the same database.
 Scan chains are ordered by clock leaf after each tree and BNK's memory lead is set at FF: hold buffers after the tree fell to 3,637 at BNK (7,684 before on one placement) and 2,136 at SCH (3.9% of its cells), and with its critical nets on the layers of least resistance SCH's global route reads -57.4 ps where it read -286.8 ps (runs/clock_trees.rst, runs/stage_correlation.rst).
-The whole design has been timed flat in both modes at SS and FF with every net annotated on every level's latest routed database (flat-17), and the partitions' budgets were revised once from the first flat timing; the budget table now reads flat-17 (runs/budget_record.rst, runs/budget_table.rst, runs/top_flow_14.rst).
+The whole design has been timed flat in both modes at SS and FF with every net annotated on every level's latest routed database (flat-18), and the partitions' budgets were revised once from the first flat timing; the budget table now reads flat-18 (runs/budget_record.rst, runs/budget_table.rst, runs/top_flow_15.rst). With the nets between partitions buffered, the outer write port went from -462.2 ps (flat-17) to -106.9 ps, and the partitions' mean register arrivals lie within 12 ps of the top's.
+`signoff run --release` was run at every level on these databases: BNK and SCH fail only on their open rows (BNK ir, slack and electrical; SCH slack, clocks and electrical), with mutants passing by the top bench alone at both; the top's result is in the table below.
 
 ## Targets and results
 
@@ -27,12 +27,12 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -37.3 ps (117 endpoints, 1.33 ns in all, worst write-port inputs into their port registers), hold at FF -2.0 ps (6 endpoints); -110.8 ps (266 endpoints) in bnk-flow-14 | bnk-flow-15 (06c0a49, its ECO at 7e64e16); bnk-flow-14 (f9d737c) |
 | main clock at SS, SCH | as above | at sign-off: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -1.4 ps (2 endpoints); -215.7 ps, -244.6 ps and -71.4 ps in sch-flow-15 | sch-flow-17 (1a72833, its ECOs at b85b6ed and a5711c8); sch-flow-15 |
-| main clock at SS, top | as above | at sign-off: setup -179.7 ps (298 endpoints, 16.3 ns in all, worst `scan_in[1]` into `u_bnk0`, a path of mode shift alone, whose setup the constraints now take there; with them the same database reads -106.7 ps, worst `dsc_ready[0]` into a descriptor lane), hold at FF -11.4 ps (28 endpoints, `dsc_ready[2]` into a lane's credit register), output hold passes; -209.1 ps and -35.7 ps in top-flow-13b | top-flow-14 (6729e06, routed at 65bd494); top-flow-13b |
-| global route overflow | none left to detailed routing | BNK 0; SCH 0; top 0 | bnk-flow-15, sch-flow-17, top-flow-14 |
-| port-register skew, clock slew | sign-off's bars | BNK passes (50.2 ps and 2 over in bnk-flow-14); SCH 76.9 ps at SS against 47.15 ps (19 of 4,164 over, worst `g_slot[3].u_write.wr_link[6]`), and 10 clock pins up to 79.3 ps of slew at TT against 60 ps (176.9 ps and 306 over in sch-flow-15); top 54.9 ps (312 of 3,428 over, the egress data registers 40 to 55 ps early behind the trunk to the north strip) | bnk-flow-15, sch-flow-17, top-flow-14 |
+| main clock at SS, top | as above | at sign-off: setup -83.4 ps (414 endpoints, 16.04 ns in all, worst `dsc_ready[2]` into a descriptor lane's `out_data[36]`), hold at FF -27.4 ps (5 endpoints, `dsc_ready[0]` into a lane's `out_valid`); the lane registers are clocked 117 ps before the reference register of the `dsc_ready` inputs at SS and 83 ps after it at FF; -179.7 ps and -11.4 ps in top-flow-14 | top-flow-15 (2e7f3a1, routed at e13ba3c); top-flow-14 |
+| global route overflow | none left to detailed routing | BNK 0; SCH 0; top 0 | bnk-flow-15, sch-flow-17, top-flow-15 |
+| port-register skew, clock slew | sign-off's bars | BNK passes (50.2 ps and 2 over in bnk-flow-14); SCH 76.9 ps at SS against 47.15 ps (19 of 4,164 over, worst `g_slot[3].u_write.wr_link[6]`), and 10 clock pins up to 79.3 ps of slew at TT against 60 ps (176.9 ps and 306 over in sch-flow-15); top 59.6 ps (325 of 3,426 over, worst an egress data register 59.6 ps early behind the trunk to the north strip; 54.9 ps in top-flow-14) | bnk-flow-15, sch-flow-17, top-flow-15 |
 | static IR, partitions | 0.5% per partition | BNK 0.60% on VDD, 0.59% on VSS (4.2 mV at a free-list register file; 0.73% at the memory clock buffers in bnk-flow-14); SCH passes | bnk-flow-15; sch-flow-17 |
-| static IR, top | 2.5%, bumps every 40 um per rail | 4.57% on VDD (32 mV at the clock's root buffers at the south edge), 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current; each BNK copy 27.4 mV at its own); the drop at the partitions' supply pins is not measured | top-flow-14 |
-| DRC, LVS, antennas | clean | BNK clean, LVS passes; SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top clean, routing clean and LVS passes with both partitions merged (4 routing violations, 2 shorts and 11 DRC hits in top-flow-13b); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-14 |
+| static IR, top | 2.5%, bumps every 40 um per rail | 4.50% on VDD (31.5 mV at the clock's buffers at the south edge under SCH), 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current; each BNK copy 27.4 mV at its own in top-flow-14); the drop at the partitions' supply pins is not measured | top-flow-15 |
+| DRC, LVS, antennas | clean | BNK clean, LVS passes; SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top: 2 routing violations at partition pins left by detailed routing at its 64-pass limit, LVS passes with both partitions merged, DRC DRCRESULT (clean with no violation in top-flow-14; 4 routing violations, 2 shorts and 11 DRC hits in top-flow-13b); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-15 |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
@@ -50,8 +50,8 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | SLVT share | at most 32% of cells | BNK 15.8% (5,856 of 37,070) and SCH 21.4% (11,712 of 54,784) after their threshold voltage ECOs, by the ECO's own count; by `make check-vt-mix` BNK 11.7% and SCH 15.4% (routed), top 11.9%, whole design 12.5% | bnk-flow-15, sch-flow-17 (ECO log); `make check-vt-mix` on bnk-flow-11, sch-flow-15, top-flow-13b |
 | scan chains | 24, every one flushes | 4 in BNK and 4 in SCH on their routed netlists, and at the top its own 4 with the 20 partition chains passed through: all flush at their traced lengths | `make scan-shift` on bnk-flow-10, sch-flow-15, top-flow-11 |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
-| flat timing, every mode and corner | clean | fails: setup at SS -462.2 ps into `u_bnk3` from SCH's `b3_*` outputs, whose nets the top left unbuffered (1.33 ns of slew at the BNK pin); hold at FF -11.4 ps at `dsc_ready` (func) and -9.7 ps (shift), with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH); mode shift at SS passes; every net annotated; -345.6 ps and -71.4 ps in flat-15 | flat-17 on top-flow-14, bnk-flow-15, sch-flow-17 (73f7d09) |
-| budget record | both versions | initial and revised budgets of every BNK and SCH port group against flat-17 (runs/budget_table.rst); BNK `wr0_*` inputs use 668 ps of 550 at `u_bnk3` and SCH `b3_*` outputs 1,188 ps of 550 | flat-17 (`make budget-record`) |
+| flat timing, every mode and corner | clean | fails: setup at SS -106.9 ps into `u_bnk3`'s `wr0_*` inputs from SCH's `b3_*` outputs, now over buffered nets (-462.2 ps over single wires in flat-17); hold at FF -27.4 ps at `dsc_ready` (func) and -20.7 ps (shift), with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH); mode shift at SS passes; every net annotated; partition mean arrivals 695.6 to 702.9 ps against the top's 691.0 ps | flat-18 on top-flow-15, bnk-flow-15, sch-flow-17 (e13ba3c) |
+| budget record | both versions | initial and revised budgets of every BNK and SCH port group against flat-18 (runs/budget_table.rst); BNK `wr0_*` inputs see 533 ps of 550 outside `u_bnk3` (668 in flat-17) and SCH `b3_*` outputs 758 ps of 550 (1,188) | flat-18 (`make budget-record`) |
 | sign-off | SIGNOFF PASS at every level | BNK FAIL only on the two stale pending rows (gatesim and clocks now pass, rows removed): 23 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage among them), slack, ir and electrical open; SCH OPEN (a5711c8): 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top FAIL: 21 passed (routing, DRC, LVS, parasitics, equivalence, gatesim, crossings, mutants among them), electrical fails, size, routing, DRC and LVS failed only on stale pending rows (removed), slack, ir, clocks and levels open; figures in runs/signoff.csv | bnk-flow-15, sch-flow-17, top-flow-14 (all `--record`) |
 
 ## What is open
@@ -59,8 +59,8 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - BNK timing (bnk-flow-15): setup misses by 37.3 ps on 117 endpoints, led by the write-port inputs into their port registers, whose stems carry two hold delay cells (262 ps at SS) for the clock spread against the register that the input budget counts from; hold misses by 2.0 ps on 6 endpoints at FF. 134 pins break the slew limit (0.530 ns), led by the scan-enable pins of bank 3's staging-entry clock gates. The threshold voltage ECO adds no cell, the route-again ECO lost 145 ps on this block, and a repair with new cells routed incrementally stopped in its first detailed pass with DRT-1231 on a kept flop's pin, also without any repair (runs/top_flow_14.rst).
 - BNK static drop 0.60% on VDD and 0.59% on VSS (bnk-flow-15): the worst nodes are now the free lists' register files (0.73% at the memory clock buffers in bnk-flow-14). BNK's gate simulation from random register values passes since the bench and checks wait for a reset that every partition has taken (runs/routed_eco_vt.rst).
 - SCH timing (sch-flow-17): setup misses by 96.6 ps on 260 endpoints, led by `u_alloc.slot_owner` into `u_alloc.has_ptr`, logic depth that threshold voltages alone do not cover; its outputs miss by 19.2 ps on 2 endpoints and hold by 1.4 ps on 2 scan paths. Its route-again ECO reached -15.5 ps on unextracted nets and -140.0 ps after the route. Port registers spread 76.9 ps (19 over), 10 clock pins reach 79.3 ps of slew at TT (one pin at 60.005 ps in sch-flow-15; not yet traced), and 161 pins break the slew limit (0.552 ns).
-- Top (top-flow-14): setup misses by 179.7 ps on a scan input path into `u_bnk0` that only mode shift uses (its setup is now taken there alone; the same database then reads -106.7 ps at `dsc_ready`, whose input stem still carries a hold delay cell), and hold by 11.4 ps at a lane's credit register. Port registers spread 54.9 ps, since the trunk to the north strip runs on upper layers and the egress data gates arrive 40 to 55 ps early once extracted. The drop analysis sets each partition's own power on one node at its centre, so the top's worst VSS node is SCH's (34 mV); the worst VDD node is the clock's twelve root buffers at the south edge (32 mV); the drop at the partitions' supply pins is not measured. One trunk to a spine and one common arrival (review rows S2 and S3) are not built; the partitions' means in the flat design lie within 28 ps (`u_bnk0` early). Placing the `dsc_ready` input buffers at their pins shortened the stem from 106 to 6 ps but moved hold repair's cells onto it (scratch t15), so it was not taken.
-- Flat timing (flat-17) misses setup on the outer write port into `u_bnk3` (-462.2 ps): the top left each net between partitions a single wire, since the views carry no slew limit; the constraints now set one and the next top build buffers those nets (t16: 762 nets). SCH's `b0_*` and `b3_*` pins at the north ends of its side edges (review row S4) are not built.
+- Top (top-flow-15): setup misses by 83.4 ps and hold by 27.4 ps, both at the unregistered `dsc_ready` inputs into the descriptor lanes. Their input delay counts from a register that the constraints choose near the top's mean clock arrival, and the lane registers are clocked 117 ps before it at SS and 83 ps after it at FF, so the lanes wait on one common arrival for the top's registers (review rows S2 and S3), not on their logic. Port registers spread 59.6 ps, since the trunk to the north strip runs on upper layers and the egress data gates arrive early once extracted. Detailed routing left 2 violations at partition pins (an M4 spacing at `u_bnk0`'s west header pins and a 3 nm M6 overlap at SCH's east pins) after 64 passes, and further passes on the routed block stopped on DRT-1231. The drop analysis sets each partition's own power on one node at its centre, so the top's worst VSS node is SCH's (34 mV); the worst VDD node is at the clock's buffers at the south edge (31.5 mV); the drop at the partitions' supply pins is not measured.
+- Flat timing (flat-18) misses setup on the outer write port into `u_bnk3` (-106.9 ps), where BNK's own write-port inputs already miss at its sign-off with two hold delay cells on each stem, and hold at `dsc_ready` as at the top. SCH's `b0_*` and `b3_*` pins at the north ends of its side edges (review row S4) are not built.
 - BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-15 leaves it 14.5 to 65.8 ps at FF (50.8 ps mean; 53.9 ps in bnk-flow-14) against 15 ps of tolerance. BNK's flop insertion stays near 500 ps (512.5 ps mean in bnk-flow-15, 397.6 ps on one placement in bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
