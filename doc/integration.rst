@@ -292,7 +292,7 @@ Power and drop take 8 mW for each ``fakeram_256x128`` and 3 mW for each other me
    "BNK memory lead at FF, against 55 ps", "50.8 ps mean, 14.5 to 65.8 ps", "bnk-flow-15"
    "BNK memory lead at SS", "86.7 ps mean, 37.0 to 123.9 ps", "bnk-flow-15"
    "BNK power at sign-off", "167.8 mW", "bnk-flow-15"
-   "top power at sign-off", "723.4 mW", "top-flow-14"
+   "top power at sign-off", "724.0 mW", "top-flow-15"
    "static drop, BNK and top", "as in Supplies and grid", "bnk-flow-15, top-flow-15"
 
 Open items
@@ -316,4 +316,4 @@ Every row below stands on the sign-off's pending list and is still run and print
    "top clocks", "port-register skew 59.6 ps at SS, 325 of 3,426 over, the egress data registers early", "top-flow-15"
    "top ir", "4.50% on VDD and 4.86% on VSS against 2.5%. The analysis puts each partition's current on one node at its centre, and SCH's is the worst VSS node.", "top-flow-15"
    "top routing", "2 violations at partition pins after 64 detailed routing passes: an M4 spacing at ``u_bnk0``'s west header pins and a 3 nm M6 overlap beside one of SCH's east pins", "top-flow-15"
-   "top levels", "BNK and SCH read SIGNOFF OPEN, and the check needs PASS at both", "top-flow-15"
+   "top levels", "BNK and SCH read SIGNOFF OPEN at their own sign-offs and fail at --release on their open rows alone, and the check needs PASS at both", "top-flow-15"

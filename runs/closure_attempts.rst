@@ -747,6 +747,7 @@ Levels
 At top-flow-14 BNK's report read FAIL from its sign-off at 7e64e16, which failed only on two pending rows (gatesim and clocks) that were removed after it.
 BNK was signed off again on the same database at 517bff0 with --record: SIGNOFF OPEN with 25 checks passed and ir, slack and electrical open, every figure as before.
 SCH's report reads OPEN (sch-flow-17), so the check now waits on BNK's slack, electrical and ir rows and SCH's slack, clocks and electrical rows above.
+At top-flow-15's sign-off the check read the newest report of each partition under the build folder, which were their --release runs of the same databases (SIGNOFF FAIL on their open rows alone).
 
 Where the records disagree or are silent
 ----------------------------------------

@@ -71,3 +71,8 @@ bnk-eco-buffer-1,imc_bnk,6df94cd,scratch repair with new cells on bnk-flow-15's 
 top-flow-15,imc_top,2e7f3a1,from synthesis with the slew limit and the 12 ps hold margin to global route at 4 threads (3294 hold buffers after the tree; lanes -52.1 and u_hdr_west -40.9 with constraints read again; worst the flow-only test_mode paths; not routed),-279.3,-35976,-57.7,0,,,54197,top_flow_14.rst
 bnk-eco-vt-2,imc_bnk,b560caf,scratch threshold voltage ECO on bnk-flow-15's routed block with the launching register a hold candidate (584 swaps; 2 port registers slowed; not applied),-29.0,-622,-1.4,,,,,closure_attempts.rst
 bnk-flow-15,imc_bnk,517bff0,signed off again with --record on the same database (SIGNOFF OPEN: 25 passed; ir slack and electrical open; figures unchanged),,,,,,,,closure_attempts.rst
+bnk-flow-15,imc_bnk,517bff0,signed off with --release on the same database (SIGNOFF FAIL on its open rows alone: 26 passed; mutants pass by the top bench),,,,,,,,closure_attempts.rst
+sch-flow-17,imc_sch,517bff0,signed off with --release on the same database (SIGNOFF FAIL on its open rows alone: 25 passed; mutants pass by the top bench),,,,,,,,closure_attempts.rst
+top-flow-15,imc_top,e13ba3c,detailed route at 4 threads (13962 to 2 violations at its 64-pass limit; 2 h 37 min; 20.8 GB) to GDS; signed off with --record (SIGNOFF FAIL: 23 passed; routing and crossings failed),-83.4,-16040,-27.4,0,2,,,top_flow_15.rst
+top-resume-15,imc_top,e13ba3c,further detailed routing passes on top-flow-15's routed block (route_resume.tcl; a new first pass over the block stopped on DRT-1231 and restarted; stopped after 45 min),,,,,,,,top_flow_15.rst
+flat-18,whole,e13ba3c,flat timing of top-flow-15 with bnk-flow-15 and sch-flow-17 (func and shift at SS and FF),-106.9,-27463,-27.4,,,,,top_flow_15.rst

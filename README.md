@@ -13,10 +13,10 @@ The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 u
 BNK was built again from synthesis on the changed RTL (bnk-flow-15, 06c0a49), routed clean, given a timing ECO that changes threshold voltages alone on the routed block, and run through the whole sign-off, again at 517bff0 (SIGNOFF OPEN, 25 checks passed, with slack, drop and slew open; runs/routed_eco_vt.rst, runs/signoff.csv).
 SCH was routed on sch-flow-17's guides to 77 violations, then routed again to none by its timing ECO, given the same threshold voltage ECO and run through the whole sign-off (SIGNOFF OPEN, 24 checks passed among them routing, DRC, LVS, gatesim and drop, with slack, port-register skew and slew open).
 The ECO that repairs with new cells and routes the block again is kept at SCH, where its route again cleared the first route's violations, and dropped at BNK, where it took setup from -83.7 to -228.4 ps.
-The top is built on the views of bnk-flow-15 and sch-flow-17 with constraints that set the specification's slew limit on every pin and take setup from the scan inputs in mode shift alone, and a hold margin of 12 ps after the tree (top-flow-15, 2e7f3a1, routed at e13ba3c; runs/top_flow_15.rst). Detailed routing left 2 violations at partition pins after its 64 passes; the whole sign-off (recorded) passes 24 checks, among them LVS, parasitics, equivalence, gatesim and port buffers, and its setup improved from -179.7 to -83.4 ps, while hold (-27.4 ps), slew (18 pins), port-register skew (59.6 ps), static drop (4.50%), routing, levels and crossings fail or stay open. Crossings failed only because the scan inputs, which mode func no longer times for setup, read as asynchronous there; the configuration now lists them as static, and that check alone passes on the same database.
+The top is built on the views of bnk-flow-15 and sch-flow-17 with constraints that set the specification's slew limit on every pin and take setup from the scan inputs in mode shift alone, and a hold margin of 12 ps after the tree (top-flow-15, 2e7f3a1, routed at e13ba3c; runs/top_flow_15.rst). Detailed routing left 2 violations at partition pins after its 64 passes; the whole sign-off (recorded) ends in SIGNOFF FAIL with 23 checks passed, among them DRC, LVS, parasitics, equivalence, gatesim, mutants and the planted faults, and its setup improved from -179.7 to -83.4 ps, while routing and crossings fail and hold (-27.4 ps), slew (18 pins), port-register skew (59.6 ps), static drop (4.50%) and levels stay open. Crossings failed only because the scan inputs, which mode func no longer times for setup, read as asynchronous there; the configuration now lists them as static, and that check alone passes on the same database.
 Scan chains are ordered by clock leaf after each tree and BNK's memory lead is set at FF: hold buffers after the tree fell to 3,637 at BNK (7,684 before on one placement) and 2,136 at SCH (3.9% of its cells), and with its critical nets on the layers of least resistance SCH's global route reads -57.4 ps where it read -286.8 ps (runs/clock_trees.rst, runs/stage_correlation.rst).
 The whole design has been timed flat in both modes at SS and FF with every net annotated on every level's latest routed database (flat-18), and the partitions' budgets were revised once from the first flat timing; the budget table now reads flat-18 (runs/budget_record.rst, runs/budget_table.rst, runs/top_flow_15.rst). With the nets between partitions buffered, the outer write port went from -462.2 ps (flat-17) to -106.9 ps, and the partitions' mean register arrivals lie within 12 ps of the top's.
-`signoff run --release` was run at every level on these databases: BNK and SCH fail only on their open rows (BNK ir, slack and electrical; SCH slack, clocks and electrical), with mutants passing by the top bench alone at both; the top's result is in the table below.
+`signoff run --release` was run at every level on these databases: BNK and SCH fail only on their open rows (BNK ir, slack and electrical; SCH slack, clocks and electrical), with mutants passing by the top bench alone at both; the top's --release run on top-flow-15 had not finished when these records were written.
 
 ## Targets and results
 
@@ -32,18 +32,18 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | port-register skew, clock slew | sign-off's bars | BNK passes (50.2 ps and 2 over in bnk-flow-14); SCH 76.9 ps at SS against 47.15 ps (19 of 4,164 over, worst `g_slot[3].u_write.wr_link[6]`), and 10 clock pins up to 79.3 ps of slew at TT against 60 ps (176.9 ps and 306 over in sch-flow-15); top 59.6 ps (325 of 3,426 over, worst an egress data register 59.6 ps early behind the trunk to the north strip; 54.9 ps in top-flow-14) | bnk-flow-15, sch-flow-17, top-flow-15 |
 | static IR, partitions | 0.5% per partition | BNK 0.60% on VDD, 0.59% on VSS (4.2 mV at a free-list register file; 0.73% at the memory clock buffers in bnk-flow-14); SCH passes | bnk-flow-15; sch-flow-17 |
 | static IR, top | 2.5%, bumps every 40 um per rail | 4.50% on VDD (31.5 mV at the clock's buffers at the south edge under SCH), 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current; each BNK copy 27.4 mV at its own in top-flow-14); the drop at the partitions' supply pins is not measured | top-flow-15 |
-| DRC, LVS, antennas | clean | BNK clean, LVS passes; SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top: 2 routing violations at partition pins left by detailed routing at its 64-pass limit, LVS passes with both partitions merged, DRC DRCRESULT (clean with no violation in top-flow-14; 4 routing violations, 2 shorts and 11 DRC hits in top-flow-13b); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-15 |
+| DRC, LVS, antennas | clean | BNK clean, LVS passes; SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top: 2 routing violations at partition pins left by detailed routing at its 64-pass limit, LVS passes with both partitions merged, DRC clean (418 of the die's 2,090 windows; clean in top-flow-14 too; 4 routing violations, 2 shorts and 11 DRC hits in top-flow-13b); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-15 |
 | sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
 | egress read latency | at most 7 cycles | 5 | as above |
 | bench runs | all pass | 12 of 12, and the gate simulation from random starts on both partitions' netlists | as above; gatesim at sign-off of bnk-flow-15 and sch-flow-17 |
-| mutants | 26 of 30 and 14 of 20 caught | BNK and top pass (e830372, top again at top-flow-14's sign-off); SCH 26 of 30 with both benches at its sign-off (a5711c8), passed, and 26 of 30 and 19 of 20 by the top bench alone, as a release counts them (24 of 30 before) | `signoff --only mutants` (e830372; SCH at a5711c8; the top bench alone at 662a88c with a copy of SCH's configuration without its own bench) |
+| mutants | 26 of 30 and 14 of 20 caught | pass at every level; at `signoff --release`, where only the top bench counts, BNK and SCH pass (517bff0), SCH with 26 of 30 and 19 of 20 in control logic; the top passes at top-flow-15's sign-off | `signoff --release` at BNK and SCH (517bff0); top-flow-15's sign-off (e13ba3c) |
 | coverage, lines and branches | 90% each, in CI from RTL freeze | BNK 100% and 100%, SCH 100% and 100%, top 99.8% and 99.4% | `signoff --only coverage` (6e2daa8) |
 | cells, BNK | about 26,000 (estimate, as revised after the first synthesis) | 26,710 synthesized (sign-off's count); 37,070 after the tree with 3,637 hold buffers (9.8%), against 36,609 and 4,163 in bnk-flow-14 | bnk-flow-15 |
 | cells, SCH | about 45,000 (estimate, as revised) | 45,391 synthesized; 54,621 after the tree with 2,136 hold buffers (3.9%); 54,676 routed in sch-flow-15 | sch-flow-17; sch-flow-15 |
-| cells, top's own | about 32,000 own (estimate, as revised; ceiling 64,000) | 30,964 synthesized (sign-off's count), within the ceiling; 57,995 after the tree with 8,095 hold buffers | top-flow-14 |
+| cells, top's own | about 32,000 own (estimate, as revised; ceiling 64,000) | 30,964 synthesized (sign-off's count), within the ceiling; 54,197 after the tree with 3,294 hold buffers (57,995 and 8,095 in top-flow-14) | top-flow-15 |
 | outlines | rectangular, 52% utilization | BNK 51.92%, SCH 51.12% by `make check-utilization` on the floorplan databases; 56.00% and 59.23% routed | bnk-flow-10, sch-flow-15 |
 | top channels and strips | at most 12 um | channel 11.856 um, strips 10.368 to 11.904 um | `make check-channels` on top-flow-13 |
 | routing layers | partitions M1 to M6, top to M7 | as set in the flows; sign-off's routing check passed at BNK | bnk-route-1 |
@@ -52,7 +52,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | flat timing, every mode and corner | clean | fails: setup at SS -106.9 ps into `u_bnk3`'s `wr0_*` inputs from SCH's `b3_*` outputs, now over buffered nets (-462.2 ps over single wires in flat-17); hold at FF -27.4 ps at `dsc_ready` (func) and -20.7 ps (shift), with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH); mode shift at SS passes; every net annotated; partition mean arrivals 695.6 to 702.9 ps against the top's 691.0 ps | flat-18 on top-flow-15, bnk-flow-15, sch-flow-17 (e13ba3c) |
 | budget record | both versions | initial and revised budgets of every BNK and SCH port group against flat-18 (runs/budget_table.rst); BNK `wr0_*` inputs see 533 ps of 550 outside `u_bnk3` (668 in flat-17) and SCH `b3_*` outputs 758 ps of 550 (1,188) | flat-18 (`make budget-record`) |
-| sign-off | SIGNOFF PASS at every level | BNK FAIL only on the two stale pending rows (gatesim and clocks now pass, rows removed): 23 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage among them), slack, ir and electrical open; SCH OPEN (a5711c8): 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top FAIL: 21 passed (routing, DRC, LVS, parasitics, equivalence, gatesim, crossings, mutants among them), electrical fails, size, routing, DRC and LVS failed only on stale pending rows (removed), slack, ir, clocks and levels open; figures in runs/signoff.csv | bnk-flow-15, sch-flow-17, top-flow-14 (all `--record`) |
+| sign-off | SIGNOFF PASS at every level | BNK OPEN: 25 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage among them), slack, ir and electrical open; SCH OPEN: 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top FAIL: 23 passed (DRC, LVS, parasitics, equivalence, gatesim, mutants, faults among them), routing (2 violations) and crossings (scan inputs now listed) fail, slack, ir, clocks, electrical and levels open. With `--release` BNK (26 passed) and SCH (25 passed) fail only on their open rows; figures in runs/signoff.csv | bnk-flow-15 (again at 517bff0), sch-flow-17 (a5711c8), top-flow-15 (e13ba3c), all `--record`; `--release` at 517bff0 |
 
 ## What is open
 
