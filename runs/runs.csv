@@ -76,3 +76,4 @@ sch-flow-17,imc_sch,517bff0,signed off with --release on the same database (SIGN
 top-flow-15,imc_top,e13ba3c,detailed route at 4 threads (13962 to 2 violations at its 64-pass limit; 2 h 37 min; 20.8 GB) to GDS; signed off with --record (SIGNOFF FAIL: 23 passed; routing and crossings failed),-83.4,-16040,-27.4,0,2,,,top_flow_15.rst
 top-resume-15,imc_top,e13ba3c,further detailed routing passes on top-flow-15's routed block (route_resume.tcl; a new first pass over the block stopped on DRT-1231 and restarted; stopped after 45 min),,,,,,,,top_flow_15.rst
 flat-18,whole,e13ba3c,flat timing of top-flow-15 with bnk-flow-15 and sch-flow-17 (func and shift at SS and FF),-106.9,-27463,-27.4,,,,,top_flow_15.rst
+top-flow-15,imc_top,e13ba3c,signed off with --release on the same database (SIGNOFF FAIL: 24 passed; crossings and routing failed as at its recorded sign-off and the open rows fail),,,,,,,,top_flow_15.rst

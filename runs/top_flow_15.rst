@@ -65,6 +65,7 @@ Sign-off
 The verdict was SIGNOFF FAIL with 23 checks passed, among them DRC (418 of the die's 2,090 windows), LVS with both partitions merged, parasitics, equivalence, gatesim, mutants and the planted faults; routing and crossings failed, and slack, ir, clocks, electrical and levels were open.
 The levels check read the newest report of each partition in the build folder, which were their --release runs on the same databases (SIGNOFF FAIL on their open rows alone: BNK 26 checks passed, SCH 25).
 Power is 724.0 mW, and the figures of runs/signoff.csv are from this run.
+The run with --release on the same database ended in SIGNOFF FAIL with 24 checks passed (crossings and routing failed as above, and every open row fails there).
 
 The scan inputs' paths into ``u_bnk0``, which led top-flow-14, are gone from mode func, and the nets between partitions are now buffered (858 nets at global placement), so the worst paths are the descriptor lanes.
 ``dsc_ready`` has no register at the top (review row R2) and its input delay counts from a reference register of the top's tree.

@@ -16,7 +16,7 @@ The ECO that repairs with new cells and routes the block again is kept at SCH, w
 The top is built on the views of bnk-flow-15 and sch-flow-17 with constraints that set the specification's slew limit on every pin and take setup from the scan inputs in mode shift alone, and a hold margin of 12 ps after the tree (top-flow-15, 2e7f3a1, routed at e13ba3c; runs/top_flow_15.rst). Detailed routing left 2 violations at partition pins after its 64 passes; the whole sign-off (recorded) ends in SIGNOFF FAIL with 23 checks passed, among them DRC, LVS, parasitics, equivalence, gatesim, mutants and the planted faults, and its setup improved from -179.7 to -83.4 ps, while routing and crossings fail and hold (-27.4 ps), slew (18 pins), port-register skew (59.6 ps), static drop (4.50%) and levels stay open. Crossings failed only because the scan inputs, which mode func no longer times for setup, read as asynchronous there; the configuration now lists them as static, and that check alone passes on the same database.
 Scan chains are ordered by clock leaf after each tree and BNK's memory lead is set at FF: hold buffers after the tree fell to 3,637 at BNK (7,684 before on one placement) and 2,136 at SCH (3.9% of its cells), and with its critical nets on the layers of least resistance SCH's global route reads -57.4 ps where it read -286.8 ps (runs/clock_trees.rst, runs/stage_correlation.rst).
 The whole design has been timed flat in both modes at SS and FF with every net annotated on every level's latest routed database (flat-18), and the partitions' budgets were revised once from the first flat timing; the budget table now reads flat-18 (runs/budget_record.rst, runs/budget_table.rst, runs/top_flow_15.rst). With the nets between partitions buffered, the outer write port went from -462.2 ps (flat-17) to -106.9 ps, and the partitions' mean register arrivals lie within 12 ps of the top's.
-`signoff run --release` was run at every level on these databases: BNK and SCH fail only on their open rows (BNK ir, slack and electrical; SCH slack, clocks and electrical), with mutants passing by the top bench alone at both; the top's --release run on top-flow-15 had not finished when these records were written.
+`signoff run --release` was run at every level on these databases: BNK and SCH fail only on their open rows (BNK ir, slack and electrical; SCH slack, clocks and electrical), with mutants passing by the top bench alone at both. The top's (top-flow-15, e13ba3c) fails on crossings and routing, as its recorded sign-off did, and on its open rows (ir, slack, clocks, electrical, levels), with 24 checks passed.
 
 ## Targets and results
 
