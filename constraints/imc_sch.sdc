@@ -30,10 +30,10 @@ if {$mode eq "func"} {
   # functional mode: test_mode is held low in the application
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # shift mode: every scan flop takes its scan input and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
   # shift mode: test_mode is high throughout a scan test
   set_case_analysis 1 [get_ports test_mode]
+  # shift mode: scan_en is left free, so that its paths into the scan flops
+  # and clock gates are timed at the shift period from its input delay
 }
 
 # drivers and loads

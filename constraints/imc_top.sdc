@@ -33,10 +33,10 @@ if {$mode eq "func"} {
   # functional mode: test_mode is held low, so both resets pass their synchronizers
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # shift mode: every scan flop takes its scan input and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
   # shift mode: test_mode is high throughout a scan test and bypasses the reset synchronizers
   set_case_analysis 1 [get_ports test_mode]
+  # shift mode: scan_en is left free, so that its paths into the scan flops
+  # and clock gates are timed at the shift period from its input delay
 }
 
 # drivers and loads
@@ -159,9 +159,10 @@ set_max_delay $clock_period -ignore_clock_latency -from $done_source -to [get_cl
 set_false_path -hold -from $done_source -to [get_clocks reg_clk]
 
 # held read data into reg_clk
-# read_data is loaded one clk cycle before done rises and stays until the next
-# access, and reg_clk loads reg_rdata only after the synchronized done. One clk
-# period bounds it, and hold is not checked.
+# read_data is loaded at the clk edge that sets done and stays until the next
+# access. reg_clk loads reg_rdata only after done has passed its two-flop
+# synchronizer, at least two reg_clk periods after that edge. One clk period
+# bounds it, and hold is not checked.
 set read_source [get_cells u_reg_back.read_data*]
 set_max_delay $clock_period -ignore_clock_latency -from $read_source -to [get_clocks reg_clk]
 set_false_path -hold -from $read_source -to [get_clocks reg_clk]

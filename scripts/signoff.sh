@@ -2,29 +2,34 @@
 # make signoff: every level from a clean checkout to GDS, the sign-off
 # command at every level and the project's own checks. A failed step does
 # not stop the others. The whole run takes longer than a working day, so
-# started again in the same checkout at the same commit it goes on from the
-# first step that has not finished.
+# started again in the same checkout it goes on from the first step whose
+# inputs changed or that has not finished. SIGNOFF_STEPS, a list of step
+# names, runs those steps alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 commit=$(git rev-parse --short HEAD)
+modified=0
 if [[ -n $(git status --porcelain --untracked-files=no) ]]; then
+  modified=1
   commit="$commit-modified"
 fi
+only=${SIGNOFF_STEPS:-}
 
 step() {
   local name=$1
   shift
   local status="$log_dir/$name.status"
+  local key=${keys[$name]}
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    echo "pass $commit $((SECONDS - start))" > "$status"
+    echo "pass $key $((SECONDS - start)) $commit" > "$status"
     echo "   PASS $name ($((SECONDS - start)) s)"
   else
-    echo "fail $commit $((SECONDS - start))" > "$status"
+    echo "fail $key $((SECONDS - start)) $commit" > "$status"
     echo "   FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
     tail -n 15 "$log_dir/$name.log" | sed 's/^/     /'
   fi
@@ -32,73 +37,110 @@ step() {
 }
 
 steps=()
-fresh=0
+declare -A keys
 
-# a step runs again unless it passed at this commit, or, for the sign-off
-# command, reached its verdict at this commit; a build step that runs makes
-# every later step run
+# a step's key is the content of the files it reads, as git holds them,
+# and the status lines of the steps whose results it reads, so a step runs
+# again when one of those changed or ran again, and not when only a date did
+key_of() {
+  local upstream=$1
+  shift
+  {
+    git ls-files -s -- "$@"
+    for name in $upstream; do
+      cat "$log_dir/$name.status" 2> /dev/null || echo "missing $name"
+    done
+  } | sha1sum | cut -c1-16
+}
+
+# a step runs again unless it passed with its present key or, for the
+# sign-off command, reached its verdict with it; with uncommitted changes
+# every step runs
 due() {
-  local status="$log_dir/$1.status"
-  steps+=("$1")
-  if [[ $fresh == 1 || $commit == *-modified || ! -f $status ]]; then
+  local name=$1
+  local status="$log_dir/$name.status"
+  shift
+  steps+=("$name")
+  keys[$name]=$(key_of "$@")
+  if [[ -n $only && " $only " != *" $name "* ]]; then
+    echo "== $name: not in SIGNOFF_STEPS, not run"
+    return 1
+  fi
+  if ((modified)) || [[ ! -f $status ]]; then
     return 0
   fi
-  if [[ $(cat "$status") == "pass $commit "* ]]; then
-    echo "== $1: passed earlier at $commit, not run again"
+  local result key
+  read -r result key _ < "$status"
+  if [[ $key != "${keys[$name]}" ]]; then
+    return 0
+  fi
+  if [[ $result == pass ]]; then
+    echo "== $name: passed earlier with the same inputs, not run again"
     return 1
   fi
-  if [[ $(cat "$status") == "fail $commit "* ]] && grep -q "^SIGNOFF \(FAIL\|OPEN\)" "$log_dir/$1.log"; then
-    echo "== $1: reached its verdict earlier at $commit, not run again"
-    grep -h "^SIGNOFF " "$log_dir/$1.log" | tail -n 1 | sed 's/^/   /'
+  if grep -q "^SIGNOFF \(FAIL\|OPEN\)" "$log_dir/$name.log"; then
+    echo "== $name: reached its verdict earlier with the same inputs, not run again"
+    grep -h "^SIGNOFF " "$log_dir/$name.log" | tail -n 1 | sed 's/^/   /'
     return 1
   fi
 }
 
-build() {
-  due "$1" || return 0
-  fresh=1
-  step "$@"
-}
-
-check() {
-  due "$1" || return 0
-  step "$@"
-}
+# inputs of each step
+flow_common="Makefile flow/common.mk flow/scripts rtl/common"
+bnk_inputs="$flow_common flow/imc_bnk constraints/imc_bnk.sdc rtl/bnk"
+sch_inputs="$flow_common flow/imc_sch constraints/imc_sch.sdc rtl/sch"
+view_inputs="scripts/views.mk flow/imc_top/targets.mk"
+everything=". :!doc :!runs :!README.md"
 
 # a partition's sign-off runs in the background, beside the next level's
 # flow (eight threads and four)
-partition_signoff=0
-signoff_beside() {
-  if due "signoff_$1"; then
-    step "signoff_$1" signoff run "signoff/$1.toml" -j 8 &
-    partition_signoff=1
+partition_signoff() {
+  local level=$1
+  shift
+  if due "signoff_$level" "$@"; then
+    step "signoff_$level" signoff run "signoff/$level.toml" -j 8 &
   fi
 }
 
 # partitions, then the top on their views
-build bnk_flow make bnk-place bnk-cts bnk-grt bnk-route bnk-final
-build bnk_views make bnk-views
-signoff_beside imc_bnk
-build sch_flow make sch-place sch-cts sch-grt sch-route sch-final
-build sch_views make sch-views
+if due bnk_flow "" $bnk_inputs; then
+  step bnk_flow make bnk-place bnk-cts bnk-grt bnk-route bnk-final
+fi
+if due bnk_views "bnk_flow" $bnk_inputs $view_inputs; then
+  step bnk_views make bnk-views
+fi
+partition_signoff imc_bnk "bnk_flow bnk_views" $everything
+if due sch_flow "" $sch_inputs; then
+  step sch_flow make sch-place sch-cts sch-grt sch-route sch-final
+fi
+if due sch_views "sch_flow" $sch_inputs $view_inputs; then
+  step sch_views make sch-views
+fi
 wait
-signoff_beside imc_sch
-build top_flow make top-place top-cts top-grt top-route top-final
-build top_bumps make top-bumps
+partition_signoff imc_sch "sch_flow sch_views" $everything
+if due top_flow "bnk_views sch_views" $everything; then
+  step top_flow make top-place top-cts top-grt top-route top-final
+fi
+if due top_bumps "top_flow" $everything; then
+  step top_bumps make top-bumps
+fi
 wait
 
 # the top last, since its levels check reads the partitions' reports
-if ((partition_signoff)); then
-  fresh=1
+levels="bnk_flow bnk_views sch_flow sch_views top_flow top_bumps signoff_imc_bnk signoff_imc_sch"
+if due signoff_imc_top "$levels" $everything; then
+  step signoff_imc_top signoff run signoff/imc_top.toml -j 8
 fi
-check signoff_imc_top signoff run signoff/imc_top.toml -j 8
 
 # the project's own checks
-check checks make checks
-check scan_shift make scan-shift
-check reset_x make reset-x
-check flat_timing make flat-timing
-check budget_record make budget-record BUDGET_RUN="make signoff at $commit, every level built in this run"
+for check in checks scan_shift reset_x flat_timing; do
+  if due $check "$levels" $everything; then
+    step $check make ${check//_/-}
+  fi
+done
+if due budget_record "$levels" $everything; then
+  step budget_record make budget-record BUDGET_RUN="make signoff at $commit, every level built in this run"
+fi
 
 # tally from the status files, which background steps and earlier
 # sessions wrote too
@@ -110,7 +152,7 @@ for name in "${steps[@]}"; do
   result=missing
   took=0
   if [[ -f $log_dir/$name.status ]]; then
-    read -r result _ took < "$log_dir/$name.status"
+    read -r result _ took _ < "$log_dir/$name.status"
   fi
   if [[ $result == pass ]]; then
     passed=$((passed + 1))

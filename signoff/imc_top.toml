@@ -83,7 +83,7 @@ reason = "held by the requester from before the request until the acknowledge, a
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_back.read_data"]
-reason = "loaded before done rises and held until the next access, and sampled after the synchronized done"
+reason = "loaded at the clk edge that sets done and held until the next access, and taken by reg_clk only after done has passed its two-flop synchronizer, at least two reg_clk periods later"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -110,9 +110,9 @@ reason = "scan data reaches only the scan inputs of flip-flops, which scan_en = 
 # outputs no clock arc and the crossing search takes them as asynchronous
 [[crossing]]
 scheme = "other"
-from = ["u_sch.rb_rdata"]
+from = ["u_sch.rb_rdata[14]", "u_sch.rb_rdata[15]", "u_sch.rb_rdata[22]", "u_sch.rb_rdata[23]", "u_sch.rb_rdata[24]", "u_sch.rb_rdata[25]", "u_sch.rb_rdata[26]", "u_sch.rb_rdata[27]", "u_sch.rb_rdata[28]", "u_sch.rb_rdata[29]", "u_sch.rb_rdata[30]"]
 to = ["u_reg_back.read_data"]
-reason = "bits 14, 15 and 22 to 30 of a session entry read 0 (interface, Register port) and carry no data; the other bits are clocked by clk at both ends"
+reason = "SCH ties these bits of a session entry to 0 (interface, Register port), so they carry no data"
 
 # design review fixes, each removed in a copy of the project and caught by its bench run
 [[fault]]
