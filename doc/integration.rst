@@ -66,8 +66,9 @@ A path between two edge registers has 943 - 28 = 915 ps at SS, which the budget 
 Minimum delays are 0 ps on every port.
 
 The partition budgets were revised once, from the first flat timing with every level routed and extracted (flat-13), as the specification sets out (Timing budgets, Revision from flat timing).
-A group whose flat paths missed keeps its initial budget.
-The used figures below are the delays that flat-13 measured outside the partition at the instance named (Partition budget record).
+A group whose flat paths missed there keeps its initial budget.
+The used figures below are the delays that the latest flat timing (flat-18) measured outside the partition at the instance named, from the partition budget record.
+Twelve groups use more than their budget there, and each is a miss of the budget record.
 
 .. csv-table:: Die pins and budgets (ps)
    :header: "edge", "ports", "pins", "layer and place", "budget", "clock"
@@ -90,37 +91,37 @@ The used figures below are the delays that flat-13 measured outside the partitio
 ``rst_n`` and ``reg_rst_n`` have no input delay in mode ``func``, and each path is bounded to one period of its own clock with no hold check.
 
 .. csv-table:: BNK pins and budgets (ps)
-   :header: "edge", "ports", "pins", "layer and place", "budget", "used in flat-13"
+   :header: "edge", "ports", "pins", "layer and place", "budget", "used in flat-18"
 
-   "south", "``wr0_*``, ``wr1_*``", "598", "M5, x = 30 to 100 um", "in 550, initial kept", "654 and 576 (``u_bnk1``), missed"
-   "south", "``fp_req``", "4", "as above", "in 290", "282 (``u_bnk0``)"
-   "south", "``fp_valid``, ``fp_addr``, ``fp_level``, ``crd_return``", "29", "as above", "out 470", "461 (``u_bnk3``)"
-   "south", "``rst_n``", "1", "M5, east of the write window", "in 550, initial kept", "546 (``u_bnk0``), missed at the other copies"
+   "south", "``wr0_*``, ``wr1_*``", "598", "M5, x = 30 to 100 um", "in 550, initial kept", "533 and 553 (``u_bnk3``), ``wr1_*`` missed by 3"
+   "south", "``fp_req``", "4", "as above", "in 290", "310 (``u_bnk0``), missed by 20"
+   "south", "``fp_valid``, ``fp_addr``, ``fp_level``, ``crd_return``", "29", "as above", "out 470", "610 (``u_bnk0``), missed by 140"
+   "south", "``rst_n``", "1", "M5, east of the write window", "in 550, initial kept", "419 (``u_bnk0``)"
    "south", "``clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``", "11", "as above", "in and out 300", ""
-   "north", "``rd_valid``, ``rd_addr``, ``free_valid``, ``free_addr``", "22", "M5, across the edge", "in 200", "198 (``u_bnk3``)"
-   "north", "``rd_data_valid``, ``rd_data``, ``rd_data_link``, ``free_drop``", "290", "as above", "out 590", "585 (``u_bnk0``)"
-   "west", "``hdr_in_valid``, ``hdr_in_data``", "385", "M4 and M6, 24 um centred on the middle band", "in 340", "335 (``u_bnk2``)"
-   "east", "``hdr_out_valid``, ``hdr_out_data``", "385", "the same heights as the west edge", "out 540", "533 (``u_bnk1``)"
+   "north", "``rd_valid``, ``rd_addr``, ``free_valid``, ``free_addr``", "22", "M5, across the edge", "in 200", "136 (``u_bnk3``)"
+   "north", "``rd_data_valid``, ``rd_data``, ``rd_data_link``, ``free_drop``", "290", "as above", "out 590", "492 (``u_bnk3``)"
+   "west", "``hdr_in_valid``, ``hdr_in_data``", "385", "M4 and M6, 24 um centred on the middle band", "in 340", "338 (``u_bnk3``)"
+   "east", "``hdr_out_valid``, ``hdr_out_data``", "385", "the same heights as the west edge", "out 540", "474 (``u_bnk2``)"
 
 .. csv-table:: SCH pins and budgets (ps)
-   :header: "edge", "ports", "pins", "layer and place", "budget", "used in flat-13"
+   :header: "edge", "ports", "pins", "layer and place", "budget", "used in flat-18"
 
-   "west", "``b0_*``", "631", "M4 and M6, from 12 um above the south-west corner", "out 610, in 290", "out 606, in 283"
-   "north", "``b1_*``", "631", "M5, west half, each pin under its ``u_bnk1`` pin", "out 550 (initial kept), in 190", "out 645 (missed), in 189"
-   "north", "``b2_*``", "631", "M5, east half, each pin under its ``u_bnk2`` pin", "out 550 (initial kept), in 200", "out 687 (missed), in 192"
-   "east", "``b3_*``", "631", "M4 and M6, from 12 um above the south-east corner", "out 550 (initial kept), in 320", "out 955 (missed), in 318"
-   "south", "``ing_*``", "1,104", "M5, x = 12 to 140.8 um", "in 320", "320"
-   "south", "``dsc_valid``, ``dsc_data``", "245", "M5, x = 142.8 to 182.8 um", "out 500", "499"
-   "south", "``dsc_credit``", "5", "as above", "in 400", "394"
-   "south", "``evt_*``", "52", "as above", "out 120", "114"
-   "south", "``rb_valid``, ``rb_we``, ``rb_addr``, ``rb_wdata``", "38", "as above", "in 430", "425"
-   "south", "``rb_ack``, ``rb_rdata``", "33", "as above", "out 550", "550"
-   "south", "``rst_n``", "1", "as above", "in 260", "258"
+   "west", "``b0_*``", "631", "M4 and M6, from 12 um above the south-west corner", "out 610, in 290", "out 511, in 383 (missed by 93)"
+   "north", "``b1_*``", "631", "M5, west half, each pin under its ``u_bnk1`` pin", "out 550 (initial kept), in 190", "out 574 (missed by 24), in 238 (missed by 48)"
+   "north", "``b2_*``", "631", "M5, east half, each pin under its ``u_bnk2`` pin", "out 550 (initial kept), in 200", "out 635 (missed by 85), in 231 (missed by 31)"
+   "east", "``b3_*``", "631", "M4 and M6, from 12 um above the south-east corner", "out 550 (initial kept), in 320", "out 758 (missed by 208), in 323 (missed by 3)"
+   "south", "``ing_*``", "1,104", "M5, x = 12 to 140.8 um", "in 320", "266"
+   "south", "``dsc_valid``, ``dsc_data``", "245", "M5, x = 142.8 to 182.8 um", "out 500", "468"
+   "south", "``dsc_credit``", "5", "as above", "in 400", "397"
+   "south", "``evt_*``", "52", "as above", "out 120", "278 (missed by 158)"
+   "south", "``rb_valid``, ``rb_we``, ``rb_addr``, ``rb_wdata``", "38", "as above", "in 430", "558 (missed by 128)"
+   "south", "``rb_ack``, ``rb_rdata``", "33", "as above", "out 550", "445"
+   "south", "``rst_n``", "1", "as above", "in 260", "191"
    "south", "``clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``", "11", "as above", "in and out 550", ""
 
 In each ``b*`` group, out covers the write ports and ``fp_req``, and in covers ``fp_valid``, ``fp_addr``, ``fp_level`` and ``crd_return``.
 BNK has one constraint set for its four copies, so each BNK budget is the worst of the four contexts.
-The write ports of ``u_bnk1`` to ``u_bnk3`` missed in flat-13, worst -335.4 ps into ``u_bnk3`` along the outer write port, and these misses stay with the top.
+The outer write port into ``u_bnk3`` misses by 106.9 ps in flat-18 (SCH's ``b3_*`` outputs into BNK's ``wr0_*`` inputs), and that miss stays with the top.
 
 Clocks
 ------
@@ -167,9 +168,10 @@ Modes
    :header: "mode", "``scan_en``", "``test_mode``", "``clk``", "``reg_clk``", "use"
 
    "``func``", "0", "0", "943 ps", "4 ns", "operation, with the clock gates following their enables and both resets passing their synchronizers"
-   "``shift``", "1", "1", "10 ns", "10 ns", "scan shift, with every scan flop taking its scan input, every clock gate open and both reset synchronizers bypassed"
+   "``shift``", "timed", "1", "10 ns", "10 ns", "scan shift and capture, with both reset synchronizers bypassed"
 
-Each level's constraints set both values by case analysis in the mode that ``SIGNOFF_MODE`` names.
+Each level's constraints set these values by case analysis in the mode that ``SIGNOFF_MODE`` names.
+In mode ``shift`` ``scan_en`` has the test ports' input delay, so that its paths into the scan flops and the clock gates' test enables are timed at 10 ns.
 Without a mode the constraints are in the flow's own mode, which leaves ``scan_en`` and ``test_mode`` free so that their nets are buffered and the shift paths get hold repair.
 In mode ``shift``, ``rst_n`` takes the test inputs' input delay (380 ps), because the bypass makes it the only path into ``u_reset.partition_rst_n``, and flat timing in mode ``shift`` at SS then passes with no unconstrained endpoint (flat-16).
 
@@ -234,6 +236,7 @@ Every stage is 385 bits (valid and 384 data bits) and has no reset.
 
 Between the BNK copies the bus runs from pin to abutted pin with no top route (see Abutment).
 The die pins have 380 ps outside, and the BNK budgets (340 ps in, 540 ps out) are set by an abutted neighbour.
+This pair leaves a BNK copy 575 ps inside for its input half and 375 ps for its output half, so two abutted halves may take 950 ps of the 915 ps that exist, and the pair breaks the header rule of the specification (Timing budgets, Partition budgets). It stays a miss of the budget record.
 ``make check-header-stages`` traces every header bit through the top's and BNK's netlists and fails unless it passes exactly six flops, and the top bench reads six stages at sign-off (top-flow-13b).
 
 Supplies and grid

@@ -414,7 +414,8 @@ Clocks and modes
      - register port front end, asynchronous to ``clk``
 
 Mode ``func`` times both clocks at these periods.
-Mode ``shift`` times every clock at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+Mode ``shift`` times every clock at 10 ns with ``test_mode`` at 1.
+``scan_en`` is not held in mode ``shift``, because it switches between shift and capture cycles, so its paths into the scan flops and clock gates are timed from its input delay at the shift period.
 Uncertainty is 28 ps for setup and 8 ps for hold.
 Corners are SS (setup), FF (hold) and TT (power), with 5% OCV and a 10% derate on the SRAMs, which have only a typical view.
 
@@ -932,7 +933,8 @@ Descriptors, events and the register bus run through the south strip to the east
 
 BNK has one constraint set for its four instances, so the budget of each port group is the worst of its four contexts.
 The outer instances set it for the groups towards SCH, and an abutted neighbour sets it for the header bus, because the top's header registers at the die edges are closer.
-``scan_en`` and ``test_mode`` are constant in mode ``func`` and are timed in mode ``shift`` only.
+``scan_en`` and ``test_mode`` are constant in mode ``func``.
+In mode ``shift`` ``test_mode`` is held at 1 and ``scan_en`` is timed at the 10 ns shift period with the budget of the test ports.
 
 Top ports
 ^^^^^^^^^
