@@ -48,10 +48,10 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | top channels and strips | at most 12 um | channel 11.856 um, strips 10.368 to 11.904 um | `make check-channels` on top-flow-13 |
 | routing layers | partitions M1 to M6, top to M7 | as set in the flows; sign-off's routing check passed at BNK | bnk-route-1 |
 | SLVT share | at most 32% of cells | BNK 15.8% (5,856 of 37,070) and SCH 21.4% (11,712 of 54,784) after their threshold voltage ECOs, by the ECO's own count; by `make check-vt-mix` BNK 11.7% and SCH 15.4% (routed), top 11.9%, whole design 12.5% | bnk-flow-15, sch-flow-17 (ECO log); `make check-vt-mix` on bnk-flow-11, sch-flow-15, top-flow-13b |
-| scan chains | 24, every one flushes | 4 in BNK and 4 in SCH on their routed netlists, and at the top its own 4 with the 20 partition chains passed through: all flush at their traced lengths | `make scan-shift` on bnk-flow-10, sch-flow-15, top-flow-11 |
+| scan chains | 24, every one flushes | not run on the delivered databases, whose chains the reorder after each tree, the hold repair and the ECOs changed; on the older bnk-flow-10, sch-flow-15 and top-flow-11 every one of the 24 flushed at its traced length | `make scan-shift` on bnk-flow-10, sch-flow-15, top-flow-11 |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | flat timing, every mode and corner | clean | fails: setup at SS -106.9 ps into `u_bnk3`'s `wr0_*` inputs from SCH's `b3_*` outputs, now over buffered nets (-462.2 ps over single wires in flat-17); hold at FF -27.4 ps at `dsc_ready` (func) and -20.7 ps (shift), with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH); mode shift at SS passes; every net annotated; partition mean arrivals 695.6 to 702.9 ps against the top's 691.0 ps | flat-18 on top-flow-15, bnk-flow-15, sch-flow-17 (e13ba3c) |
-| budget record | both versions | initial and revised budgets of every BNK and SCH port group against flat-18 (runs/budget_table.rst); BNK `wr0_*` inputs see 533 ps of 550 outside `u_bnk3` (668 in flat-17) and SCH `b3_*` outputs 758 ps of 550 (1,188) | flat-18 (`make budget-record`) |
+| budget record | both versions | fails: 12 of the 24 port groups use more than their revised budget (runs/budget_table.rst), BNK `fp_valid`, `fp_addr`, `fp_level` and `crd_return` out 610 ps of 470 (`u_bnk0`), `fp_req` in 310 of 290 (`u_bnk0`), `wr1_*` in 553 of 550 (`u_bnk3`), SCH `b0_*` in 383 of 290, `b1_*` in 238 of 190 and out 574 of 550, `b2_*` in 231 of 200 and out 635 of 550, `b3_*` in 323 of 320 and out 758 of 550, `evt_*` out 278 of 120, `rb_*` in 558 of 430; the revised header pair (340 ps in, 540 ps out) leaves two abutted BNK halves 950 ps inside against 915 ps, which the header rule rejects | flat-18 (`make budget-record`) |
 | sign-off | SIGNOFF PASS at every level | BNK OPEN: 25 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage among them), slack, ir and electrical open; SCH OPEN: 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top OPEN: 26 passed (DRC, LVS, routing, clocks, crossings, parasitics, equivalence, gatesim, mutants, faults among them), slack, ir, electrical and levels open (FAIL with 23 passed in top-flow-15). With `--release` BNK (26 passed) and SCH (25 passed) fail only on their open rows; figures in runs/signoff.csv | bnk-flow-15 (again at 517bff0), sch-flow-17 (a5711c8), top-flow-16 (9de9ff9), all `--record`; `--release` at 517bff0 |
 
 ## What is open
@@ -111,7 +111,7 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make bnk-views`, `make sch-views` | a routed partition's Liberty views, one corner a session, with its abstract, netlist and register clock latency, into `build/imc_top/views` |
 | `make bnk-route-image`, `make sch-route-image` | the routed partition's layout picture into `doc/images` |
 | `make top-bumps` | the top's supply feed points at the bump sites, into `signoff/imc_top_bumps.toml` (generated, committed) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level and the project's checks; each partition's sign-off runs beside the next level's flow; longer than a working day, so run again in the same checkout at the same commit it skips the steps that passed or reached a verdict; outside CI, and its failures are the next work |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level and the project's checks; each partition's sign-off runs beside the next level's flow; longer than a working day, so each step is keyed on the content of the files that it reads and on the steps whose results it reads, and run again in the same checkout it skips every step that passed, or reached a verdict, with the same key; `SIGNOFF_STEPS` names a subset of steps to run; outside CI, and its failures are the next work |
 | `make checks` | the target checks below, each on the furthest stage that a level's flow has written |
 | `make check-utilization` | utilization of BNK and SCH (standard cells and macros over the core, without tap, fill and decap cells), and the outline that these areas need at 52% |
 | `make check-channels` | widths of the top's strips, of the channel between SCH and the BNK row and of the gaps in the row, against 12 um |
