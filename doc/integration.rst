@@ -190,7 +190,7 @@ While ``rst_n`` is 0, ``dsc_valid`` and ``egr_rd_data_valid`` are 0 from the fif
 .. csv-table:: Reset of one domain alone (specification, Resets)
    :header: "reset", "effect at the ports"
 
-   "``rst_n``", "The buffer is emptied, and the session table and all counters are cleared. Ingress cells, egress reads and frees are ignored until the release, and a packet whose first cell was refused is discarded to its end. The header bus keeps passing. A register access in progress is completed after the release."
+   "``rst_n``", "The buffer is emptied, and the session table and all counters are cleared. Ingress cells, egress reads and frees are ignored until the block leaves reset at E5, and the rest of a packet that began before E5 is discarded up to its last cell or up to a later cell with ``sop``, which starts a new packet (interface, Resets). The header bus keeps passing. A register access in progress is completed after the release."
    "``reg_rst_n``", "Only the register port's ``reg_clk`` front end is reset. ``reg_ack`` falls and ``reg_req`` is ignored until the release. An access in progress may be performed once or twice, and a request still high after the release is served as a new access. Buffer, session table and counters keep their contents."
 
 Scan chains

@@ -87,7 +87,7 @@ SCH registers each port's cell at its edge, frames and classifies it in an intak
 The intake stage registers everything that does not depend on the allocation round: the packet framing, the byte count, the session entry, the lane 4 credit of a mirrored first cell and the copy's length cut.
 The cut of a first cell comes from the session's length, and the cut of a later cell from the length that remains after the round of the cell before it.
 Ingress has no backpressure, so originals never stall.
-A port is idle between packets, and only a cell with ``sop`` starts a packet there.
+A port is idle after a reset and between packets, and only a cell with ``sop`` starts a packet there.
 A cell without ``sop`` on an idle port is discarded.
 Inside a packet ``sop`` is ignored, and the packet lasts until the cell with ``eop``.
 A cell that is not the last of its packet should carry 32 bytes, and the byte count is stored as given in either case.
@@ -381,7 +381,7 @@ The clock gate wrapper opens while reset is asserted, so that state behind a clo
    * - ``rst_n``
      - The buffer is emptied: free lists, allocated bits, staging, credits, pointer caches, chains and descriptor lanes return to their reset state.
        The session table and all counters are cleared.
-       Ingress cells, egress reads and frees are ignored until the release, and a packet whose first cell was refused is discarded to its end.
+       Ingress cells, egress reads and frees are ignored until the block leaves reset, and the rest of a packet that began before then is discarded up to its last cell or up to a later cell with ``sop``, which starts a new packet (interface, Resets).
        Header stages keep passing.
        A register access in progress is completed after the release.
    * - ``reg_rst_n``
