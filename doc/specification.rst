@@ -100,7 +100,7 @@ A packet that is not admitted is dropped whole, all its cells are discarded and 
 
 The first cell also decides the copy.
 A copy is started when ``ing_mirror`` is 1, the session entry of ``ing_session`` is enabled with a truncation length above 0, the packet is admitted, the port's copy chain holds a pointer and lane 4 grants it a credit.
-Lane 4 grants its credits in the intake stage, to mirrored first cells in port order, and every port with a mirrored first cell of an enabled session counts in that order, whether its packet is then admitted or not.
+Lane 4 grants its credits in the intake stage, to mirrored first cells in port order, and every port with a mirrored first cell of an enabled session with a truncation length above 0 counts in that order, whether its packet is then admitted or not.
 Port p is granted a credit when lane 4 holds more credits after the current round than there are such first cells on ports 0 to p-1.
 Granting before admission keeps the lane 4 count and the original's admission out of the allocation round.
 A started copy takes one lane 4 credit.
@@ -196,7 +196,7 @@ The round runs as follows:
    The mover takes over that chain's pointer, credit and reservation, and the copy chain takes the mover's old slot and holds no pointer.
 
 A mover that does not continue its packet displaces only a calm chain, because it needs its pointer only for its next packet.
-A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session for a copy).
+A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session with a truncation length above 0 for a copy).
 A calm chain is also quiet when that cell continues a packet past the next round, so that its port starts none of the chain's packets in the next two rounds.
 A displaced chain needs a round or more to preallocate afresh, so among several slots that a mover can take the best is, in this order:
 
