@@ -122,6 +122,7 @@ A preallocation can fail: the chain then finds no bank (see the scheduler below)
   The rest of the packet is discarded.
 * A copy that fails to preallocate while it continues ends likewise, marked truncated, and the original goes on.
 * When an original ends early, a copy of the same packet that is still running ends at the same cell, marked truncated.
+  A copy whose last cell by its length is that cell ends normally.
   If the copy was served in that round, it keeps the new pointer, which is also the next pointer of its last cell.
 * A failure at the last cell of a chain leaves the chain without a pointer, which costs nothing until its next packet.
 
