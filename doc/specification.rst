@@ -130,6 +130,10 @@ An early end is a buffer-full end when, in that cycle, every BNK reports a free 
 Any other early end is a conflict truncation.
 Conflict truncations of originals, buffer-full ends of originals, conflict truncations of copies and buffer-full ends of copies are counted apart.
 
+While the rest of the buffer is full, a BNK whose slots both hold copies without a pointer and whose only serving bank is one bank keeps that bank's free cells, up to a bank's 256, until egress frees a cell of another of its banks.
+No copy may take the BNK's last serving bank, and no original can move in, because no slot is open and no copy holds a pointer to exchange, so every packet is dropped until that free.
+Because the BNK still reports a free level above 0, ends in that state count as conflict truncations.
+
 Dual-write scheduler
 --------------------
 
