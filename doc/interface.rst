@@ -162,6 +162,7 @@ Descriptors
 ``dsc_ready[l]`` may change in any cycle and need not wait for ``dsc_valid[l]``.
 Lane l delivers one descriptor per cycle while ``dsc_ready[l]`` is 1.
 Every admitted packet gives exactly one descriptor on its port's lane, and every started copy exactly one on lane 4.
+On an empty lane with ``dsc_ready`` high, ``dsc_valid`` is first sampled 1 six edges after the edge that samples an original's last cell at the ingress pins, and eight edges after it for a copy.
 
 Header bus
 ----------
