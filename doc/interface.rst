@@ -163,6 +163,7 @@ Descriptors
 Lane l delivers one descriptor per cycle while ``dsc_ready[l]`` is 1.
 Every admitted packet gives exactly one descriptor on its port's lane, and every started copy exactly one on lane 4.
 On an empty lane with ``dsc_ready`` high, ``dsc_valid`` is first sampled 1 six edges after the edge that samples an original's last cell at the ingress pins, and eight edges after it for a copy.
+The lane credit (specification, Descriptor lanes) of a descriptor taken at edge n is usable by a first cell sampled at edge n or later, for its admission on lanes 0 to 3 and for its grant on lane 4.
 
 Header bus
 ----------
