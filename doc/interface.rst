@@ -154,6 +154,7 @@ Lane i takes one read request and one free per cycle.
 The read data of a request sampled at edge n is presented with ``egr_rd_data_valid[i]`` so that it is sampled at edge n+5.
 A read returns the data of the last write of that cell, including a write that is still staged.
 Egress must read only cells of chains whose descriptors it has taken, and may free a cell only after its last read of it.
+A read may be sampled at the edge that takes its chain's descriptor.
 
 Descriptors
 -----------
