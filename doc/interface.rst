@@ -155,6 +155,7 @@ The read data of a request sampled at edge n is presented with ``egr_rd_data_val
 A read returns the data of the last write of that cell, including a write that is still staged.
 Egress must read only cells of chains whose descriptors it has taken, and may free a cell only after its last read of it.
 A read may be sampled at the edge that takes its chain's descriptor.
+After a ``clk`` reset, ``egr_rd_data`` and ``egr_rd_link`` are 0 from E5 (Resets) until the first read data.
 
 Descriptors
 -----------
