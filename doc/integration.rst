@@ -185,7 +185,7 @@ All other flops use synchronous reset, because ASAP7 scan flops have no asynchro
 
 With E1 the first rising edge of ``clk`` at which ``rst_n`` is sampled 1, the block takes ingress cells, egress reads and frees, and descriptor handshakes from E5 on.
 With R1 the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled 1, the register port samples ``reg_req`` from R3 on.
-While ``rst_n`` is 0, ``dsc_valid`` and ``egr_rd_data_valid`` are 0 from the fifth rising edge of ``clk`` after ``rst_n`` falls, and ``reg_ack`` is 0 from the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls (interface, Resets).
+The edges at which ``dsc_valid``, ``egr_rd_data_valid`` and ``reg_ack`` are sampled 0 in a reset are given in the interface (interface, Resets).
 
 .. csv-table:: Reset of one domain alone (specification, Resets)
    :header: "reset", "effect at the ports"
