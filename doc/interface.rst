@@ -249,6 +249,7 @@ The rest of a packet that began before E5 is discarded up to its last cell, or u
 For example, when a packet's first cell is sampled at E3 and its next cells at E4 to E8, with ``sop`` set again at E5 and ``eop`` at E8, the cells of E5 to E8 are written and delivered as a four-cell packet, which ``PKT_ADMITTED`` counts.
 Likewise, with R1 the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled 1, the register port samples ``reg_req`` from R3 on.
 ``dsc_valid`` and ``egr_rd_data_valid`` are sampled 0 at the fifth rising edge of ``clk`` after ``rst_n`` falls and at every later edge while ``rst_n`` is 0, and ``reg_ack`` is sampled 0 from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
+Both resets are asserted asynchronously, and a low pulse shorter than its clock's period resets its domain as a longer one does.
 
 Requests that meet
 ------------------
