@@ -185,7 +185,7 @@ All other flops use synchronous reset, because ASAP7 scan flops have no asynchro
 
 With E1 the first rising edge of ``clk`` at which ``rst_n`` is sampled 1, the block takes ingress cells, egress reads and frees, and descriptor handshakes from E5 on.
 With R1 the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled 1, the register port samples ``reg_req`` from R3 on.
-The edges at which ``dsc_valid``, ``egr_rd_data_valid`` and ``reg_ack`` are sampled 0 in a reset are given in the interface (interface, Resets).
+The edges at which ``dsc_valid``, ``egr_rd_data_valid`` and ``reg_ack`` are sampled 0 in a reset, the shortest reset pulse and the power-up order of ``reg_clk``, ``reg_rst_n`` and ``rst_n`` are given in the interface (interface, Resets).
 
 .. csv-table:: Reset of one domain alone (specification, Resets)
    :header: "reset", "effect at the ports"

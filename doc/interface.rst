@@ -250,6 +250,8 @@ For example, when a packet's first cell is sampled at E3 and its next cells at E
 Likewise, with R1 the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled 1, the register port samples ``reg_req`` from R3 on.
 ``dsc_valid`` and ``egr_rd_data_valid`` are sampled 0 at the fifth rising edge of ``clk`` after ``rst_n`` falls and at every later edge while ``rst_n`` is 0, and ``reg_ack`` is sampled 0 from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
 Both resets are asserted asynchronously, and a low pulse shorter than its clock's period resets its domain as a longer one does.
+At power-up ``reg_clk`` must run, and ``reg_rst_n`` must be low at a rising edge of ``reg_clk``, before ``rst_n`` is released.
+The register port's front end takes its reset only at rising edges of ``reg_clk``, and with an undefined request register there the ``clk`` side can perform a spurious access with an undefined address and data after the release.
 
 Requests that meet
 ------------------
