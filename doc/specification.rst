@@ -215,6 +215,7 @@ A continuing chain that is neither served in its own slot nor moves to another s
 No other chain changes slot.
 The ranking of slots is registered from the free levels and bank tables of the previous cycle, because it only orders slots that can serve.
 A chain that fails to preallocate writes 0 as the next pointer of its cell.
+A chain displaced in the round of its last cell writes 0 as that cell's next pointer.
 Because of the exchange, the next pointer of a copy's last cell can later head an original's packet, so egress must stop at the end flag.
 
 Staging credits
