@@ -232,7 +232,7 @@ Because every write holds a credit from its preallocation until its SRAM write, 
 
 The preallocation comes at least one round before the write, so a slot that writes in every cycle keeps five credits away, and the two slots of a BNK ten.
 ``WR_STAGE_DEPTH`` is 3, which gives 12 credits for each BNK.
-In the sustained run every port writes in three cycles of four, so an original and a running copy in one BNK keep about eight credits away and leave about four, spread over four banks.
+In the sustained run (Sustained run) every port writes in three cycles of four, so an original and a running copy in one BNK keep about eight credits away and leave about four, spread over four banks.
 Two credits in one bank outside the other slot's bank are then rare, which is why the copy rule counts serving banks across the BNK instead (Dual-write scheduler).
 An edge register on ``crd_return`` would add a round to the loop and leave about three credits, with which the copy rule refuses a running copy often enough to lose copies in the sustained run.
 A depth of 2 (8 credits) does not cover the loop.
@@ -251,6 +251,36 @@ After reset every cache holds fixed pointers (see Resets).
 Each BNK also reports its free level on ``fp_level``: 0 when its free lists are empty, otherwise 1 + min(6, free cells / 128).
 A BNK queues at most 15 requests for each bank, which SCH's caches never exceed.
 It hands out at most one pointer of a bank per cycle, and the free level counts a freed index once it is in the FIFO.
+
+Sustained run
+-------------
+
+The sustained run is the workload on which the block's throughput, truncation and copy goals are set.
+It is any traffic of the following form, and the goals hold for all of it.
+
+* Every port offers a cell at three of every four edges.
+  Each port runs at a phase of its own, so the ports' idle edges may fall at any edge, together or apart, inside a packet or between packets.
+* Packets are 1 to 8 cells long, or 2 to 47 cells long.
+* Every fourth packet is mirrored, counted either on each port or over all ports.
+* Every session that a mirrored packet names is enabled, with a truncation length that makes its copy a full copy.
+* ``dsc_ready`` is high on every lane.
+  Egress reads the chains whose descriptors it has taken in any order, one cell per lane and cycle, and frees each cell after its read.
+
+.. list-table:: Sustained-run goals
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - goal
+   * - ``orig_cells_per_kcycle``
+     - original cells written per 1000 cycles
+     - at least 3,000, every cell offered
+   * - ``conflict_truncations``
+     - conflict truncations of originals and copies (Chain ends)
+     - 0
+   * - ``copy_cells_missing``
+     - copy cells that the workload asks for (every cell of a mirrored packet up to its session's truncation length) less the copy cells written
+     - 0
 
 BNK
 ---
