@@ -187,12 +187,12 @@ All other flops use synchronous reset, because ASAP7 scan flops have no asynchro
 
 With E1 the first rising edge of ``clk`` at which ``rst_n`` is sampled 1, the block takes ingress cells, egress reads and frees, and descriptor handshakes from E5 on.
 With R1 the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled 1, the register port samples ``reg_req`` from R3 on.
-While ``rst_n`` is 0, ``dsc_valid`` and ``egr_rd_data_valid`` are 0 from the fifth rising edge of ``clk`` after ``rst_n`` falls, and ``reg_ack`` is 0 from the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls (interface, Resets).
+The edges at which ``dsc_valid``, ``egr_rd_data_valid`` and ``reg_ack`` are sampled 0 in a reset, the shortest reset pulse and the power-up order of ``reg_clk``, ``reg_rst_n`` and ``rst_n`` are given in the interface (interface, Resets).
 
 .. csv-table:: Reset of one domain alone (specification, Resets)
    :header: "reset", "effect at the ports"
 
-   "``rst_n``", "The buffer is emptied, and the session table and all counters are cleared. Ingress cells, egress reads and frees are ignored until the release, and a packet whose first cell was refused is discarded to its end. The header bus keeps passing. A register access in progress is completed after the release."
+   "``rst_n``", "The buffer is emptied, and the session table and all counters are cleared. Ingress cells, egress reads and frees are ignored until the block leaves reset at E5, and the rest of a packet that began before E5 is discarded up to its last cell or up to a later cell with ``sop``, which starts a new packet (interface, Resets). The header bus keeps passing. A register access in progress is completed after the release."
    "``reg_rst_n``", "Only the register port's ``reg_clk`` front end is reset. ``reg_ack`` falls and ``reg_req`` is ignored until the release. An access in progress may be performed once or twice, and a request still high after the release is served as a new access. Buffer, session table and counters keep their contents."
 
 Scan chains

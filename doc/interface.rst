@@ -154,6 +154,8 @@ Lane i takes one read request and one free per cycle.
 The read data of a request sampled at edge n is presented with ``egr_rd_data_valid[i]`` so that it is sampled at edge n+5.
 A read returns the data of the last write of that cell, including a write that is still staged.
 Egress must read only cells of chains whose descriptors it has taken, and may free a cell only after its last read of it.
+A read may be sampled at the edge that takes its chain's descriptor.
+After a ``clk`` reset, ``egr_rd_data`` and ``egr_rd_link`` are 0 from E5 (Resets) until the first read data.
 
 Descriptors
 -----------
@@ -162,6 +164,8 @@ Descriptors
 ``dsc_ready[l]`` may change in any cycle and need not wait for ``dsc_valid[l]``.
 Lane l delivers one descriptor per cycle while ``dsc_ready[l]`` is 1.
 Every admitted packet gives exactly one descriptor on its port's lane, and every started copy exactly one on lane 4.
+On an empty lane with ``dsc_ready`` high, ``dsc_valid`` is first sampled 1 six edges after the edge that samples an original's last cell at the ingress pins, and eight edges after it for a copy.
+The lane credit (specification, Descriptor lanes) of a descriptor taken at edge n is usable by a first cell sampled at edge n or later, for its admission on lanes 0 to 3 and for its grant on lane 4.
 
 Header bus
 ----------
@@ -240,8 +244,14 @@ Resets
 Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled 1 after a reset.
 Edges E1 to E4 complete the reset, and the block takes ingress cells, egress reads and frees, and descriptor handshakes from edge E5 on.
 A packet whose first cell is sampled at E5 is admitted and written whole.
+Cells sampled before E5 are ignored and not counted.
+The rest of a packet that began before E5 is discarded up to its last cell, or up to a later cell with ``sop``, which starts a new packet.
+For example, when a packet's first cell is sampled at E3 and its next cells at E4 to E8, with ``sop`` set again at E5 and ``eop`` at E8, the cells of E5 to E8 are written and delivered as a four-cell packet, which ``PKT_ADMITTED`` counts.
 Likewise, with R1 the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled 1, the register port samples ``reg_req`` from R3 on.
-While ``rst_n`` is 0, ``dsc_valid`` and ``egr_rd_data_valid`` are 0 from the fifth rising edge of ``clk`` after ``rst_n`` falls, and ``reg_ack`` is 0 from the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
+``dsc_valid`` and ``egr_rd_data_valid`` are sampled 0 at the fifth rising edge of ``clk`` after ``rst_n`` falls and at every later edge while ``rst_n`` is 0, and ``reg_ack`` is sampled 0 from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
+Both resets are asserted asynchronously, and a low pulse shorter than its clock's period resets its domain as a longer one does.
+At power-up ``reg_clk`` must run, and ``reg_rst_n`` must be low at a rising edge of ``reg_clk``, before ``rst_n`` is released.
+The register port's front end takes its reset only at rising edges of ``reg_clk``, and with an undefined request register there the ``clk`` side can perform a spurious access with an undefined address and data after the release.
 
 Requests that meet
 ------------------

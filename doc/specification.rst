@@ -87,7 +87,7 @@ SCH registers each port's cell at its edge, frames and classifies it in an intak
 The intake stage registers everything that does not depend on the allocation round: the packet framing, the byte count, the session entry, the lane 4 credit of a mirrored first cell and the copy's length cut.
 The cut of a first cell comes from the session's length, and the cut of a later cell from the length that remains after the round of the cell before it.
 Ingress has no backpressure, so originals never stall.
-A port is idle between packets, and only a cell with ``sop`` starts a packet there.
+A port is idle after a reset and between packets, and only a cell with ``sop`` starts a packet there.
 A cell without ``sop`` on an idle port is discarded.
 Inside a packet ``sop`` is ignored, and the packet lasts until the cell with ``eop``.
 A cell that is not the last of its packet should carry 32 bytes, and the byte count is stored as given in either case.
@@ -100,7 +100,7 @@ A packet that is not admitted is dropped whole, all its cells are discarded and 
 
 The first cell also decides the copy.
 A copy is started when ``ing_mirror`` is 1, the session entry of ``ing_session`` is enabled with a truncation length above 0, the packet is admitted, the port's copy chain holds a pointer and lane 4 grants it a credit.
-Lane 4 grants its credits in the intake stage, to mirrored first cells in port order, and every port with a mirrored first cell of an enabled session counts in that order, whether its packet is then admitted or not.
+Lane 4 grants its credits in the intake stage, to mirrored first cells in port order, and every port with a mirrored first cell of an enabled session with a truncation length above 0 counts in that order, whether its packet is then admitted or not.
 Port p is granted a credit when lane 4 holds more credits after the current round than there are such first cells on ports 0 to p-1.
 Granting before admission keeps the lane 4 count and the original's admission out of the allocation round.
 A started copy takes one lane 4 credit.
@@ -122,12 +122,17 @@ A preallocation can fail: the chain then finds no bank (see the scheduler below)
   The rest of the packet is discarded.
 * A copy that fails to preallocate while it continues ends likewise, marked truncated, and the original goes on.
 * When an original ends early, a copy of the same packet that is still running ends at the same cell, marked truncated.
+  A copy whose last cell by its length is that cell ends normally.
   If the copy was served in that round, it keeps the new pointer, which is also the next pointer of its last cell.
 * A failure at the last cell of a chain leaves the chain without a pointer, which costs nothing until its next packet.
 
 An early end is a buffer-full end when, in that cycle, every BNK reports a free level of 0 and every pointer cache in SCH is empty.
 Any other early end is a conflict truncation.
 Conflict truncations of originals, buffer-full ends of originals, conflict truncations of copies and buffer-full ends of copies are counted apart.
+
+While the rest of the buffer is full, a BNK whose slots both hold copies without a pointer and whose only serving bank is one bank keeps that bank's free cells, up to a bank's 256, until egress frees a cell of another of its banks.
+No copy may take the BNK's last serving bank, and no original can move in, because no slot is open and no copy holds a pointer to exchange, so every packet is dropped until that free.
+Because the BNK still reports a free level above 0, ends in that state count as conflict truncations.
 
 Dual-write scheduler
 --------------------
@@ -196,7 +201,7 @@ The round runs as follows:
    The mover takes over that chain's pointer, credit and reservation, and the copy chain takes the mover's old slot and holds no pointer.
 
 A mover that does not continue its packet displaces only a calm chain, because it needs its pointer only for its next packet.
-A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session for a copy).
+A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session with a truncation length above 0 for a copy).
 A calm chain is also quiet when that cell continues a packet past the next round, so that its port starts none of the chain's packets in the next two rounds.
 A displaced chain needs a round or more to preallocate afresh, so among several slots that a mover can take the best is, in this order:
 
@@ -210,6 +215,7 @@ A continuing chain that is neither served in its own slot nor moves to another s
 No other chain changes slot.
 The ranking of slots is registered from the free levels and bank tables of the previous cycle, because it only orders slots that can serve.
 A chain that fails to preallocate writes 0 as the next pointer of its cell.
+A chain displaced in the round of its last cell writes 0 as that cell's next pointer.
 Because of the exchange, the next pointer of a copy's last cell can later head an original's packet, so egress must stop at the end flag.
 
 Staging credits
@@ -226,7 +232,7 @@ Because every write holds a credit from its preallocation until its SRAM write, 
 
 The preallocation comes at least one round before the write, so a slot that writes in every cycle keeps five credits away, and the two slots of a BNK ten.
 ``WR_STAGE_DEPTH`` is 3, which gives 12 credits for each BNK.
-In the sustained run every port writes in three cycles of four, so an original and a running copy in one BNK keep about eight credits away and leave about four, spread over four banks.
+In the sustained run (Sustained run) every port writes in three cycles of four, so an original and a running copy in one BNK keep about eight credits away and leave about four, spread over four banks.
 Two credits in one bank outside the other slot's bank are then rare, which is why the copy rule counts serving banks across the BNK instead (Dual-write scheduler).
 An edge register on ``crd_return`` would add a round to the loop and leave about three credits, with which the copy rule refuses a running copy often enough to lose copies in the sustained run.
 A depth of 2 (8 credits) does not cover the loop.
@@ -245,6 +251,36 @@ After reset every cache holds fixed pointers (see Resets).
 Each BNK also reports its free level on ``fp_level``: 0 when its free lists are empty, otherwise 1 + min(6, free cells / 128).
 A BNK queues at most 15 requests for each bank, which SCH's caches never exceed.
 It hands out at most one pointer of a bank per cycle, and the free level counts a freed index once it is in the FIFO.
+
+Sustained run
+-------------
+
+The sustained run is the workload on which the block's throughput, truncation and copy goals are set.
+It is any traffic of the following form, and the goals hold for all of it.
+
+* Every port offers a cell at three of every four edges.
+  Each port runs at a phase of its own, so the ports' idle edges may fall at any edge, together or apart, inside a packet or between packets.
+* Packets are 1 to 8 cells long, or 2 to 47 cells long.
+* Every fourth packet is mirrored, counted either on each port or over all ports.
+* Every session that a mirrored packet names is enabled, with a truncation length that makes its copy a full copy.
+* ``dsc_ready`` is high on every lane.
+  Egress reads the chains whose descriptors it has taken in any order, one cell per lane and cycle, and frees each cell after its read.
+
+.. list-table:: Sustained-run goals
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - goal
+   * - ``orig_cells_per_kcycle``
+     - original cells written per 1000 cycles
+     - at least 3,000, every cell offered
+   * - ``conflict_truncations``
+     - conflict truncations of originals and copies (Chain ends)
+     - 0
+   * - ``copy_cells_missing``
+     - copy cells that the workload asks for (every cell of a mirrored packet up to its session's truncation length) less the copy cells written
+     - 0
 
 BNK
 ---
@@ -381,7 +417,7 @@ The clock gate wrapper opens while reset is asserted, so that state behind a clo
    * - ``rst_n``
      - The buffer is emptied: free lists, allocated bits, staging, credits, pointer caches, chains and descriptor lanes return to their reset state.
        The session table and all counters are cleared.
-       Ingress cells, egress reads and frees are ignored until the release, and a packet whose first cell was refused is discarded to its end.
+       Ingress cells, egress reads and frees are ignored until the block leaves reset, and the rest of a packet that began before then is discarded up to its last cell or up to a later cell with ``sop``, which starts a new packet (interface, Resets).
        Header stages keep passing.
        A register access in progress is completed after the release.
    * - ``reg_rst_n``
