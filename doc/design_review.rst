@@ -144,7 +144,7 @@ Bench runs are named by their plusarg (``test=NAME``), and a run or script that 
      - The sustained run's goals passed while whole copies were missing.
        A copy that is never started is no conflict truncation, and the original-cell figure does not see copies, so a run could lose copies and still meet every goal.
      - serious
-     - The workload prints ``FIGURE copy_cells_missing``: the copy cells that the stimulus asks for (every cell of each mirrored packet up to its session's truncation length) less the copy cells written, with a goal of 0 (Verification).
+     - The workload prints ``FIGURE copy_cells_missing``: the copy cells that the stimulus asks for (every cell of each mirrored packet up to its session's truncation length) less the copy cells written, with a goal of 0 (specification, Sustained run).
      - ``test=workload`` on its standard seed in sign-off, and on seeds 1 to 9 with ``make workload-seeds``
    * - P1
      - In the sustained run an original and a running copy of another port in one BNK keep about nine of its 12 credits away, with the loop one cycle longer since the bank tables were registered.

@@ -51,7 +51,7 @@ Cell data and link word are always written in the same cycle.
      - meaning
    * - 11:0
      - next
-     - pointer of the next cell of the chain; for the last cell, the head of the chain's next packet
+     - pointer of the next cell of the chain; for the last cell, the head of the chain's next packet, or 0 where the chain is left without a pointer (Dual-write scheduler)
    * - 17:12
      - bytes
      - valid bytes in this cell, 1 to 32

@@ -66,7 +66,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
 - Mutants at SCH: 26 of 30 were caught at SCH's last sign-off (a5711c8) with SCH's own bench (`tb/imc_sch_tb.sv`) beside the top bench; SCH's bench drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports, and 26 of 30 (19 of 20 in control logic) by the top bench alone, as at a release, since three top-bench checks in `test=packet_format` follow the slot rules (shared slot order, the calm slot's win, the pointer kept for the next packet). Of the four survivors, a slot merit compare is equivalent in every reachable state (a best bank's credit code is one of 000, 001, 011 and 111), the reset term of a take-data clock gate reaches a pin only with a valid write, and the other two need a staging credit level or a serving-bank pattern that the top bench cannot set. `signoff --release` refuses `--only`, so the count comes from a copy of SCH's configuration without its own bench.
 - Mutant survivors at the top: `u_alloc.slot_calm` stuck at 0 in the move choice and `u_pointer.rotate[1]` of a BNK stuck at 0 change only choices and refill timing, and the inverted `fill` compare of one pointer cache acts only on a push into a full cache, which the request count rules out.
-- The planted fault of review finding R16 (clock gate closed during reset) is caught only through the egress read-data registers, which the bench requires to read zero from E5 of a clk reset until the first read; the interface does not state that value yet. The gated registers in SCH reach no pin while their valid is low, so the reset term of their gates is not observed.
+- The planted fault of review finding R16 (clock gate closed during reset) is caught only through the egress read-data registers, which must read zero from E5 of a clk reset until the first read (interface, Egress). The gated registers in SCH reach no pin while their valid is low, so the reset term of their gates is not observed.
 - The top's scan scripts and the shared ones now take their common procedures from `flow/scripts/scan_util.tcl` (the same netlists as before on every level's databases, compared byte for byte); they keep apart where the top's differ (synchronizer flops kept plain, chains by clock). `bnk_cts_post.tcl` keeps its own clock-arrival procedure beside `flow/scripts/clock_util.tcl`, and the top's clock scripts repeat three small procedures (`trunk_arrival` and `balance_arrival`, the tree walk of `report_tree_top` and `clock_branch`, and a gate's register walk in `clock_report.tcl` and `clock_balance.tcl`), which `duplicates` lists; they stay as top-flow-13 ran them until the top's tree stage is run again.
 
 ## Layout
