@@ -28,6 +28,10 @@ module imc_egress
   localparam int READY_THREE_OF_FOUR = 3;
   localparam int READY_RANDOM = 4;
 
+  localparam int ORDER_BANKS = 0;
+  localparam int ORDER_OLDEST = 1;
+  localparam int ORDER_RANDOM = 2;
+
   // controls
   bit active;
   int ready_mode [DSC_LANES];
@@ -37,6 +41,8 @@ module imc_egress
   int double_free [BNKS];
   bit hot_mode;
   bit hot_sweep;
+  int read_order;
+  bit free_at_end;
 
   int taken [DSC_LANES];
   int reads_issued;
@@ -57,6 +63,8 @@ module imc_egress
   logic [ADDR_W-1:0] saved [BNKS][$];
   logic [ADDR_W-1:0] hot_cells [16][$];
   int hot_turn [16];
+  int read_chain [$];
+  int read_ptr [$];
 
   logic [31:0] rng;
 
@@ -64,6 +72,8 @@ module imc_egress
     active = 0;
     hot_mode = 0;
     hot_sweep = 0;
+    read_order = ORDER_BANKS;
+    free_at_end = 0;
     reads_issued = 0;
     frees_issued = 0;
     overflow = 0;
@@ -108,6 +118,8 @@ module imc_egress
       ready_chains[q].delete();
       hot_cells[q].delete();
     end
+    read_chain.delete();
+    read_ptr.delete();
     live_chains = 0;
   endfunction
 
@@ -118,7 +130,22 @@ module imc_egress
     for (int q = 0; q < 16; q++) begin
       if (hot_cells[q].size() != 0) return 0;
     end
-    return live_chains == 0;
+    return live_chains == 0 && read_chain.size() == 0;
+  endfunction
+
+  // cells of a chain read to its end go to the free queues of their BNKs
+  function automatic void release_chain(int c);
+    int k;
+    k = 0;
+    while (k < read_chain.size()) begin
+      if (read_chain[k] == c) begin
+        free_queue[read_ptr[k] >> ADDR_W].push_back(read_ptr[k][ADDR_W-1:0]);
+        read_chain.delete(k);
+        read_ptr.delete(k);
+      end else begin
+        k++;
+      end
+    end
   endfunction
 
   function automatic int held_cells(int i);
@@ -155,11 +182,18 @@ module imc_egress
       if (c < 0) continue;
       link = egr_rd_link[i*LINK_W +: LINK_W];
       chain_reads[c]++;
-      if (hot_mode && hot_cells[ptr >> 8].size() < HOT_KEEP) hot_cells[ptr >> 8].push_back(ptr[ADDR_W-1:0]);
-      else free_queue[i].push_back(ptr[ADDR_W-1:0]);
+      if (hot_mode && hot_cells[ptr >> 8].size() < HOT_KEEP) begin
+        hot_cells[ptr >> 8].push_back(ptr[ADDR_W-1:0]);
+      end else if (free_at_end) begin
+        read_chain.push_back(c);
+        read_ptr.push_back(ptr);
+      end else begin
+        free_queue[i].push_back(ptr[ADDR_W-1:0]);
+      end
       // the cell count wraps at 512, so the walk ends at the end flag
       if (link[LINK_END] || chain_reads[c] >= MAX_WALK) begin
         live_chains--;
+        if (free_at_end) release_chain(c);
       end else begin
         enqueue(c, int'(link[LINK_NEXT_LSB +: PTR_W]));
       end
@@ -183,6 +217,40 @@ module imc_egress
       c = ready_chains[q][0];
       ready_chains[q].delete(0);
     end
+    return c;
+  endfunction
+
+  // the oldest taken chain, or any one, among those whose next cell lies in BNK i
+  function automatic int pop_chosen(int i);
+    int count;
+    int choice;
+    int chosen_queue;
+    int chosen_index;
+    int c;
+    int q;
+    count = 0;
+    for (int b = 0; b < BANKS; b++) count += ready_chains[i * BANKS + b].size();
+    if (count == 0) return -1;
+    choice = (read_order == ORDER_RANDOM) ? int'(rnd() % 32'(count)) : 0;
+    chosen_queue = -1;
+    chosen_index = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      q = i * BANKS + b;
+      foreach (ready_chains[q][k]) begin
+        if (read_order == ORDER_RANDOM) begin
+          if (choice == 0) begin
+            chosen_queue = q;
+            chosen_index = k;
+          end
+          choice--;
+        end else if (chosen_queue < 0 || ready_chains[q][k] < ready_chains[chosen_queue][chosen_index]) begin
+          chosen_queue = q;
+          chosen_index = k;
+        end
+      end
+    end
+    c = ready_chains[chosen_queue][chosen_index];
+    ready_chains[chosen_queue].delete(chosen_index);
     return c;
   endfunction
 
@@ -229,6 +297,7 @@ module imc_egress
         end
       end
 
+      if (read_order != ORDER_BANKS) c = pop_chosen(i);
       for (int k = 0; k < BANKS && c < 0; k++) c = pop_ready(i, (cycle + k) % BANKS);
       if (c >= 0) drive_read(i, c, chain_next[c]);
     end

@@ -3,6 +3,8 @@ module imc_tb;
 
   localparam int PATTERN_FULL = 0;
   localparam int PATTERN_THREE_OF_FOUR = 1;
+  localparam int PATTERN_SHARED_IDLE = 2;
+  localparam int PATTERN_RANDOM_IDLE = 3;
   localparam int REFILL = 16;
   localparam int MAX_LENGTH = 16383;
   localparam int READY_LOW = 0;
@@ -10,6 +12,10 @@ module imc_tb;
   localparam int READY_TOGGLE = 2;
   localparam int READY_THREE_OF_FOUR = 3;
   localparam int READY_RANDOM = 4;
+  localparam int ORDER_BANKS = 0;
+  localparam int ORDER_OLDEST = 1;
+  localparam int ORDER_RANDOM = 2;
+  localparam int SUSTAINED_CYCLES = 12000;
 
   typedef struct packed {
     logic                 valid;
@@ -167,12 +173,16 @@ module imc_tb;
   int generator_mirror_every [PORTS];
   int generator_count [PORTS];
   int generator_sessions [$];
+  int idle_slot [PORTS];
+  int orig_cells_offered;
 
   // copy cells that the stimulus asks for
   logic [31:0] session_shadow [SESSIONS];
   bit copy_packet_open [PORTS];
   int copy_bytes_left [PORTS];
   int copy_cells_asked;
+  int copies_asked;
+  string sustained_name;
 
   // register requester
   bit reg_abort;
@@ -289,7 +299,17 @@ module imc_tb;
   // port p is idle at every fourth edge, so exactly three cells are offered per cycle
   function automatic bit port_allowed(int p);
     if (port_pattern == PATTERN_THREE_OF_FOUR) return ((cycle + 1) % 4) != p;
+    if (port_pattern == PATTERN_SHARED_IDLE) return ((cycle + 1) % 4) != 0;
+    if (port_pattern == PATTERN_RANDOM_IDLE) return ((cycle + 1 + 4 - p) % 4) != idle_slot[p];
     return 1;
+  endfunction
+
+  // one idle edge at a random place in each group of four, the groups of port p starting at edge 4n+p
+  function automatic void place_idle_edges();
+    if (port_pattern != PATTERN_RANDOM_IDLE) return;
+    for (int p = 0; p < PORTS; p++) begin
+      if ((cycle + 1 + 4 - p) % 4 == 0) idle_slot[p] = pick(0, 3);
+    end
   endfunction
 
   // every cell of a mirrored packet counts until the bytes driven reach the session's length
@@ -300,6 +320,7 @@ module imc_tb;
       copy_packet_open[p] = 1;
       entry = session_shadow[c.session];
       copy_bytes_left[p] = (c.mirror && entry[31]) ? int'(entry[13:0]) : 0;
+      if (copy_bytes_left[p] > 0) copies_asked++;
     end
     if (copy_bytes_left[p] > 0) begin
       copy_cells_asked++;
@@ -310,6 +331,7 @@ module imc_tb;
 
   function automatic void drive_ingress();
     cell_t c;
+    place_idle_edges();
     for (int p = 0; p < PORTS; p++) begin
       if (generator_on[p] && cell_queue[p].size() < REFILL) generate_packet(p);
       // the head is read and then deleted, because Verilator folds an if/else around
@@ -319,7 +341,10 @@ module imc_tb;
         c = cell_queue[p][0];
         cell_queue[p].delete(0);
       end
-      if (c.valid) count_copy_cell(p, c);
+      if (c.valid) begin
+        count_copy_cell(p, c);
+        orig_cells_offered++;
+      end
 
       // fields of an idle port carry junk
       if (!c.valid) begin
@@ -515,6 +540,8 @@ module imc_tb;
       copy_bytes_left[p] = 0;
     end
     copy_cells_asked = 0;
+    copies_asked = 0;
+    orig_cells_offered = 0;
   endfunction
 
   task automatic drain(int limit);
@@ -1619,6 +1646,141 @@ module imc_tb;
     drain(6000);
   endtask
 
+  // three cells per cycle on 12,000 edges from reset, every session a full copy, every lane ready
+  task automatic run_sustained(output int w0, output int w1);
+    string form;
+    string lengths;
+    string order;
+    string free;
+    int seed;
+    if (!$value$plusargs("form=%s", form)) form = "a";
+    if (!$value$plusargs("lengths=%s", lengths)) lengths = "long";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    for (int s = 0; s < SESSIONS; s++) begin
+      set_session(s, 1, MAX_LENGTH, s);
+      generator_sessions.push_back(s);
+    end
+    u_model.expect_whole = 0;
+    u_model.expect_copy_whole = 0;
+
+    case (lengths)
+      "long": set_generator(2, 47, 0, 0, 0);
+      "short": set_generator(1, 8, 0, 0, 0);
+      default: fail($sformatf("unknown lengths %s", lengths));
+    endcase
+
+    // (a) one port idle in each cycle, port 3 mirrored; (b) idle edges at random, every fourth packet
+    // of each port mirrored; (c) every port idle at the same edge
+    case (form)
+      "a": begin
+        port_pattern = PATTERN_THREE_OF_FOUR;
+        generator_mirror_every[PORTS-1] = 1;
+        order = "oldest";
+      end
+      "b": begin
+        port_pattern = PATTERN_RANDOM_IDLE;
+        for (int p = 0; p < PORTS; p++) generator_mirror_every[p] = 4;
+        order = "oldest";
+      end
+      "c": begin
+        port_pattern = PATTERN_SHARED_IDLE;
+        generator_mirror_every[PORTS-1] = 1;
+        order = "random";
+      end
+      default: fail($sformatf("unknown form %s", form));
+    endcase
+    void'($value$plusargs("order=%s", order));
+    case (order)
+      "oldest": u_egress.read_order = ORDER_OLDEST;
+      "random": u_egress.read_order = ORDER_RANDOM;
+      "banks": u_egress.read_order = ORDER_BANKS;
+      default: fail($sformatf("unknown order %s", order));
+    endcase
+    if (!$value$plusargs("free=%s", free)) free = "chain";
+    case (free)
+      "chain": u_egress.free_at_end = 1;
+      "cell": u_egress.free_at_end = 0;
+      default: fail($sformatf("unknown free %s", free));
+    endcase
+    u_egress.rng = 32'h1bad_5eed ^ 32'(seed);
+    sustained_name = $sformatf("form=%s lengths=%s order=%s free=%s seed=%0d", form, lengths, order, free, seed);
+    $display("INFO sustained %s", sustained_name);
+
+    generators(1);
+    w0 = cycle + 400;
+    run_cycles(SUSTAINED_CYCLES);
+    w1 = cycle;
+    drain(8000);
+  endtask
+
+  // goal misses are reported apart from data errors, which fail the bench
+  function automatic void sustained_figures(int w0, int w1);
+    int packets;
+    int dropped;
+    int truncated;
+    int written;
+    int started;
+    int copies_truncated;
+    int conflicts;
+    int full_ends;
+    int copy_written;
+    int missing;
+    string misses;
+
+    packets = u_model.packet_count - u_model.epoch_first_packet;
+    dropped = 0;
+    truncated = 0;
+    written = 0;
+    conflicts = 0;
+    full_ends = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      dropped += u_model.expected_drop[p];
+      truncated += u_model.expected_orig_flagged[p];
+      written += u_model.expected_cells[p];
+      conflicts += reg_value('h203 + 8 * p);
+      full_ends += reg_value('h204 + 8 * p);
+    end
+    started = 0;
+    copies_truncated = 0;
+    for (int s = 0; s < SESSIONS; s++) begin
+      started += u_model.expected_started[s];
+      copies_truncated += u_model.expected_copy_flagged[s];
+      conflicts += reg_value('h102 + 4 * s);
+      full_ends += reg_value('h103 + 4 * s);
+    end
+    copy_written = u_model.copy_cells_written();
+    missing = copy_cells_asked - copy_written;
+
+    $display("FIGURE orig_cells_offered %0d", orig_cells_offered);
+    $display("FIGURE orig_cells_written %0d", written);
+    $display("FIGURE orig_cells_per_kcycle %0d", u_model.orig_cells_in_window(w0, w1) * 1000 / (w1 - w0));
+    $display("FIGURE orig_packets_offered %0d", packets);
+    $display("FIGURE orig_packets_dropped %0d", dropped);
+    $display("FIGURE orig_truncated %0d", truncated);
+    $display("FIGURE copies_asked %0d", copies_asked);
+    $display("FIGURE copies_started %0d", started);
+    $display("FIGURE copies_truncated %0d", copies_truncated);
+    $display("FIGURE conflict_truncations %0d", conflicts);
+    $display("FIGURE full_ends %0d", full_ends);
+    $display("FIGURE copy_cells_asked %0d", copy_cells_asked);
+    $display("FIGURE copy_cells_written %0d", copy_written);
+    $display("FIGURE copy_cells_missing %0d", missing);
+    $display("FIGURE egress_live_chains %0d", u_egress.max_live);
+
+    // a run that offered less than three cells per cycle measured nothing
+    if (orig_cells_offered < 3 * SUSTAINED_CYCLES - PORTS) fail($sformatf("sustained: only %0d cells offered", orig_cells_offered));
+
+    misses = "";
+    if (written != orig_cells_offered) misses = {misses, $sformatf(", orig_cells_written %0d of %0d", written, orig_cells_offered)};
+    if (dropped != 0) misses = {misses, $sformatf(", orig_packets_dropped %0d", dropped)};
+    if (truncated != 0) misses = {misses, $sformatf(", orig_truncated %0d", truncated)};
+    if (conflicts != 0) misses = {misses, $sformatf(", conflict_truncations %0d", conflicts)};
+    if (missing != 0) misses = {misses, $sformatf(", copy_cells_missing %0d", missing)};
+    if (misses == "") $display("VERDICT MET %s", sustained_name);
+    else $display("VERDICT MISS %s: %s", sustained_name, misses.substr(2, misses.len() - 1));
+  endfunction
+
   // end of run
   function automatic void summary();
     int total [9];
@@ -1678,6 +1840,7 @@ module imc_tb;
           if (u_model.count_started(p, recovered) < 3) fail($sformatf("port %0d started too few copies after the drain", p));
         end
       end
+      "sustained": sustained_figures(w0, w1);
       "stranded": begin
         foreach (stranded_order[n]) begin
           for (int p = 0; p < PORTS; p++) begin
@@ -1737,6 +1900,7 @@ module imc_tb;
       serial[p] = 0;
       generator_on[p] = 0;
       generator_count[p] = 0;
+      idle_slot[p] = 0;
       cell_queue[p].delete();
     end
     set_generator(1, 8, 0, 0, 0);
@@ -1770,6 +1934,10 @@ module imc_tb;
       "stranded": run_stranded();
       "packet_format": run_packet_format();
       "read_stress": run_read_stress();
+      "sustained": begin
+        watchdog_cycles = 40000;
+        run_sustained(w0, w1);
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -1,0 +1,49 @@
+.PHONY: sustained-forms
+
+SUSTAINED_A_SEEDS ?= 1 2 3 4 5 6 7 8
+SUSTAINED_A_LENGTHS ?= long short
+SUSTAINED_B_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+SUSTAINED_B_LENGTHS ?= long
+SUSTAINED_C_SEEDS ?= 1 2 3 4 5 6 7 8
+SUSTAINED_C_LENGTHS ?= long
+SUSTAINED_JOBS ?= 4
+SUSTAINED_TIMEOUT ?= 300
+SUSTAINED_ARGS ?=
+SUSTAINED_OUT ?= $(BUILD)/sustained_forms
+
+# the workload's bench, whose file comes later in the include order
+WORKLOAD_OUT ?= $(BUILD)/workload_seeds
+
+sustained_form_runs = $(foreach length,$(SUSTAINED_$(1)_LENGTHS),$(foreach seed,$(SUSTAINED_$(1)_SEEDS),$(2)-$(length)-$(seed)))
+sustained_runs = $(call sustained_form_runs,A,a) $(call sustained_form_runs,B,b) $(call sustained_form_runs,C,c)
+
+# runs are named form-lengths-seed; the workload's bench takes the form from its plusargs
+# goals: every original cell written, no packet dropped, no conflict truncation, copy_cells_missing 0
+sustained-forms: $(WORKLOAD_OUT)/obj/bench
+	@rm -rf $(SUSTAINED_OUT)
+	@mkdir -p $(SUSTAINED_OUT)
+	@printf '%s\n' $(sustained_runs) | xargs -P $(SUSTAINED_JOBS) -I{} sh -c \
+		'set -- $$(echo {} | tr - " "); \
+		timeout $(SUSTAINED_TIMEOUT) $(WORKLOAD_OUT)/obj/bench +verilator+seed+1 +test=sustained +form=$$1 +lengths=$$2 +seed=$$3 \
+			$(SUSTAINED_ARGS) +period_ns=$(workload_period) > $(SUSTAINED_OUT)/{}.log 2>&1; \
+		echo $$? > $(SUSTAINED_OUT)/{}.rc'
+	@failed=""; \
+	for run in $(sustained_runs); do \
+		log=$(SUSTAINED_OUT)/$$run.log; \
+		echo "$$run:"; \
+		grep '^FIGURE ' $$log | sed 's/^/  /'; \
+		verdict=$$(grep '^VERDICT ' $$log | tail -n 1); \
+		bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		echo "  $${verdict:-no VERDICT}"; \
+		echo "  $${bench:-no BENCH verdict}"; \
+		if [ -z "$$verdict" ] || [ -z "$$bench" ]; then \
+			failed="$$failed; $$run has no verdict (exit $$(cat $(SUSTAINED_OUT)/$$run.rc))"; \
+		elif [ "$$bench" != "BENCH PASS" ]; then \
+			grep '^ERROR' $$log | head -n 5 | sed 's/^/  /'; \
+			failed="$$failed; $$run fails the bench"; \
+		elif [ "$${verdict#VERDICT MET}" = "$$verdict" ]; then \
+			failed="$$failed; $$run misses $${verdict#*: }"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SUSTAINED FAIL: $${failed#; }"; exit 1; fi; \
+	echo "SUSTAINED PASS: every goal met on $(words $(sustained_runs)) runs"
