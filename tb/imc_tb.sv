@@ -1646,7 +1646,7 @@ module imc_tb;
     drain(6000);
   endtask
 
-  // three cells per cycle on 12,000 edges from reset, every session a full copy, every lane ready
+  // three cells per cycle for 12,000 edges after reset, with every copy a full copy
   task automatic run_sustained(output int w0, output int w1);
     string form;
     string lengths;
@@ -1670,8 +1670,7 @@ module imc_tb;
       default: fail($sformatf("unknown lengths %s", lengths));
     endcase
 
-    // (a) one port idle in each cycle, port 3 mirrored; (b) idle edges at random, every fourth packet
-    // of each port mirrored; (c) every port idle at the same edge
+    // idle edges, mirrored packets and read order
     case (form)
       "a": begin
         port_pattern = PATTERN_THREE_OF_FOUR;
@@ -1768,7 +1767,7 @@ module imc_tb;
     $display("FIGURE copy_cells_missing %0d", missing);
     $display("FIGURE egress_live_chains %0d", u_egress.max_live);
 
-    // a run that offered less than three cells per cycle measured nothing
+    // a stimulus short of three cells per cycle would measure nothing
     if (orig_cells_offered < 3 * SUSTAINED_CYCLES - PORTS) fail($sformatf("sustained: only %0d cells offered", orig_cells_offered));
 
     misses = "";
