@@ -1,10 +1,11 @@
 .PHONY: sustained-forms
 
-SUSTAINED_A_SEEDS ?= 1 2 3 4 5 6 7 8
+# a run takes about a second, and on the RTL at e80f4cc (a) misses on one run in twenty and (b) on one in six
+SUSTAINED_A_SEEDS ?= $(shell seq 1 32)
 SUSTAINED_A_LENGTHS ?= long short
-SUSTAINED_B_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+SUSTAINED_B_SEEDS ?= $(shell seq 1 64)
 SUSTAINED_B_LENGTHS ?= long
-SUSTAINED_C_SEEDS ?= 1 2 3 4 5 6 7 8
+SUSTAINED_C_SEEDS ?= $(shell seq 1 16)
 SUSTAINED_C_LENGTHS ?= long
 SUSTAINED_JOBS ?= 4
 SUSTAINED_TIMEOUT ?= 300
