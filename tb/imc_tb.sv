@@ -174,6 +174,7 @@ module imc_tb;
   int generator_count [PORTS];
   int generator_sessions [$];
   int idle_slot [PORTS];
+  int idle_phase [PORTS];
   int orig_cells_offered;
 
   // copy cells that the stimulus asks for
@@ -298,17 +299,17 @@ module imc_tb;
 
   // port p is idle at every fourth edge, so exactly three cells are offered per cycle
   function automatic bit port_allowed(int p);
-    if (port_pattern == PATTERN_THREE_OF_FOUR) return ((cycle + 1) % 4) != p;
-    if (port_pattern == PATTERN_SHARED_IDLE) return ((cycle + 1) % 4) != 0;
-    if (port_pattern == PATTERN_RANDOM_IDLE) return ((cycle + 1 + 4 - p) % 4) != idle_slot[p];
+    if (port_pattern == PATTERN_THREE_OF_FOUR) return ((cycle + 1) % 4) != idle_phase[p];
+    if (port_pattern == PATTERN_SHARED_IDLE) return ((cycle + 1) % 4) != idle_phase[0];
+    if (port_pattern == PATTERN_RANDOM_IDLE) return ((cycle + 1 + 4 - idle_phase[p]) % 4) != idle_slot[p];
     return 1;
   endfunction
 
-  // one idle edge at a random place in each group of four, the groups of port p starting at edge 4n+p
+  // one idle edge at a random place in each group of four, the groups of port p starting at its phase
   function automatic void place_idle_edges();
     if (port_pattern != PATTERN_RANDOM_IDLE) return;
     for (int p = 0; p < PORTS; p++) begin
-      if ((cycle + 1 + 4 - p) % 4 == 0) idle_slot[p] = pick(0, 3);
+      if ((cycle + 1 + 4 - idle_phase[p]) % 4 == 0) idle_slot[p] = pick(0, 3);
     end
   endfunction
 
@@ -1652,6 +1653,8 @@ module imc_tb;
     string lengths;
     string order;
     string free;
+    string phases;
+    int swap;
     int seed;
     if (!$value$plusargs("form=%s", form)) form = "a";
     if (!$value$plusargs("lengths=%s", lengths)) lengths = "long";
@@ -1690,6 +1693,18 @@ module imc_tb;
       default: fail($sformatf("unknown form %s", form));
     endcase
     void'($value$plusargs("order=%s", order));
+
+    // ports idle at phases 0 to 3 in a shuffled order, or all at one phase in (c)
+    if (!$value$plusargs("phases=%s", phases)) phases = "random";
+    if (phases == "random") begin
+      for (int p = PORTS - 1; p > 0; p--) begin
+        swap = pick(0, p);
+        {idle_phase[p], idle_phase[swap]} = {idle_phase[swap], idle_phase[p]};
+      end
+      if (form == "c") idle_phase[0] = pick(0, 3);
+    end else if (phases != "fixed") begin
+      fail($sformatf("unknown phases %s", phases));
+    end
     case (order)
       "oldest": u_egress.read_order = ORDER_OLDEST;
       "random": u_egress.read_order = ORDER_RANDOM;
@@ -1703,7 +1718,8 @@ module imc_tb;
       default: fail($sformatf("unknown free %s", free));
     endcase
     u_egress.rng = 32'h1bad_5eed ^ 32'(seed);
-    sustained_name = $sformatf("form=%s lengths=%s order=%s free=%s seed=%0d", form, lengths, order, free, seed);
+    sustained_name = $sformatf("form=%s lengths=%s order=%s free=%s phases=%0d%0d%0d%0d seed=%0d", form, lengths, order, free,
+                               idle_phase[0], idle_phase[1], idle_phase[2], idle_phase[3], seed);
     $display("INFO sustained %s", sustained_name);
 
     generators(1);
@@ -1900,6 +1916,7 @@ module imc_tb;
       generator_on[p] = 0;
       generator_count[p] = 0;
       idle_slot[p] = 0;
+      idle_phase[p] = p;
       cell_queue[p].delete();
     end
     set_generator(1, 8, 0, 0, 0);
