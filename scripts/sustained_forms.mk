@@ -1,6 +1,6 @@
 .PHONY: sustained-forms
 
-# a run takes about a second, and on the RTL at e80f4cc (a) misses on one run in twenty and (b) on one in six
+# a run takes about a second, and (a) and (b) miss on few seeds, so many are run
 SUSTAINED_A_SEEDS ?= $(shell seq 1 32)
 SUSTAINED_A_LENGTHS ?= long short
 SUSTAINED_B_SEEDS ?= $(shell seq 1 64)
