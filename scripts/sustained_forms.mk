@@ -7,6 +7,10 @@ SUSTAINED_B_SEEDS ?= $(shell seq 1 64)
 SUSTAINED_B_LENGTHS ?= long
 SUSTAINED_C_SEEDS ?= $(shell seq 1 16)
 SUSTAINED_C_LENGTHS ?= long
+# (a) reads the oldest chain first; (b) names no order and (c) any order, so both run in every order
+SUSTAINED_A_ORDERS ?= oldest
+SUSTAINED_B_ORDERS ?= oldest random banks
+SUSTAINED_C_ORDERS ?= random oldest banks
 SUSTAINED_JOBS ?= 4
 SUSTAINED_TIMEOUT ?= 300
 SUSTAINED_ARGS ?=
@@ -15,17 +19,17 @@ SUSTAINED_OUT ?= $(BUILD)/sustained_forms
 # the workload's bench, whose file comes later in the include order
 WORKLOAD_OUT ?= $(BUILD)/workload_seeds
 
-sustained_form_runs = $(foreach length,$(SUSTAINED_$(1)_LENGTHS),$(foreach seed,$(SUSTAINED_$(1)_SEEDS),$(2)-$(length)-$(seed)))
+sustained_form_runs = $(foreach order,$(SUSTAINED_$(1)_ORDERS),$(foreach length,$(SUSTAINED_$(1)_LENGTHS),$(foreach seed,$(SUSTAINED_$(1)_SEEDS),$(2)-$(length)-$(order)-$(seed))))
 sustained_runs = $(call sustained_form_runs,A,a) $(call sustained_form_runs,B,b) $(call sustained_form_runs,C,c)
 
-# runs are named form-lengths-seed; the workload's bench takes the form from its plusargs
+# runs are named form-lengths-order-seed
 # goals: every original cell written, no packet dropped, no conflict truncation, copy_cells_missing 0
 sustained-forms: $(WORKLOAD_OUT)/obj/bench
 	@rm -rf $(SUSTAINED_OUT)
 	@mkdir -p $(SUSTAINED_OUT)
 	@printf '%s\n' $(sustained_runs) | xargs -P $(SUSTAINED_JOBS) -I{} sh -c \
 		'set -- $$(echo {} | tr - " "); \
-		timeout $(SUSTAINED_TIMEOUT) $(WORKLOAD_OUT)/obj/bench +verilator+seed+1 +test=sustained +form=$$1 +lengths=$$2 +seed=$$3 \
+		timeout $(SUSTAINED_TIMEOUT) $(WORKLOAD_OUT)/obj/bench +verilator+seed+1 +test=sustained +form=$$1 +lengths=$$2 +order=$$3 +seed=$$4 \
 			$(SUSTAINED_ARGS) +period_ns=$(workload_period) > $(SUSTAINED_OUT)/{}.log 2>&1; \
 		echo $$? > $(SUSTAINED_OUT)/{}.rc'
 	@failed=""; \
