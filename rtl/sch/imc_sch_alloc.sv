@@ -282,6 +282,62 @@ module imc_sch_alloc
     assign take[4*k +: 4] = (own_ok[2*k] ? own_pick[2*k] : 4'b0000) | (own_ok[2*k+1] ? own_pick[2*k+1] : 4'b0000);
   end
 
+  // the mover and its target
+  logic [7:0] unserved;
+  logic [7:0] mover;
+  logic [7:0] target;
+
+  // idle copies that change places: a copy next to its own port's original takes the slot of an idle copy
+  // in another BNK without it, once per round, and both keep their pointers. A copy that an exchange of the
+  // round may need stays.
+  logic [7:0] idle;
+  logic [7:0] spare_copy;
+  logic [7:0] beside;
+  logic [7:0] relabel;
+
+  for (genvar s = 0; s < 8; s++) begin : g_idle
+    assign idle[s] = kind[s] && !slot_busy[s] && !need[s];
+    assign spare_copy[s] = idle[s] && !(need[s^1] && !cand_ok[s^1][0]) && !(first[s^2] && !(&cand_ok[s^2]));
+    assign beside[s] = spare_copy[s] && (|(owner[s^1][3:0] & owner[s][7:4]));
+  end
+
+  always_comb begin
+    relabel = '0;
+    for (int s = 7; s >= 0; s--) begin
+      for (int u = 7; u >= 0; u--) begin
+        if (beside[s] && spare_copy[u] && (u / 2 != s / 2) && !(|(owner[u^1][3:0] & owner[s][7:4]))) begin
+          relabel = (8'b1 << s) | (8'b1 << u);
+        end
+      end
+    end
+  end
+
+  // exchanges beside the mover, in every BNK of the round at once: a chain that its own slot cannot serve,
+  // and that continues its packet or is not calm, takes the pointer of a calm idle copy in the other slot
+  // of its BNK, and a continuing chain left unserved takes that of the slot with its port number in the
+  // neighbouring BNK. The mover keeps its own choice, so the copy it would take stays free for it.
+  logic [7:0] idle_held;
+  logic [7:0] swap_can;
+  logic [7:0] pair_can;
+  logic [7:0] swap_in;
+  logic [7:0] swap_out;
+  logic [7:0] pair_in;
+  logic [7:0] pair_out;
+  logic [7:0] trade_in;
+  logic [7:0] trade_out;
+
+  for (genvar s = 0; s < 8; s++) begin : g_swap
+    assign idle_held[s] = idle[s] && slot_calm[s] && !relabel[s];
+    assign swap_can[s] = need[s] && !cand_ok[s][0] && idle_held[s^1] && (first[s] || !slot_calm[s]);
+    assign pair_can[s] = first[s] && !own_ok[s] && !swap_can[s] && idle_held[s^2] && !swap_can[s^3];
+    assign swap_in[s] = swap_can[s] && !mover[s];
+    assign swap_out[s] = swap_in[s^1];
+    assign pair_in[s] = pair_can[s] && !mover[s];
+    assign pair_out[s] = pair_in[s^2];
+    assign trade_in[s] = swap_in[s] || pair_in[s];
+    assign trade_out[s] = swap_out[s] || pair_out[s];
+  end
+
   // slot ranking by free level, credits of the best bank and slot number
   // the ranking only orders slots that can serve, so it is taken from the previous cycle to keep it off the round
   logic [7:0][7:0] beats;
@@ -327,11 +383,9 @@ module imc_sch_alloc
   assign open_orig = own_ok & ~first;
   assign open_copy = own_ok & ~first & kind;
 
-  // best open slot for the chain of every slot, by preference and then by ranking, and the best idle copy
-  // for an exchange by an original without a pointer or by a copy
+  // best slot for the chain of every slot, among open slots and idle copies: by calm, then an open slot
+  // before an exchange, then by preference and ranking
   logic [7:0][7:0] move_to;
-  logic [7:0][7:0] swap_to;
-  logic [7:0]      found;
   logic [7:0]      moves;
 
   for (genvar s = 0; s < 8; s++) begin : g_move
@@ -355,7 +409,8 @@ module imc_sch_alloc
         assign idle_copy[t] = 1'b0;
       end else begin : g_other
         assign reach[t] = (kind[s] ? open_copy[t] : open_orig[t]) && (first[s] || slot_calm[t]);
-        assign idle_copy[t] = kind[t] && !slot_busy[t] && !need[t] && (first[s] || slot_calm[t]);
+        assign idle_copy[t] = idle[t] && !relabel[t] && (first[s] || (slot_calm[t] && !slot_calm[s]))
+                              && !(swap_can[t^1] && (t^1) != s) && !(pair_can[t^2] && (t^2) != s);
       end
     end
 
@@ -368,28 +423,24 @@ module imc_sch_alloc
           assign loses[t][u] = (prefer[u] && !prefer[t]) || (prefer[u] == prefer[t] && !beats[t][u]);
         end
       end
-      assign move_to[s][t] = reach[t] && !(|(reach & displaces[t]));
-      assign swap_to[s][t] = idle_copy[t] && !(|(idle_copy & displaces[t]));
+      assign move_to[s][t] = (reach[t] || idle_copy[t]) && !(|((reach | idle_copy) & displaces[t]));
     end
 
     // a move or an exchange first displaces a quiet chain, then a calm one, because the displaced chain holds
-    // no pointer for at least a round; a mover that does not continue its packet displaces only a calm chain
+    // no pointer for at least a round; a mover that does not continue its packet displaces only a calm chain.
+    // An open slot is one that needs a pointer, an idle copy one that does not, so need orders them off the round.
     for (genvar t = 0; t < 8; t++) begin : g_displaces
       for (genvar u = 0; u < 8; u++) begin : g_other
         assign displaces[t][u] = (slot_quiet[u] && !slot_quiet[t]) || (slot_calm[u] && !slot_calm[t])
-                                 || (slot_quiet[u] == slot_quiet[t] && slot_calm[u] == slot_calm[t] && loses[t][u]);
+                                 || (slot_quiet[u] == slot_quiet[t] && slot_calm[u] == slot_calm[t]
+                                     && ((need[u] && !need[t]) || (need[u] == need[t] && loses[t][u])));
       end
     end
 
-    assign found[s] = |reach;
-    assign moves[s] = found[s] || (|idle_copy);
+    assign moves[s] = |(reach | idle_copy);
   end
 
   // one move per cycle, by the first chain in the order that its own slot cannot serve
-  logic [7:0] unserved;
-  logic [7:0] mover;
-  logic [7:0] target;
-
   assign unserved = need & ~own_ok;
 
   for (genvar s = 0; s < 8; s++) begin : g_mover
@@ -414,29 +465,17 @@ module imc_sch_alloc
   logic [7:0][7:0]       dest_owner;
 
   for (genvar s = 0; s < 8; s++) begin : g_dest
-    assign dest[s] = found[s] ? move_to[s] : swap_to[s];
+    assign dest[s] = move_to[s];
 
     always_comb begin
       dest_ptr[s] = '0;
       dest_parity[s] = 1'b0;
       dest_owner[s] = '0;
       for (int t = 0; t < 8; t++) begin
-        if (move_to[s][t]) begin
-          dest_ptr[s] = dest_ptr[s] | own_ptr[t];
-          dest_parity[s] = dest_parity[s] | own_parity[t];
-        end
         if (dest[s][t]) begin
+          dest_ptr[s] = dest_ptr[s] | (need[t] ? own_ptr[t] : held_ptr[t]);
+          dest_parity[s] = dest_parity[s] | (need[t] ? own_parity[t] : held_parity[t]);
           dest_owner[s] = dest_owner[s] | owner[t];
-        end
-      end
-      if (!found[s]) begin
-        dest_ptr[s] = '0;
-        dest_parity[s] = 1'b0;
-        for (int t = 0; t < 8; t++) begin
-          if (swap_to[s][t]) begin
-            dest_ptr[s] = dest_ptr[s] | held_ptr[t];
-            dest_parity[s] = dest_parity[s] | held_parity[t];
-          end
         end
       end
     end
@@ -458,16 +497,27 @@ module imc_sch_alloc
 
   for (genvar s = 0; s < 8; s++) begin : g_next
     assign keep[s] = own_ok[s] && !target[s];
-    assign slot_next[s*PTR_W +: PTR_W] = mover[s] ? dest_ptr[s] : (keep[s] ? own_ptr[s] : '0);
-    assign slot_next_parity[s] = mover[s] ? dest_parity[s] : (keep[s] && own_parity[s]);
-    assign got[s] = mover[s] ? moves[s] : keep[s];
+    always_comb begin
+      if (swap_in[s]) begin
+        slot_next[s*PTR_W +: PTR_W] = held_ptr[s^1];
+        slot_next_parity[s] = held_parity[s^1];
+      end else if (pair_in[s]) begin
+        slot_next[s*PTR_W +: PTR_W] = held_ptr[s^2];
+        slot_next_parity[s] = held_parity[s^2];
+      end else begin
+        slot_next[s*PTR_W +: PTR_W] = mover[s] ? dest_ptr[s] : (keep[s] ? own_ptr[s] : '0);
+        slot_next_parity[s] = mover[s] ? dest_parity[s] : (keep[s] && own_parity[s]);
+      end
+    end
+
+    assign got[s] = trade_in[s] || (mover[s] ? moves[s] : keep[s]);
     assign slot_owner[8*s +: 8] = owner[s];
     assign slot_bank[s*BANK_W +: BANK_W] = held_bank[s];
     assign slot_index[s*INDEX_W +: INDEX_W] = held_index[s];
 
     // a continuing writer is never a target, so it ends early exactly when neither its own slot
     // nor a move or an exchange serves it
-    assign fail_slot[s] = first[s] && !own_ok[s] && !(mover[s] && moves[s]);
+    assign fail_slot[s] = first[s] && !own_ok[s] && !trade_in[s] && !(mover[s] && moves[s]);
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_fail
@@ -490,6 +540,20 @@ module imc_sch_alloc
     assign slot_early[s] = fail_slot[s] || (first[s] && (|(partner & fail_slot)));
   end
 
+  // owner of the other relabelled slot
+  logic [7:0][7:0] relabel_owner;
+
+  for (genvar s = 0; s < 8; s++) begin : g_relabel
+    always_comb begin
+      relabel_owner[s] = '0;
+      for (int u = 0; u < 8; u++) begin
+        if (relabel[u] && u != s) begin
+          relabel_owner[s] = relabel_owner[s] | owner[u];
+        end
+      end
+    end
+  end
+
   // state update, the mover and the owner of its target exchange slots
   logic [7:0] mover_owner;
   logic [7:0] touched;
@@ -503,7 +567,7 @@ module imc_sch_alloc
       if (mover[s]) begin
         mover_owner = mover_owner | owner[s];
       end
-      if (need[s] || target[s]) begin
+      if (need[s] || target[s] || trade_out[s]) begin
         touched = touched | owner[s];
       end
       if (got[s]) begin
@@ -543,7 +607,15 @@ module imc_sch_alloc
           held_index[s] <= own_ptr[s][INDEX_W-1:0];
           held_parity[s] <= own_parity[s];
         end
-        if (target[s]) begin
+        if (swap_in[s] || swap_out[s]) begin
+          owner[s] <= owner[s^1];
+          kind[s] <= kind[s^1];
+        end else if (pair_in[s] || pair_out[s]) begin
+          owner[s] <= owner[s^2];
+          kind[s] <= kind[s^2];
+        end else if (relabel[s]) begin
+          owner[s] <= relabel_owner[s];
+        end else if (target[s]) begin
           owner[s] <= mover_owner;
           kind[s] <= |mover_owner[7:4];
         end else if (mover[s] && moves[s]) begin
