@@ -67,7 +67,7 @@ The model leaves out the following.
   A continuing writer keeps its own slot if a bank there serves it, or takes the best released slot that serves.
   Last cells and chains without a pointer are then placed, and a pointerless original may take over the slot and pointer of a copy between packets.
   A copy needs a bank with two credits.
-  The current round (bank tables, candidates, one mover, open slots and the copy rule that keeps a bank for the original) is not modelled.
+  The current round (bank tables, candidates, the mover, open slots, exchanges at fixed places, idle copies that change slots and the copy rule that keeps a bank for the original) is not modelled.
 * Any port may come first in a round, which covers the rotating port priority without a register for it.
 * Packets have one or two cells, the pointer caches hold one pointer, and the free level has two values.
   ``WR_STAGE_DEPTH`` is 2, the smallest depth at which the first round serves a copy, where the package sets 3.

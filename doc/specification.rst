@@ -186,26 +186,36 @@ The round runs as follows:
 
 1. Every chain that needs a pointer tries its own slot.
    Where both slots of a BNK need a pointer, the slot whose chain comes first in the order picks first.
-2. Of the chains that need a pointer and are not served in their own slot, the first in the order is the mover, and only the mover can change slot in that cycle.
-   It takes an open slot if there is one.
+2. Of the chains that need a pointer and are not served in their own slot, the first in the order is the mover.
+   It takes the best of the open slots and idle copies that it may take, ranked as below.
    A slot is open when its chain was served there in this round and does not continue a packet (it writes its last cell or holds no pointer).
    An original may take any open slot.
    A copy may take only the open slot of another copy, whose bank was picked under the copy rule, so a copy never costs an original.
    The mover takes the slot with its bank and pointer, and the chain it displaces takes the mover's old slot and holds no pointer.
-3. When no slot is open for the mover, it may exchange slots with another copy chain that holds a pointer, is not inside a packet and does not need a pointer in this round.
-   The mover takes over that chain's pointer, credit and reservation, and the copy chain takes the mover's old slot and holds no pointer.
+   An idle copy is a copy chain that holds a pointer, is not inside a packet and does not need a pointer in this round.
+   In an exchange the mover takes over that chain's pointer, credit and reservation, and the copy chain takes the mover's old slot and holds no pointer.
+3. Every other chain that is not served in its own slot exchanges with a calm idle copy at a fixed place, if there is one, in every BNK of the round at once.
+   A chain that continues its packet or is not calm exchanges with the copy in the other slot of its BNK.
+   Failing that, a continuing chain exchanges with the copy in the slot of the same port number in the neighbouring BNK (BNK k exchanges with BNK k XOR 1), unless the other slot of that copy's BNK claims it first.
+   The mover never takes a copy that such an exchange of another chain needs, and its own exchange partners stay among its targets.
+4. An idle copy in the BNK of its own port's original changes slots with an idle copy in another BNK whose other slot does not hold that original, at most once in a round.
+   Both keep their pointers, so the copy does not start its next packet in step with its original in one BNK.
+   A copy stays where an exchange of the round could need it, and a copy that changes slots is not a target in that round.
 
-A mover that does not continue its packet displaces only a calm chain, because it needs its pointer only for its next packet.
 A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session for a copy).
 A calm chain is also quiet when that cell continues a packet past the next round, so that its port starts none of the chain's packets in the next two rounds.
-A displaced chain needs a round or more to preallocate afresh, so among several slots that a mover can take the best is, in this order:
+A mover that does not continue its packet displaces only a calm chain, because it needs its pointer only for its next packet, and it exchanges with an idle copy only when it is not calm itself.
+A displaced chain needs a round or more to preallocate afresh, so among the targets of a mover the best is, in this order:
 
 * a quiet chain, then a calm chain, then any other,
+* an open slot, then an idle copy,
 * in a BNK that holds no other original (for an original) or not the same port's original (for a copy),
 * ranked higher by free level of the BNK, then by the credits of the best bank for originals,
 * the lower slot number.
 
-An exchange therefore lets a continuing chain go on at the cost of an idle copy, which misses the start of its next copy only when no quiet or calm copy is available.
+An open slot is one that needs a pointer and an idle copy one that does not, so this order is known before the round.
+A continuing mover therefore takes the pointer of a calm idle copy before the fresh pointer of an open slot whose port's next first cell is already waiting.
+An exchange lets a continuing chain go on at the cost of an idle copy, which misses the start of its next copy only when no quiet or calm copy is available.
 A continuing chain that is neither served in its own slot nor moves to another slot ends early (Chain ends).
 No other chain changes slot.
 The ranking of slots is registered from the free levels and bank tables of the previous cycle, because it only orders slots that can serve.
@@ -230,6 +240,8 @@ In the sustained run every port writes in three cycles of four, so an original a
 Two credits in one bank outside the other slot's bank are then rare, which is why the copy rule counts serving banks across the BNK instead (Dual-write scheduler).
 An edge register on ``crd_return`` would add a round to the loop and leave about three credits, with which the copy rule refuses a running copy often enough to lose copies in the sustained run.
 A depth of 2 (8 credits) does not cover the loop.
+The loop is not covered when both slots of a BNK write in every round for several rounds, as when all four ports are busy while four copies run and the ports' idle edges fall unevenly.
+Ten credits are then away, and a continuing copy whose BNK has no second serving bank for the original ends early, marked truncated, when no open slot or idle copy is left to exchange with.
 
 Pointer caches
 --------------
