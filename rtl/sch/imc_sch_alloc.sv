@@ -440,8 +440,14 @@ module imc_sch_alloc
     assign moves[s] = |(reach | idle_copy);
   end
 
-  // one move per cycle, by the first chain in the order that its own slot cannot serve
+  // one move per cycle, by the first chain in the order that its own slot cannot serve, among those
+  // without an exchange at a fixed place when there are any
+  logic [7:0] bare;
+  logic [7:0] pool;
+
   assign unserved = need & ~own_ok;
+  assign bare = unserved & ~swap_can & ~pair_can;
+  assign pool = (|bare) ? bare : unserved;
 
   for (genvar s = 0; s < 8; s++) begin : g_mover
     logic [7:0] earlier;
@@ -450,11 +456,11 @@ module imc_sch_alloc
       if (u == s) begin : g_self
         assign earlier[u] = 1'b0;
       end else begin : g_other
-        assign earlier[u] = unserved[u] && ahead[u][s];
+        assign earlier[u] = pool[u] && ahead[u][s];
       end
     end
 
-    assign mover[s] = unserved[s] && !(|earlier);
+    assign mover[s] = pool[s] && !(|earlier);
   end
 
   // destination of every slot's chain if it moves, found alongside the mover
