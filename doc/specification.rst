@@ -187,6 +187,7 @@ The round runs as follows:
 1. Every chain that needs a pointer tries its own slot.
    Where both slots of a BNK need a pointer, the slot whose chain comes first in the order picks first.
 2. Of the chains that need a pointer and are not served in their own slot, the first in the order is the mover.
+   Chains without an exchange at a fixed place (step 3) come first, so the mover has one only when every such chain has one.
    It takes the best of the open slots and idle copies that it may take, ranked as below.
    A slot is open when its chain was served there in this round and does not continue a packet (it writes its last cell or holds no pointer).
    An original may take any open slot.
