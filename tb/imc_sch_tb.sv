@@ -207,6 +207,7 @@ module imc_sch_tb;
   int writes_of [8];
   int copy_starts [PORTS];
   int copy_skips [PORTS];
+  int drops [PORTS];
   int early_ends = 0;
   int full_ends = 0;
   int lone_cache_ends = 0;
@@ -395,6 +396,7 @@ module imc_sch_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (evt_copy_start[p]) copy_starts[p]++;
       if (evt_copy_skip[p]) copy_skips[p]++;
+      if (evt_drop[p]) drops[p]++;
     end
   endfunction
 
@@ -624,11 +626,13 @@ module imc_sch_tb;
   endtask
 
   // ports 0 and 3 send a one-cell packet in every cycle, so slots 0 and 6 are open in every round and
-  // neither is calm. The original of port 2 runs out of pointers in BNK 2 and must take the open slot
-  // whose BNK has the higher free level
+  // neither is calm. The original of port 2 runs out of pointers in BNK 2 and must take a calm idle copy
+  // before an open slot whose port's next first cell waits, and of the calm copies the one whose BNK has
+  // the higher free level (slot 1), so that port 0 drops no packet
   task automatic run_open();
     int from;
     int start;
+    int dropped;
     for (int k = 0; k < BNKS; k++) begin
       level[k] = (k == 0) ? 7 : 2;
       for (int b = 0; b < BANKS; b++) supply[k][b] = (k != 2);
@@ -640,11 +644,13 @@ module imc_sch_tb;
     run_cycles(10);
 
     from = writes_of[2];
+    dropped = drops[0];
     push_packet(2, 120, 0, 0);
     start = cycle;
     while ((writes_of[2] == from || last_slot[2] == 4) && cycle - start < 200) @(negedge clk);
-    if (last_slot[2] != 0) fail($sformatf("the original of port 2 left slot 4 for slot %0d, not for open slot 0", last_slot[2]));
+    if (last_slot[2] != 1) fail($sformatf("the original of port 2 left slot 4 for slot %0d, not for the calm copy in slot 1", last_slot[2]));
     if (writes_of[2] - from < 8) fail($sformatf("the original of port 2 left BNK 2 after %0d cells", writes_of[2] - from));
+    if (drops[0] != dropped) fail($sformatf("port 0 dropped %0d packets while the original of port 2 moved", drops[0] - dropped));
     flood[0] = 0;
     flood[3] = 0;
     wait_queues_empty(400);
@@ -783,6 +789,7 @@ module imc_sch_tb;
       flood[p] = 0;
       copy_starts[p] = 0;
       copy_skips[p] = 0;
+      drops[p] = 0;
     end
     for (int k = 0; k < BNKS; k++) begin
       level[k] = 7;
