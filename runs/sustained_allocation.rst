@@ -1,0 +1,95 @@
+Sustained run in three forms and the allocation round
+======================================================
+
+The project's own workload (ports idle at fixed, staggered phases, packets of 1 to 8 cells, every fourth packet of each port mirrored) met every sustained-run goal, but the requirement fixes none of these choices.
+``make sustained-forms`` runs ``test=sustained`` of the top bench in three forms of 12,000 edges each, with every session enabled for a full copy, ``dsc_ready`` high and egress reading and freeing every chain it has taken (specification, Sustained run).
+Form (a) idles one port at every edge and mirrors every packet of port 3, form (b) places each port's idle edge at random in every group of four and mirrors every fourth packet of each port, and form (c) idles every port at the same edge.
+(b) and (c) run with egress reading the oldest chain first, in random order and banks in turn.
+
+Causes
+------
+
+Three causes were traced round by round on the allocation of e80f4cc.
+
+* A continuing mover took an open slot whose chain was not calm, together with the pointer preallocated there for that port's next packet, which was then dropped at its first cell.
+  Calm idle copies that held pointers were passed over, because the mover took an open slot whenever one existed.
+* Only one chain moved in a round.
+  Where two continuing originals were each left without a bank by an idle copy in the other slot of their BNK, one of them ended early although a usable pointer stood beside it.
+* When all eight chains write for several rounds, both slots of a BNK keep about ten of its 12 credits away, and a continuing copy finds no bank that leaves a second serving bank for the original.
+
+Fix
+---
+
+The round now ranks open slots and idle copies together for the mover (quiet, then calm, then an open slot before an idle copy), so a continuing mover takes a calm copy's pointer before a pointer that a waiting first cell needs.
+Beside the mover, every chain that its own slot cannot serve exchanges with a calm idle copy at a fixed place (the other slot of its BNK, or for a continuing chain the same slot number in BNK k XOR 1), in every BNK at once, and the mover is chosen first among the chains without such an exchange.
+An idle copy in the BNK of its own port's original changes slots with an idle copy in another BNK, so a copy does not start beside its original (specification, Dual-write scheduler).
+SCH's bench ``test=open`` now checks that an original out of pointers takes the calm copy of the higher free level before the open slot of a port whose first cell waits, and that this port drops nothing; on the allocation of e80f4cc it fails on both counts.
+
+Results
+-------
+
+Totals over the runs of each form, ``make sustained-forms`` at e80f4cc (bench of ff3eb3f) and at 32dcb04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - runs
+     - runs that miss, before
+     - after
+     - original packets dropped, before
+     - after
+     - conflict truncations, before
+     - after
+     - copy cells missing, before
+     - after
+   * - (a)
+     - 64
+     - 4
+     - 0
+     - 4
+     - 0
+     - 0
+     - 0
+     - 32
+     - 0
+   * - (b)
+     - 192
+     - 38
+     - 28
+     - 0
+     - 0
+     - 43
+     - 25
+     - 668
+     - 430
+   * - (c)
+     - 48
+     - 30
+     - 6
+     - 109
+     - 1
+     - 4
+     - 0
+     - 678
+     - 140
+
+Two originals were truncated before (one in (b), one in (c)) and none after.
+Every run prints ``BENCH PASS``: no data error was found in any form.
+``make workload-seeds`` passes on seeds 1 to 9, and the sign-off bench passes at every level (``signoff run --only lock,design,bench``).
+The Murphi models were run (``make model``: 1,311,126 and 898,097 states, no error) but describe an earlier round, so they check none of the new steps (Models).
+
+A losing round of (b), seen in a monitor outside the project, has every chain inside a packet and bank-table credit levels such as 0, 0, 0, 2 across the copy's BNK: with no open slot and no idle copy left, the copy rule ends the copy.
+A move that shifts a chain writing its last cell to a calm copy two free levels higher reached more of (b), but broke the move check of ``test=stranded``, and was not kept.
+
+Timing
+------
+
+A synthesis of SCH timed without wires by OpenSTA at SS puts the worst path into ``u_alloc`` at 860.1 ps (26 cells, ``u_alloc.has_ptr[1]`` into ``u_alloc.has_ptr[5]``) against 788.3 ps before (22 cells), 71.8 ps more on the path that missed by 96.6 ps at sign-off in sch-flow-17.
+
+Open
+----
+
+* Form (b) loses copies under bursts that the credit loop does not cover, and form (c) dropped one original packet in 48 runs.
+* The added depth in the round.
+* The new layout of SCH and the top, sign-off and flat timing on it.

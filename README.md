@@ -33,10 +33,10 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | static IR, partitions | 0.5% per partition | BNK 0.60% on VDD, 0.59% on VSS (4.2 mV at a free-list register file; 0.73% at the memory clock buffers in bnk-flow-14); SCH passes | bnk-flow-15; sch-flow-17 |
 | static IR, top | 2.5%, bumps every 40 um per rail | 4.91% on VDD (34.4 mV at the clock's buffers at the south edge under SCH), 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current; 4.50% and 4.86% in top-flow-15); the drop at the partitions' supply pins is not measured | top-flow-16 |
 | DRC, LVS, antennas | clean | BNK clean, LVS passes; SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top: routing passes at sign-off (detailed routing left 2 M5 spacing violations between the clock's double-spacing wire and the ingress pins beside the clock pin, which the sign-off holds to the LEF's spacing; 2 at partition pins in top-flow-15), LVS passes with both partitions merged, DRC clean (418 of the die's 2,090 windows; 4 routing violations, 2 shorts and 11 DRC hits in top-flow-13b); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-16 |
-| sustained run, original cells | 3,000 per 1000 cycles | 3,000 | `signoff --only bench`, test=workload (e830372) |
+| sustained run, original cells | 3,000 per 1000 cycles, on the workload of the specification (Sustained run) | 3,000 in the project's workload (ports idle at fixed, staggered phases, packets of 1 to 8 cells, every fourth packet of each port mirrored); the forms below miss | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
-| sustained run in forms (a), (b) and (c) | every original cell written, no packet dropped, no conflict truncation, no copy cell missing | misses on 3 of 40 runs, all in (b) (3 of 16 seeds), each with 1 or 2 copies truncated on a conflict (15 to 30 copy cells); (a) meets every goal on 16 runs and (c) on 8. Before the round's exchanges 10 of 40 missed, among them 27 originals dropped in (a) and (c) | `make sustained-forms` (4f85caa; before at b130b23) |
+| sustained run in forms (a), (b) and (c) (specification, Sustained run) | every original cell written, no packet dropped, no conflict truncation, no copy cell missing | fails: 34 of 304 runs miss, (a) none of 64, (b) 28 of 192 with 25 copies truncated on a conflict and 430 copy cells missing, (c) 6 of 48 with one original packet dropped (41 cells, egress reading banks in turn) and 140 copy cells missing; before the round's exchanges 72 of 304 missed with 113 original packets dropped, 2 originals truncated, 47 conflict truncations and 1,378 copy cells missing | `make sustained-forms` (32dcb04; before at e80f4cc) |
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
 | egress read latency | at most 7 cycles | 5 | as above |
 | bench runs | all pass | 12 of 12, and the gate simulation from random starts on both partitions' netlists | as above; gatesim at sign-off of bnk-flow-15 and sch-flow-17 |
@@ -63,7 +63,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Top (top-flow-16, built from top-flow-15's placement with the clock wires estimated from its extraction): port-register skew and routing now pass at sign-off. Setup misses by 92.3 ps (411 endpoints), led by the header inputs from the west pin, whose stems carry three hold delay cells (420 ps at SS), and by the `dsc_ready` lanes (-87.0 ps); hold misses by 23.6 ps at FF on 584 endpoints, led by BNK's read data into the egress registers. The input ports count from the clock pin of a register near the mean arrival, and the timer removes no common path pessimism between that pin and the capturing register (100.8 ps of the 116.7 ps between them on the lanes at SS in top-flow-15), so hold repair loads the input stems with delay cells that then break setup. The tree stage estimated the top's own mean at 694.2 ps and it came out at 715.9 ps, so the partitions' registers (661.4 to 688.0 ps) run ahead of the top's and paths from them lose hold at FF (review row S3). The estimate from extraction (`CLOCK_WIRE_RC`) brought the trunk-fed egress gates from 20 to 53 ps early to within 30 ps; its record is runs/top_flow_16.rst. Detailed routing left 2 M5 spacing violations between the clock's double-spacing wire and the ingress pins beside the clock pin, which the sign-off does not hold to that rule; the pin script now keeps those tracks empty (not yet routed). Slew breaks the limit on 26 pins (0.3918 ns). Static drop reads 4.91% on VDD (34.4 mV at the clock's buffers at the south edge under SCH) and 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current); the drop at the partitions' supply pins is not measured.
 - Flat timing (flat-18) misses setup on the outer write port into `u_bnk3` (-106.9 ps), where BNK's own write-port inputs already miss at its sign-off with two hold delay cells on each stem, and hold at `dsc_ready` as at the top. SCH's `b0_*` and `b3_*` pins at the north ends of its side edges (review row S4) are not built.
 - BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-15 leaves it 14.5 to 65.8 ps at FF (50.8 ps mean; 53.9 ps in bnk-flow-14) against 15 ps of tolerance. BNK's flop insertion stays near 500 ps (512.5 ps mean in bnk-flow-15, 397.6 ps on one placement in bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
-- SCH: the sustained run in form (b), with the ports' idle edges at random places, still truncates copies on 3 of 16 seeds. In the losing rounds all eight chains are inside packets and the copy's BNK has one or two serving banks, too few for the copy rule beside a continuing original, with no open slot or idle copy left to exchange with (specification, Staging credits). Originals are no longer lost in any form.
+- SCH: the sustained run misses in forms (b) and (c) (32dcb04). Form (b), with each port's idle edge at a random place in its group of four, truncates copies on 28 of 192 runs: in the losing rounds all eight chains are inside packets and the copy's BNK has one or two serving banks, too few for the copy rule beside a continuing original, with no open slot or idle copy left to exchange with (specification, Staging credits). Form (c) misses copy cells on 6 of 48 runs and drops one original packet in one run with egress reading banks in turn. The allocation round's exchanges added 71.8 ps to SCH's worst path without wires (860.1 ps against 788.3 ps, a synthesis timed by OpenSTA), on a path that missed by 96.6 ps at sign-off. A move that balances writes between BNKs was tried and not kept, because it broke the stranded-BNK test's move check. runs/sustained_allocation.rst is the record.
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
 - Mutants at SCH: 26 of 30 were caught at SCH's last sign-off (a5711c8) with SCH's own bench (`tb/imc_sch_tb.sv`) beside the top bench; SCH's bench drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports, and 26 of 30 (19 of 20 in control logic) by the top bench alone, as at a release, since three top-bench checks in `test=packet_format` follow the slot rules (shared slot order, the calm slot's win, the pointer kept for the next packet). Of the four survivors, a slot merit compare is equivalent in every reachable state (a best bank's credit code is one of 000, 001, 011 and 111), the reset term of a take-data clock gate reaches a pin only with a valid write, and the other two need a staging credit level or a serving-bank pattern that the top bench cannot set. `signoff --release` refuses `--only`, so the count comes from a copy of SCH's configuration without its own bench.
@@ -123,7 +123,7 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make checks-bad` | each target check on its bad input in `tests/cases/`, which it must reject |
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation of the top in Icarus Verilog 13, and the planted faults that it must reject (outside CI) |
 | `make workload-seeds` | `test=workload` of the top bench on seeds 1 to 9, two at a time and outside sign-off, with each seed's figures; fails when a seed misses a goal of the sustained run (`WORKLOAD_SEEDS`, `WORKLOAD_JOBS` and `WORKLOAD_OUT` narrow it, results in `build/workload_seeds`) |
-| `make sustained-forms` | `test=sustained` of the top bench in three forms of the sustained run, 12,000 edges each with every copy a full copy: (a) one port idle at each edge, every packet of port 3 mirrored, egress reading the oldest taken chain first, (b) each port's idle edge at a random place in its group of four, every fourth packet of each port mirrored, (c) as (a) with every port idle at the same edge and egress reading in random order. The idle phases are drawn from the seed, and egress frees a chain's cells after its last read. Packets have 2 to 47 cells, or 1 to 8 in (a)'s second set. Four runs at a time, with each run's figures; fails when a run drops or truncates an original, truncates on a conflict, misses a copy cell or gives no verdict (`SUSTAINED_A_SEEDS`, `SUSTAINED_A_LENGTHS` and the like for b and c, `SUSTAINED_JOBS`, `SUSTAINED_ARGS`, results in `build/sustained_forms`) |
+| `make sustained-forms` | `test=sustained` of the top bench in three forms of the sustained run, 12,000 edges each with every copy a full copy: (a) one port idle at each edge, every packet of port 3 mirrored, egress reading the oldest taken chain first, (b) each port's idle edge at a random place in its group of four, every fourth packet of each port mirrored, (c) as (a) with every port idle at the same edge. (b) and (c) run with egress reading the oldest chain first, in random order and banks in turn, since neither fixes an order. The idle phases are drawn from the seed, and egress frees a chain's cells after its last read. Packets have 2 to 47 cells, or 1 to 8 in (a)'s second set. Four runs at a time, with each run's figures; fails when a run drops or truncates an original, truncates on a conflict, misses a copy cell or gives no verdict (`SUSTAINED_A_SEEDS`, `SUSTAINED_A_LENGTHS` and the like for b and c, `SUSTAINED_JOBS`, `SUSTAINED_ARGS`, results in `build/sustained_forms`) |
 | `make scan-shift`, `make scan-shift-bad` | traces every scan chain in the latest stitched netlist of each level and shifts a pattern through it in Verilator, with the length and result of each chain. The bad target leaves one SI of a BNK chain open in a copy of the netlist, which must be rejected (outside CI, results in `build/scan`) |
 | `make slack-imc_bnk-cts` (and `-place`, `-route`, `imc_sch`) | every endpoint's worst setup and hold slack at one stage, into `build/LEVEL/slack_STAGE.csv`; the global route stage writes its own table, and `scripts/slack_compare.py` sets two tables side by side |
 | `make clock-wire-rc-imc_top` (and `imc_bnk`, `imc_sch`) | resistance and capacitance per micron of a routed level's clock nets by kind (trunk, riser, tree, leaf), from its sign-off extraction at SS; fails on a SPEF that lacks any of the database's clock nets |
