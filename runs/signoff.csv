@@ -9,13 +9,13 @@ imc_bnk,cell_area_um2,5717.26
 imc_bnk,core_area_um2,34525.4
 imc_bnk,die_area_um2,35389.5
 imc_bnk,excepted_endpoints,0
-imc_bnk,exceptions,4
-imc_bnk,hold_slack_ns,-0.001956
+imc_bnk,exceptions,3
+imc_bnk,hold_slack_ns,-0.000587
 imc_bnk,period_ns,0.943
 imc_bnk,power_mw,167.828
-imc_bnk,setup_slack_ns,-0.037317
+imc_bnk,setup_slack_ns,-0.034042
 imc_bnk,synth_cells,26710
-imc_bnk,timed_endpoints,30734
+imc_bnk,timed_endpoints,37150
 imc_bnk,wire_length_um,831051
 imc_sch,bench_conflict_truncations,0
 imc_sch,bench_copy_cells_missing,0
