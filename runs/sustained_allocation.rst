@@ -87,6 +87,12 @@ Timing
 
 A synthesis of SCH timed without wires by OpenSTA at SS puts the worst path into ``u_alloc`` at 860.1 ps (26 cells, ``u_alloc.has_ptr[1]`` into ``u_alloc.has_ptr[5]``) against 788.3 ps before (22 cells), 71.8 ps more on the path that missed by 96.6 ps at sign-off in sch-flow-17.
 
+SCH's first placement on the new round (sch-flow-18, in ``make signoff`` at 6f4b81f) reads -138.6 ps with an ideal clock, worst from ``g_port[0].u_port.middle`` through the round into ``g_port[2].u_port.evt_copy_full`` over 35 cells, against -4.9 ps placed in sch-flow-17.
+
+A restructuring of the pairing of idle copies (one-hot terms in place of a loop of 64 priority assignments) was proven equivalent to the round by Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` (4,016 points, induction depth 1), and a copy with a planted change failed the same proof.
+It moved the worst path into ``u_alloc`` from 860.1 to 841.9 ps in the same synthesis, with the same number of cells.
+Four equivalent variants of the round timed from -50.1 to +57.6 ps of slack in that synthesis, so the gain lies within the spread that the RTL's structure alone gives, and it was not taken into the layout.
+
 Open
 ----
 
