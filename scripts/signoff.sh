@@ -113,7 +113,7 @@ if due bnk_views "bnk_flow" $bnk_inputs $view_inputs; then
 fi
 partition_signoff imc_bnk "bnk_flow bnk_views" $everything
 if due sch_flow "" $sch_inputs; then
-  step sch_flow make sch-place sch-cts sch-grt sch-route sch-final
+  step sch_flow make sch-place sch-cts sch-grt sch-route sch-final RESUME=1
 fi
 if due sch_views "sch_flow" $sch_inputs $view_inputs; then
   step sch_views make sch-views
@@ -121,7 +121,7 @@ fi
 wait
 partition_signoff imc_sch "sch_flow sch_views" $everything
 if due top_flow "bnk_views sch_views" $everything; then
-  step top_flow make top-place top-cts top-grt top-route top-final
+  step top_flow make top-place top-cts top-grt top-route top-final RESUME=1
 fi
 if due top_bumps "top_flow" $everything; then
   step top_bumps make top-bumps

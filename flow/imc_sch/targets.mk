@@ -4,6 +4,11 @@
 SCH_CORES ?= 4
 sch_orfs = $(call orfs,imc_sch) NUM_CORES=$(SCH_CORES)
 
+# with RESUME = 1, as make signoff sets it, a stage whose database is newer
+# than the one it starts from is not run again, so a run stopped in a later
+# stage goes on from there
+sch_done = test "$(RESUME)" = 1 && test $(call results,imc_sch)/$(2) -nt $(call results,imc_sch)/$(1)
+
 .PHONY: sch-synth sch-floorplan sch-global-place sch-place sch-image
 sch-synth:
 	$(sch_orfs) synth
@@ -20,7 +25,8 @@ sch-global-place: sch-floorplan
 # after placement, so the repaired database takes its place
 sch-place: sch-floorplan
 	$(sch_orfs) place place_repair_timing
-	cp $(call results,imc_sch)/3_6_place_repair_timing.odb $(call results,imc_sch)/3_place.odb
+	$(call sch_done,3_6_place_repair_timing.odb,3_place.odb) || \
+	  cp $(call results,imc_sch)/3_6_place_repair_timing.odb $(call results,imc_sch)/3_place.odb
 	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_7_place_report
 
@@ -40,7 +46,7 @@ sch-early: sch-synth
 # clock tree, routing and GDS restart from the database of the stage before
 .PHONY: sch-cts sch-grt sch-route sch-eco sch-final
 sch-cts:
-	$(sch_orfs) do-cts
+	$(call sch_done,3_place.odb,4_cts.odb) || $(sch_orfs) do-cts
 	$(MAKE) sch-cts-report
 
 .PHONY: sch-cts-report
@@ -49,10 +55,10 @@ sch-cts-report:
 	cat $(BUILD)/imc_sch/reports/asap7/imc_sch/base/4_clock.rpt
 
 sch-grt:
-	$(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(call sch_done,4_cts.odb,5_1_grt.odb) || $(sch_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 sch-route:
-	$(sch_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call sch_done,5_1_grt.odb,5_route.odb) || $(sch_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the timing ECO on the routed block, repair on its extracted parasitics
 # and the route again, takes the place of the flow's copy from
@@ -71,6 +77,10 @@ sch-eco:
 # detailed route would not fit in the run
 SCH_ECO ?= 1
 sch-final:
+	$(call sch_done,5_route.odb,6_final.gds) || $(MAKE) sch-final-stages
+
+.PHONY: sch-final-stages
+sch-final-stages:
 	$(sch_orfs) do-6_1_fill.sdc do-6_final.sdc
 	$(if $(filter 1,$(SCH_ECO)),$(MAKE) sch-eco,$(sch_orfs) do-6_1_fill)
 	$(sch_orfs) do-6_report

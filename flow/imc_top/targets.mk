@@ -40,7 +40,8 @@ top-floorplan: top-synth
 # after placement, so the repaired database takes its place
 top-place: top-floorplan
 	$(top_orfs) place place_repair_timing
-	cp $(call results,imc_top)/3_6_place_repair_timing.odb $(call results,imc_top)/3_place.odb
+	$(call top_done,3_6_place_repair_timing.odb,3_place.odb) || \
+	  cp $(call results,imc_top)/3_6_place_repair_timing.odb $(call results,imc_top)/3_place.odb
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_7_place_report
 
@@ -75,21 +76,29 @@ top-early: top-synth-rtl
 	signoff run signoff/imc_top.toml -j 4 --early build/imc_top_rtl/imc_top_synth.v \
 	  --out build/imc_top/signoff_early
 
-# clock tree, routing and GDS restart from the database of the stage before
+# clock tree, routing and GDS restart from the database of the stage before;
+# with RESUME = 1, as make signoff sets it, a stage whose database is newer
+# than the one it starts from is not run again
+top_done = test "$(RESUME)" = 1 && test $(call results,imc_top)/$(2) -nt $(call results,imc_top)/$(1)
+
 .PHONY: top-cts top-grt top-route top-final
 top-cts:
-	$(top_orfs) do-cts
+	$(call top_done,3_place.odb,4_cts.odb) || $(top_orfs) do-cts
 
 # the project's own global route stage, as at the partitions: the flow's
 # repair after the route spent its buffers on the hold misses that the
 # tree's spread leaves (hold repair after the tree is left out)
 top-grt:
-	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(call top_done,4_cts.odb,5_1_grt.odb) || $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 top-route:
-	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_done,5_1_grt.odb,5_route.odb) || $(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final:
+	$(call top_done,5_route.odb,6_final.gds) || $(MAKE) top-final-stages
+
+.PHONY: top-final-stages
+top-final-stages:
 	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/net_names.tcl RUN_LOG_NAME_STEM=6_0_net_names \
 	  NET_NAMES_ODB=$(call results,imc_top)/6_1_fill.odb
