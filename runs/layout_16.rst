@@ -40,3 +40,18 @@ The record was renewed with ``--only timing --record``.
 
 Mode ``shift`` passes setup and hold at BNK with ``scan_en`` timed, apart from the two hold misses that it shares with mode ``func``.
 SCH and the top follow on this BNK's views.
+
+Scan chains
+-----------
+
+``scripts/scan_shift.py --level imc_bnk`` on bnk-flow-16's final netlist traced and shifted BNK's four chains, and each flushed at its traced length.
+The same check rejected a copy with one SI of chain 1 left open.
+
+::
+
+   chain    clock  flops  shift inversion  result
+       0      clk   1600   1600      even  PASS
+       1      clk   1601   1601       odd  PASS
+       2      clk   1601   1601       odd  PASS
+       3      clk   1601   1601       odd  PASS
+   scan flops 6403, on chains 6403, lockup latches 0, plain flops off the chains 0, shift cycles 1736

@@ -51,7 +51,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | top channels and strips | at most 12 um | channel 11.856 um, strips 10.368 to 11.904 um | `make check-channels` on top-flow-13 |
 | routing layers | partitions M1 to M6, top to M7 | as set in the flows; sign-off's routing check passed at BNK | bnk-route-1 |
 | SLVT share | at most 32% of cells | BNK 15.8% (5,856 of 37,070) and SCH 21.4% (11,712 of 54,784) after their threshold voltage ECOs, by the ECO's own count; by `make check-vt-mix` BNK 11.7% and SCH 15.4% (routed), top 11.9%, whole design 12.5% | bnk-flow-15, sch-flow-17 (ECO log); `make check-vt-mix` on bnk-flow-11, sch-flow-15, top-flow-13b |
-| scan chains | 24, every one flushes | not run on the delivered databases, whose chains the reorder after each tree, the hold repair and the ECOs changed; on the older bnk-flow-10, sch-flow-15 and top-flow-11 every one of the 24 flushed at its traced length | `make scan-shift` on bnk-flow-10, sch-flow-15, top-flow-11 |
+| scan chains | 24, every one flushes | BNK's 4 chains flush on the delivered bnk-flow-16 netlist (1,600 and 3 x 1,601 flops, all 6,403 scan flops on chains), and the check rejects a copy with one SI left open; SCH's and the top's are not run on their delivered databases, whose chains the reorder after each tree, the hold repair and the ECOs changed (all 24 flushed on the older bnk-flow-10, sch-flow-15 and top-flow-11) | `scripts/scan_shift.py --level imc_bnk` on bnk-flow-16 (6a681d3); `make scan-shift` on bnk-flow-10, sch-flow-15, top-flow-11 |
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | flat timing, every mode and corner | clean | fails: setup at SS -106.9 ps into `u_bnk3`'s `wr0_*` inputs from SCH's `b3_*` outputs, now over buffered nets (-462.2 ps over single wires in flat-17); hold at FF -27.4 ps at `dsc_ready` (func) and -20.7 ps (shift), with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH); mode shift at SS passes; every net annotated; partition mean arrivals 695.6 to 702.9 ps against the top's 691.0 ps | flat-18 on top-flow-15, bnk-flow-15, sch-flow-17 (e13ba3c) |
 | budget record | both versions | fails: 12 of the 24 port groups use more than their revised budget (runs/budget_table.rst), BNK `fp_valid`, `fp_addr`, `fp_level` and `crd_return` out 610 ps of 470 (`u_bnk0`), `fp_req` in 310 of 290 (`u_bnk0`), `wr1_*` in 553 of 550 (`u_bnk3`), SCH `b0_*` in 383 of 290, `b1_*` in 238 of 190 and out 574 of 550, `b2_*` in 231 of 200 and out 635 of 550, `b3_*` in 323 of 320 and out 758 of 550, `evt_*` out 278 of 120, `rb_*` in 558 of 430; the revised header pair (340 ps in, 540 ps out) leaves two abutted BNK halves 950 ps inside against 915 ps, which the header rule rejects | flat-18 (`make budget-record`) |
