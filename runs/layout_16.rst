@@ -55,3 +55,20 @@ The same check rejected a copy with one SI of chain 1 left open.
        2      clk   1601   1601       odd  PASS
        3      clk   1601   1601       odd  PASS
    scan flops 6403, on chains 6403, lockup latches 0, plain flops off the chains 0, shift cycles 1736
+
+SCH
+---
+
+sch-flow-18 is built by the same ``make signoff`` from 6f4b81f, whose SCH RTL is the new allocation round (runs/sustained_allocation.rst), at SCH's four threads.
+Placed with an ideal clock it read -138.6 ps (-4.9 ps in sch-flow-17), worst from ``g_port[0].u_port.middle`` through the round into ``g_port[2].u_port.evt_copy_full``.
+The tree took 2,188 hold buffers (2,136 in sch-flow-17), its setup repair 28 min, and the block has 55,400 cells.
+The global route left an overflow of 4 (M2 and M4) at 66% usage, and reads -348.5 ps (TNS -121.2 ns) against -57.4 ps for sch-flow-17's global route with the critical nets on low-resistance layers.
+
+::
+
+   Total          1722602       1137250           66.02%             2 /  0 /  4
+   worst slack max -348.5
+   worst slack min -9.9
+
+The worst path runs from ``u_session.copy_enable[3]`` through the round into ``g_slot[1].u_write.wr_link[10]``, over 24 cells, two of them single-drive gates on long wires (an AO22x1 with 248.5 ps of slew and an AOI21x1 with 289.0 ps) and with the capturing register's gated branch 47 ps earlier than the launching register.
+Detailed routing had started when this record was written.

@@ -82,3 +82,4 @@ clock-rc-fit-bnk-15,imc_bnk,c8b34d3,the same on bnk-flow-15 (M5: mean -18.2 ps a
 top-flow-16,imc_top,c8b34d3,tree and global route at 4 threads on top-flow-15's placement with the clock wires estimated at 21 ohm/um and 0.100 fF/um (3595 hold buffers after the tree; worst the flow-only scan_en paths into reg_clk),-528.3,-81317,-71.6,0,,,53485,top_flow_16.rst
 top-flow-16,imc_top,c8b34d3,detailed route at 4 threads (14099 to 2 violations at the clock pin under its double-spacing rule; 1 h 49 min; 16.8 GB) to GDS; signed off with --record (SIGNOFF OPEN: 26 passed; ir slack electrical and levels open; port-register skew and routing pass),-92.3,-16640,-23.6,0,2,,,top_flow_16.rst
 bnk-flow-16,imc_bnk,16cff30,make signoff from synthesis to GDS with the threshold voltage ECO (8 threads; 126 min; 3637 hold buffers after the tree; detailed route 48 min and 20.9 GB); signed off (FAIL on the record alone: mode shift now times scan_en) and recorded with --only timing,-34.0,-1204,-0.6,0,0,,37070,layout_16.rst
+sch-flow-18,imc_sch,6f4b81f,make signoff from synthesis on the new allocation round to global route (4 threads; 2188 hold buffers after the tree; 55400 cells),-348.5,-121166,-9.9,4,,,55400,layout_16.rst
