@@ -76,7 +76,8 @@
       "+test=frees",
       "+test=stranded",
       "+test=packet_format",
-      "+test=read_stress"
+      "+test=read_stress",
+      "+test=sustained +form=a +lengths=short +seed=8 +goals=enforce"
     ]
   },
   "spec": "doc/specification.rst",

@@ -135,11 +135,13 @@ module imc_ref_model
   int live_idx [PTRS];
   logic [LINK_W-1:0] live_link [PTRS];
 
-  // ingress edge of the cell last read at each pointer, and the pointer of every original cell read,
-  // by ingress edge and port
+  // ingress edge of the cell last read at each pointer, and the pointer of every original and copy cell
+  // read, by ingress edge and port
   int written_edge [PTRS];
   int orig_cell_ptr [int];
   logic [LINK_W-1:0] orig_cell_link [int];
+  int copy_cell_ptr [int];
+  logic [LINK_W-1:0] copy_cell_link [int];
 
   // packet that starts at each ingress edge and port, and pointers checked against the next packet
   int packet_at [int];
@@ -290,6 +292,8 @@ module imc_ref_model
     check_kept_pointers();
     orig_cell_ptr.delete();
     orig_cell_link.delete();
+    copy_cell_ptr.delete();
+    copy_cell_link.delete();
     packet_at.delete();
   endfunction
 
@@ -692,6 +696,9 @@ module imc_ref_model
       if (!chain_copy[c]) begin
         orig_cell_ptr[written_edge[ptr] * PORTS + chain_port[c]] = ptr;
         orig_cell_link[written_edge[ptr] * PORTS + chain_port[c]] = link;
+      end else begin
+        copy_cell_ptr[written_edge[ptr] * PORTS + chain_port[c]] = ptr;
+        copy_cell_link[written_edge[ptr] * PORTS + chain_port[c]] = link;
       end
     end
     live_state[ptr] = READ;

@@ -184,6 +184,7 @@ module imc_tb;
   int copy_cells_asked;
   int copies_asked;
   string sustained_name;
+  bit enforce_goals;
 
   // register requester
   bit reg_abort;
@@ -1712,6 +1713,7 @@ module imc_tb;
       default: fail($sformatf("unknown order %s", order));
     endcase
     if (!$value$plusargs("free=%s", free)) free = "chain";
+    enforce_goals = $test$plusargs("goals=enforce");
     case (free)
       "chain": u_egress.free_at_end = 1;
       "cell": u_egress.free_at_end = 0;
@@ -1729,6 +1731,20 @@ module imc_tb;
     drain(8000);
   endtask
 
+  // a copy whose first cell lies in the BNK of its original's first cell started in step with it there
+  function automatic int copies_in_step();
+    int key;
+    int count;
+    count = 0;
+    if (u_model.copy_cell_link.first(key)) begin
+      do begin
+        if (!u_model.copy_cell_link[key][LINK_START] || !u_model.orig_cell_ptr.exists(key)) continue;
+        if ((u_model.copy_cell_ptr[key] >> ADDR_W) == (u_model.orig_cell_ptr[key] >> ADDR_W)) count++;
+      end while (u_model.copy_cell_link.next(key));
+    end
+    return count;
+  endfunction
+
   // goal misses are reported apart from data errors, which fail the bench
   function automatic void sustained_figures(int w0, int w1);
     int packets;
@@ -1741,6 +1757,7 @@ module imc_tb;
     int full_ends;
     int copy_written;
     int missing;
+    int in_step;
     string misses;
 
     packets = u_model.packet_count - u_model.epoch_first_packet;
@@ -1766,6 +1783,7 @@ module imc_tb;
     end
     copy_written = u_model.copy_cells_written();
     missing = copy_cells_asked - copy_written;
+    in_step = copies_in_step();
 
     $display("FIGURE orig_cells_offered %0d", orig_cells_offered);
     $display("FIGURE orig_cells_written %0d", written);
@@ -1782,6 +1800,7 @@ module imc_tb;
     $display("FIGURE copy_cells_written %0d", copy_written);
     $display("FIGURE copy_cells_missing %0d", missing);
     $display("FIGURE egress_live_chains %0d", u_egress.max_live);
+    $display("FIGURE copies_in_step %0d", in_step);
 
     // a stimulus short of three cells per cycle would measure nothing
     if (orig_cells_offered < 3 * SUSTAINED_CYCLES - PORTS) fail($sformatf("sustained: only %0d cells offered", orig_cells_offered));
@@ -1794,6 +1813,14 @@ module imc_tb;
     if (missing != 0) misses = {misses, $sformatf(", copy_cells_missing %0d", missing)};
     if (misses == "") $display("VERDICT MET %s", sustained_name);
     else $display("VERDICT MISS %s: %s", sustained_name, misses.substr(2, misses.len() - 1));
+
+    // the sign-off run takes a seed that meets every goal, so a miss there fails the bench. An idle copy
+    // beside its own original changes slots, so few copies start in step with it in one BNK. Some still
+    // do when no partner copy is idle, hence a bound of one in twenty rather than none
+    if (enforce_goals) begin
+      if (misses != "") fail($sformatf("sustained: %s", misses.substr(2, misses.len() - 1)));
+      if (in_step * 20 > started) fail($sformatf("sustained: %0d of %0d copies started in their original's BNK", in_step, started));
+    end
   endfunction
 
   // end of run
