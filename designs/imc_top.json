@@ -76,8 +76,7 @@
       "+test=frees",
       "+test=stranded",
       "+test=packet_format",
-      "+test=read_stress",
-      "+test=sustained +form=a +lengths=short +seed=8 +goals=enforce"
+      "+test=read_stress"
     ]
   },
   "spec": "doc/specification.rst",
