@@ -1814,7 +1814,7 @@ module imc_tb;
     if (misses == "") $display("VERDICT MET %s", sustained_name);
     else $display("VERDICT MISS %s: %s", sustained_name, misses.substr(2, misses.len() - 1));
 
-    // the sign-off run takes a seed that meets every goal, so a miss there fails the bench. An idle copy
+    // with +goals=enforce, for a form and seed that meet every goal, a miss fails the bench. An idle copy
     // beside its own original changes slots, so few copies start in step with it in one BNK. Some still
     // do when no partner copy is idle, hence a bound of one in twenty rather than none
     if (enforce_goals) begin
