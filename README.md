@@ -68,7 +68,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - SCH: the sustained run misses in forms (b) and (c) (32dcb04). Form (b), with each port's idle edge at a random place in its group of four, truncates copies on 28 of 192 runs: in the losing rounds all eight chains are inside packets and the copy's BNK has one or two serving banks, too few for the copy rule beside a continuing original, with no open slot or idle copy left to exchange with (specification, Staging credits). Form (c) misses copy cells on 6 of 48 runs and drops one original packet in one run with egress reading banks in turn. The allocation round's exchanges added 71.8 ps to SCH's worst path without wires (860.1 ps against 788.3 ps, a synthesis timed by OpenSTA), on a path that missed by 96.6 ps at sign-off. SCH's new layout (sch-flow-18) reads -138.6 ps placed and -348.5 ps at its global route, with an overflow of 4, against -4.9 ps and -57.4 ps in sch-flow-17 (runs/layout_16.rst). A move that balances writes between BNKs was tried and not kept, because it broke the stranded-BNK test's move check. runs/sustained_allocation.rst is the record.
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
-- Mutants at SCH: 26 of 30 were caught at SCH's last sign-off (a5711c8) with SCH's own bench (`tb/imc_sch_tb.sv`) beside the top bench; SCH's bench drives the BNK side and the descriptor lanes and checks slot choice, credit use and the write ports, and 26 of 30 (19 of 20 in control logic) by the top bench alone, as at a release, since three top-bench checks in `test=packet_format` follow the slot rules (shared slot order, the calm slot's win, the pointer kept for the next packet). Of the four survivors, a slot merit compare is equivalent in every reachable state (a best bank's credit code is one of 000, 001, 011 and 111), the reset term of a take-data clock gate reaches a pin only with a valid write, and the other two need a staging credit level or a serving-bank pattern that the top bench cannot set. `signoff --release` refuses `--only`, so the count comes from a copy of SCH's configuration without its own bench.
+- Mutants at SCH on the new allocation round (CI pre-check at 87d028c): 26 of 30 caught with SCH's own bench (`tb/imc_sch_tb.sv`) beside the top bench, which passes, but 25 of 30 (83.3%) by the top bench alone, below the 85% that binds at a release. The survivors are one pair of slots in the idle-copy pairing (`u_alloc.relabel`), one target each of slot 0's idle-copy and open-slot reach (`first[0]`, `kind[0]`), a slot merit compare, the reset term of a take-data clock gate and the session read-back's valid. Runs of the sustained workload in forms (a) and (c) with oldest-first reads on seeds 1 to 32 with its goals enforced (`+goals=enforce`, which also bounds the copies that start in their original's BNK to one in twenty) catch none of the drawn mutants, although they catch the same changes made on every slot. Sign-off allows 12 bench runs, all taken, so such a run has to be folded into an existing test, and the three allocation survivors need directed scenarios aimed at their slots. The session read-back survivor loads the same entry one cycle early, which no write can reach in between.
 - Mutant survivors at the top: `u_alloc.slot_calm` stuck at 0 in the move choice and `u_pointer.rotate[1]` of a BNK stuck at 0 change only choices and refill timing, and the inverted `fill` compare of one pointer cache acts only on a push into a full cache, which the request count rules out.
 - The planted fault of review finding R16 (clock gate closed during reset) is caught only through the egress read-data registers, which must read zero from E5 of a clk reset until the first read (interface, Egress). The gated registers in SCH reach no pin while their valid is low, so the reset term of their gates is not observed.
 - The top's scan scripts and the shared ones now take their common procedures from `flow/scripts/scan_util.tcl` (the same netlists as before on every level's databases, compared byte for byte); they keep apart where the top's differ (synchronizer flops kept plain, chains by clock). `bnk_cts_post.tcl` keeps its own clock-arrival procedure beside `flow/scripts/clock_util.tcl`, and the top's clock scripts repeat three small procedures (`trunk_arrival` and `balance_arrival`, the tree walk of `report_tree_top` and `clock_branch`, and a gate's register walk in `clock_report.tcl` and `clock_balance.tcl`), which `duplicates` lists; they stay as top-flow-13 ran them until the top's tree stage is run again.
