@@ -71,4 +71,4 @@ The global route left an overflow of 4 (M2 and M4) at 66% usage, and reads -348.
    worst slack min -9.9
 
 The worst path runs from ``u_session.copy_enable[3]`` through the round into ``g_slot[1].u_write.wr_link[10]``, over 24 cells, two of them single-drive gates on long wires (an AO22x1 with 248.5 ps of slew and an AOI21x1 with 289.0 ps) and with the capturing register's gated branch 47 ps earlier than the launching register.
-Detailed routing had started when this record was written.
+Detailed routing at four threads left 61,111 violations after its first pass (sch-flow-17's route: 52,291) and was in its second pass, at 34,108 violations, when this record was written. The run goes on from the global route's database (``RESUME=1``), and SCH's views, the top and every sign-off follow it.
