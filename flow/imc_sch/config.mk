@@ -29,11 +29,13 @@ export SCH_CONTROL_EDGE = 42
 
 # scan: swap after the floorplan, stitch once the flops are placed
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCH_FLOW)/place_post.tcl
 export SCAN_ORDER_BY_BRANCH = 1
 
+# placement, with the write registers fixed at their pins for global
 # placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(SCH_FLOW)/place_pre.tcl
 
 # clock tree on a BUFx12 tree; port budgets follow the tree, so repair
 # waits for the constraints to be read again in POST_CTS_TCL, where
