@@ -173,6 +173,12 @@ module imc_tb;
   int generator_mirror_every [PORTS];
   int generator_count [PORTS];
   int generator_sessions [$];
+  // the n-th, 2n-th and so on packet over all ports, counted in the order the packets start (0: off)
+  int generator_mirror_all;
+  int mirror_all_count;
+  bit mirror_all_packet [PORTS];
+  int copies_open_max;
+  int edges_four_copies;
   int idle_slot [PORTS];
   int idle_phase [PORTS];
   int orig_cells_offered;
@@ -333,6 +339,7 @@ module imc_tb;
 
   function automatic void drive_ingress();
     cell_t c;
+    int open;
     place_idle_edges();
     for (int p = 0; p < PORTS; p++) begin
       if (generator_on[p] && cell_queue[p].size() < REFILL) generate_packet(p);
@@ -342,6 +349,14 @@ module imc_tb;
       if (port_allowed(p) && cell_queue[p].size() != 0) begin
         c = cell_queue[p][0];
         cell_queue[p].delete(0);
+      end
+      // a count over all ports marks the packet as its first cell is driven, in port order within an edge
+      if (c.valid && generator_mirror_all != 0) begin
+        if (c.sop) begin
+          mirror_all_count++;
+          mirror_all_packet[p] = (mirror_all_count % generator_mirror_all) == 0;
+        end
+        c.mirror = mirror_all_packet[p];
       end
       if (c.valid) begin
         count_copy_cell(p, c);
@@ -367,6 +382,12 @@ module imc_tb;
       ing_session[p*SESSION_W +: SESSION_W] = c.session;
       ing_data[p*DATA_W +: DATA_W] = c.data;
     end
+
+    // copies in progress at once
+    open = 0;
+    for (int p = 0; p < PORTS; p++) open += (copy_packet_open[p] && copy_bytes_left[p] > 0) ? 1 : 0;
+    if (open > copies_open_max) copies_open_max = open;
+    if (open == PORTS) edges_four_copies++;
   endfunction
 
   function automatic void drive_header();
@@ -544,6 +565,8 @@ module imc_tb;
     copy_cells_asked = 0;
     copies_asked = 0;
     orig_cells_offered = 0;
+    copies_open_max = 0;
+    edges_four_copies = 0;
   endfunction
 
   task automatic drain(int limit);
@@ -1782,18 +1805,30 @@ module imc_tb;
         generator_mirror_every[PORTS-1] = 1;
         order = "random";
       end
+      // (d) as (a) with every fourth packet over all ports mirrored, so at times four copies run at once
+      "d": begin
+        port_pattern = PATTERN_THREE_OF_FOUR;
+        generator_mirror_all = 4;
+        order = "oldest";
+      end
+      // (e) as (c) with every fourth packet over all ports mirrored
+      "e": begin
+        port_pattern = PATTERN_SHARED_IDLE;
+        generator_mirror_all = 4;
+        order = "random";
+      end
       default: fail($sformatf("unknown form %s", form));
     endcase
     void'($value$plusargs("order=%s", order));
 
-    // ports idle at phases 0 to 3 in a shuffled order, or all at one phase in (c)
+    // ports idle at phases 0 to 3 in a shuffled order, or all at one phase in (c) and (e)
     if (!$value$plusargs("phases=%s", phases)) phases = "random";
     if (phases == "random") begin
       for (int p = PORTS - 1; p > 0; p--) begin
         swap = pick(0, p);
         {idle_phase[p], idle_phase[swap]} = {idle_phase[swap], idle_phase[p]};
       end
-      if (form == "c") idle_phase[0] = pick(0, 3);
+      if (form == "c" || form == "e") idle_phase[0] = pick(0, 3);
     end else if (phases != "fixed") begin
       fail($sformatf("unknown phases %s", phases));
     end
@@ -1892,6 +1927,7 @@ module imc_tb;
     $display("FIGURE copy_cells_missing %0d", missing);
     $display("FIGURE egress_live_chains %0d", u_egress.max_live);
     $display("FIGURE copies_in_step %0d", in_step);
+    $display("INFO at most %0d copies at once, all %0d ports in a copy at %0d edges", copies_open_max, PORTS, edges_four_copies);
 
     // a stimulus short of three cells per cycle would measure nothing
     if (orig_cells_offered < 3 * SUSTAINED_CYCLES - PORTS) fail($sformatf("sustained: only %0d cells offered", orig_cells_offered));
@@ -1902,6 +1938,7 @@ module imc_tb;
     if (truncated != 0) misses = {misses, $sformatf(", orig_truncated %0d", truncated)};
     if (conflicts != 0) misses = {misses, $sformatf(", conflict_truncations %0d", conflicts)};
     if (missing != 0) misses = {misses, $sformatf(", copy_cells_missing %0d", missing)};
+    if (started != copies_asked) misses = {misses, $sformatf(", copies_started %0d of %0d", started, copies_asked)};
     if (misses == "") $display("VERDICT MET %s", sustained_name);
     else $display("VERDICT MISS %s: %s", sustained_name, misses.substr(2, misses.len() - 1));
 
@@ -2038,6 +2075,9 @@ module imc_tb;
       cell_queue[p].delete();
     end
     set_generator(1, 8, 0, 0, 0);
+    generator_mirror_all = 0;
+    mirror_all_count = 0;
+    foreach (mirror_all_packet[p]) mirror_all_packet[p] = 0;
     clear_copy_count();
     w0 = 0;
     w1 = 1;
