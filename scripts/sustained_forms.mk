@@ -7,10 +7,17 @@ SUSTAINED_B_SEEDS ?= $(shell seq 1 64)
 SUSTAINED_B_LENGTHS ?= long
 SUSTAINED_C_SEEDS ?= $(shell seq 1 16)
 SUSTAINED_C_LENGTHS ?= long
-# (a) reads the oldest chain first; (b) names no order and (c) any order, so both run in every order
+SUSTAINED_D_SEEDS ?= $(shell seq 1 64)
+SUSTAINED_D_LENGTHS ?= long
+SUSTAINED_E_SEEDS ?= $(shell seq 1 64)
+SUSTAINED_E_LENGTHS ?= long
+# (a) and (d) read the oldest chain first and (e) in random order; (b) names no order and (c) any order, so both run in every order
 SUSTAINED_A_ORDERS ?= oldest
 SUSTAINED_B_ORDERS ?= oldest random banks
 SUSTAINED_C_ORDERS ?= random oldest banks
+SUSTAINED_D_ORDERS ?= oldest
+SUSTAINED_E_ORDERS ?= random
+SUSTAINED_FORMS ?= a b c d e
 SUSTAINED_JOBS ?= 4
 SUSTAINED_TIMEOUT ?= 300
 SUSTAINED_ARGS ?=
@@ -20,10 +27,11 @@ SUSTAINED_OUT ?= $(BUILD)/sustained_forms
 WORKLOAD_OUT ?= $(BUILD)/workload_seeds
 
 sustained_form_runs = $(foreach order,$(SUSTAINED_$(1)_ORDERS),$(foreach length,$(SUSTAINED_$(1)_LENGTHS),$(foreach seed,$(SUSTAINED_$(1)_SEEDS),$(2)-$(length)-$(order)-$(seed))))
-sustained_runs = $(call sustained_form_runs,A,a) $(call sustained_form_runs,B,b) $(call sustained_form_runs,C,c)
+sustained_key = $(subst a,A,$(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$(1))))))
+sustained_runs = $(foreach form,$(SUSTAINED_FORMS),$(call sustained_form_runs,$(call sustained_key,$(form)),$(form)))
 
 # runs are named form-lengths-order-seed
-# goals: every original cell written, no packet dropped, no conflict truncation, copy_cells_missing 0
+# goals: every original cell written, no packet dropped, no conflict truncation, copy_cells_missing 0, every copy started
 sustained-forms: $(WORKLOAD_OUT)/obj/bench
 	@rm -rf $(SUSTAINED_OUT)
 	@mkdir -p $(SUSTAINED_OUT)
@@ -49,6 +57,20 @@ sustained-forms: $(WORKLOAD_OUT)/obj/bench
 		elif [ "$${verdict#VERDICT MET}" = "$$verdict" ]; then \
 			failed="$$failed; $$run misses $${verdict#*: }"; \
 		fi; \
+	done; \
+	for form in $(SUSTAINED_FORMS); do \
+		awk -v form=$$form ' \
+			FNR == 1 { runs++ } \
+			$$1 == "FIGURE" { value[$$2] = $$3 } \
+			$$1 == "VERDICT" && $$2 == "MISS" { missed++ } \
+			$$1 == "FIGURE" && $$2 == "copies_in_step" { \
+				unwritten += value["orig_cells_offered"] - value["orig_cells_written"]; \
+				dropped += value["orig_packets_dropped"]; truncated += value["orig_truncated"]; \
+				conflicts += value["conflict_truncations"]; missing += value["copy_cells_missing"]; \
+				skipped += value["copies_asked"] - value["copies_started"] } \
+			END { printf "form %s: %d of %d runs miss, orig cells not written %d, orig packets dropped %d, orig truncated %d, conflict truncations %d, copy cells missing %d, copies not started %d\n", \
+				form, missed, runs, unwritten, dropped, truncated, conflicts, missing, skipped }' \
+			$(SUSTAINED_OUT)/$$form-*.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SUSTAINED FAIL: $${failed#; }"; exit 1; fi; \
 	echo "SUSTAINED PASS: every goal met on $(words $(sustained_runs)) runs"
