@@ -173,10 +173,12 @@ module imc_tb;
   int generator_mirror_every [PORTS];
   int generator_count [PORTS];
   int generator_sessions [$];
-  // the n-th, 2n-th and so on packet over all ports, counted in the order the packets start (0: off)
+  // the n-th, 2n-th and so on packet over all ports, counted in the order the packets start or are generated (0: off)
   int generator_mirror_all;
+  bit mirror_all_generated;
   int mirror_all_count;
   bit mirror_all_packet [PORTS];
+  int copies_asked_port [PORTS];
   int copies_open_max;
   int edges_four_copies;
   int idle_slot [PORTS];
@@ -284,6 +286,10 @@ module imc_tb;
     n = pick(generator_min_cells[p], generator_max_cells[p]);
     last = (n == 1) ? pick(4, 32) : pick(1, 32);
     mirror = generator_mirror_every[p] != 0 && ((generator_count[p] + p) % generator_mirror_every[p]) == 0;
+    if (generator_mirror_all != 0 && mirror_all_generated) begin
+      mirror_all_count++;
+      mirror = (mirror_all_count % generator_mirror_all) == 0;
+    end
     session = (generator_sessions.size() == 0) ? 0 : generator_sessions[rnd() % generator_sessions.size()];
     push_packet(p, n, last, mirror, session, pick(0, 63));
     if (generator_max_gap[p] > 0) push_gap(p, pick(generator_min_gap[p], generator_max_gap[p]));
@@ -328,7 +334,10 @@ module imc_tb;
       copy_packet_open[p] = 1;
       entry = session_shadow[c.session];
       copy_bytes_left[p] = (c.mirror && entry[31]) ? int'(entry[13:0]) : 0;
-      if (copy_bytes_left[p] > 0) copies_asked++;
+      if (copy_bytes_left[p] > 0) begin
+        copies_asked++;
+        copies_asked_port[p]++;
+      end
     end
     if (copy_bytes_left[p] > 0) begin
       copy_cells_asked++;
@@ -351,7 +360,7 @@ module imc_tb;
         cell_queue[p].delete(0);
       end
       // a count over all ports marks the packet as its first cell is driven, in port order within an edge
-      if (c.valid && generator_mirror_all != 0) begin
+      if (c.valid && generator_mirror_all != 0 && !mirror_all_generated) begin
         if (c.sop) begin
           mirror_all_count++;
           mirror_all_packet[p] = (mirror_all_count % generator_mirror_all) == 0;
@@ -561,6 +570,7 @@ module imc_tb;
     for (int p = 0; p < PORTS; p++) begin
       copy_packet_open[p] = 0;
       copy_bytes_left[p] = 0;
+      copies_asked_port[p] = 0;
     end
     copy_cells_asked = 0;
     copies_asked = 0;
@@ -1769,6 +1779,7 @@ module imc_tb;
     string order;
     string free;
     string phases;
+    string count;
     int swap;
     int seed;
     if (!$value$plusargs("form=%s", form)) form = "a";
@@ -1820,6 +1831,12 @@ module imc_tb;
       default: fail($sformatf("unknown form %s", form));
     endcase
     void'($value$plusargs("order=%s", order));
+    if (!$value$plusargs("count=%s", count)) count = "start";
+    case (count)
+      "start": mirror_all_generated = 0;
+      "generated": mirror_all_generated = 1;
+      default: fail($sformatf("unknown count %s", count));
+    endcase
 
     // ports idle at phases 0 to 3 in a shuffled order, or all at one phase in (c) and (e)
     if (!$value$plusargs("phases=%s", phases)) phases = "random";
@@ -1848,6 +1865,7 @@ module imc_tb;
     u_egress.rng = 32'h1bad_5eed ^ 32'(seed);
     sustained_name = $sformatf("form=%s lengths=%s order=%s free=%s phases=%0d%0d%0d%0d seed=%0d", form, lengths, order, free,
                                idle_phase[0], idle_phase[1], idle_phase[2], idle_phase[3], seed);
+    if (generator_mirror_all != 0) sustained_name = {sustained_name, $sformatf(" count=%s", count)};
     $display("INFO sustained %s", sustained_name);
 
     generators(1);
@@ -1928,6 +1946,7 @@ module imc_tb;
     $display("FIGURE egress_live_chains %0d", u_egress.max_live);
     $display("FIGURE copies_in_step %0d", in_step);
     $display("INFO at most %0d copies at once, all %0d ports in a copy at %0d edges", copies_open_max, PORTS, edges_four_copies);
+    $display("INFO copies asked by port %0d %0d %0d %0d", copies_asked_port[0], copies_asked_port[1], copies_asked_port[2], copies_asked_port[3]);
 
     // a stimulus short of three cells per cycle would measure nothing
     if (orig_cells_offered < 3 * SUSTAINED_CYCLES - PORTS) fail($sformatf("sustained: only %0d cells offered", orig_cells_offered));
@@ -2076,6 +2095,7 @@ module imc_tb;
     end
     set_generator(1, 8, 0, 0, 0);
     generator_mirror_all = 0;
+    mirror_all_generated = 0;
     mirror_all_count = 0;
     foreach (mirror_all_packet[p]) mirror_all_packet[p] = 0;
     clear_copy_count();
