@@ -17,6 +17,12 @@ SUSTAINED_B_ORDERS ?= oldest random banks
 SUSTAINED_C_ORDERS ?= random oldest banks
 SUSTAINED_D_ORDERS ?= oldest
 SUSTAINED_E_ORDERS ?= random
+# (d) and (e) count every fourth packet over all ports as packets start and as they are generated; (a) to (c) mirror per port
+SUSTAINED_A_COUNTS ?= start
+SUSTAINED_B_COUNTS ?= start
+SUSTAINED_C_COUNTS ?= start
+SUSTAINED_D_COUNTS ?= start generated
+SUSTAINED_E_COUNTS ?= start generated
 SUSTAINED_FORMS ?= a b c d e
 SUSTAINED_JOBS ?= 4
 SUSTAINED_TIMEOUT ?= 300
@@ -26,18 +32,19 @@ SUSTAINED_OUT ?= $(BUILD)/sustained_forms
 # the workload's bench, whose file comes later in the include order
 WORKLOAD_OUT ?= $(BUILD)/workload_seeds
 
-sustained_form_runs = $(foreach order,$(SUSTAINED_$(1)_ORDERS),$(foreach length,$(SUSTAINED_$(1)_LENGTHS),$(foreach seed,$(SUSTAINED_$(1)_SEEDS),$(2)-$(length)-$(order)-$(seed))))
+sustained_form_runs = $(foreach count,$(SUSTAINED_$(1)_COUNTS),$(foreach order,$(SUSTAINED_$(1)_ORDERS),$(foreach length,$(SUSTAINED_$(1)_LENGTHS),$(foreach seed,$(SUSTAINED_$(1)_SEEDS),$(2)-$(length)-$(order)-$(count)-$(seed)))))
 sustained_key = $(subst a,A,$(subst b,B,$(subst c,C,$(subst d,D,$(subst e,E,$(1))))))
 sustained_runs = $(foreach form,$(SUSTAINED_FORMS),$(call sustained_form_runs,$(call sustained_key,$(form)),$(form)))
+sustained_groups = $(foreach form,$(SUSTAINED_FORMS),$(foreach count,$(SUSTAINED_$(call sustained_key,$(form))_COUNTS),$(form)-$(count)))
 
-# runs are named form-lengths-order-seed
+# runs are named form-lengths-order-count-seed
 # goals: every original cell written, no packet dropped, no conflict truncation, copy_cells_missing 0, every copy started
 sustained-forms: $(WORKLOAD_OUT)/obj/bench
 	@rm -rf $(SUSTAINED_OUT)
 	@mkdir -p $(SUSTAINED_OUT)
 	@printf '%s\n' $(sustained_runs) | xargs -P $(SUSTAINED_JOBS) -I{} sh -c \
 		'set -- $$(echo {} | tr - " "); \
-		timeout $(SUSTAINED_TIMEOUT) $(WORKLOAD_OUT)/obj/bench +verilator+seed+1 +test=sustained +form=$$1 +lengths=$$2 +order=$$3 +seed=$$4 \
+		timeout $(SUSTAINED_TIMEOUT) $(WORKLOAD_OUT)/obj/bench +verilator+seed+1 +test=sustained +form=$$1 +lengths=$$2 +order=$$3 +count=$$4 +seed=$$5 \
 			$(SUSTAINED_ARGS) +period_ns=$(workload_period) > $(SUSTAINED_OUT)/{}.log 2>&1; \
 		echo $$? > $(SUSTAINED_OUT)/{}.rc'
 	@failed=""; \
@@ -58,9 +65,11 @@ sustained-forms: $(WORKLOAD_OUT)/obj/bench
 			failed="$$failed; $$run misses $${verdict#*: }"; \
 		fi; \
 	done; \
-	for form in $(SUSTAINED_FORMS); do \
-		awk -v form=$$form ' \
+	for group in $(sustained_groups); do \
+		form=$${group%%-*}; count=$${group#*-}; \
+		awk -v form=$$form -v count=$$count ' \
 			FNR == 1 { runs++ } \
+			$$1 == "INFO" && $$2 == "at" && $$3 == "most" { if ($$4 > most) most = $$4; four += $$(NF - 1) } \
 			$$1 == "FIGURE" { value[$$2] = $$3 } \
 			$$1 == "VERDICT" && $$2 == "MISS" { missed++ } \
 			$$1 == "FIGURE" && $$2 == "copies_in_step" { \
@@ -68,9 +77,9 @@ sustained-forms: $(WORKLOAD_OUT)/obj/bench
 				dropped += value["orig_packets_dropped"]; truncated += value["orig_truncated"]; \
 				conflicts += value["conflict_truncations"]; missing += value["copy_cells_missing"]; \
 				skipped += value["copies_asked"] - value["copies_started"] } \
-			END { printf "form %s: %d of %d runs miss, orig cells not written %d, orig packets dropped %d, orig truncated %d, conflict truncations %d, copy cells missing %d, copies not started %d\n", \
-				form, missed, runs, unwritten, dropped, truncated, conflicts, missing, skipped }' \
-			$(SUSTAINED_OUT)/$$form-*.log; \
+			END { printf "form %s with the %s count: %d of %d runs miss, orig cells not written %d, orig packets dropped %d, orig truncated %d, conflict truncations %d, copy cells missing %d, copies not started %d, at most %d copies at once, all ports in a copy at %d edges\n", \
+				form, count, missed, runs, unwritten, dropped, truncated, conflicts, missing, skipped, most, four }' \
+			$(SUSTAINED_OUT)/$$form-*-*-$$count-*.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SUSTAINED FAIL: $${failed#; }"; exit 1; fi; \
 	echo "SUSTAINED PASS: every goal met on $(words $(sustained_runs)) runs"
