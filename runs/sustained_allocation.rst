@@ -93,6 +93,65 @@ A restructuring of the pairing of idle copies (one-hot terms in place of a loop 
 It moved the worst path into ``u_alloc`` from 860.1 to 841.9 ps in the same synthesis, with the same number of cells.
 Four equivalent variants of the round timed from -50.1 to +57.6 ps of slack in that synthesis, so the gain lies within the spread that the RTL's structure alone gives, and it was not taken into the layout.
 
+Forms with every fourth packet over all ports
+---------------------------------------------
+
+Forms (d) and (e) of ``make sustained-forms`` mirror every fourth packet over all ports, counted as the packets start or as they are generated into the port queues.
+With staggered idle edges and oldest-first reads (d), and with shared idle edges and random reads (e), a conflict truncation and a copy that is not started were expected there.
+Neither form misses: 3,744 runs at bc84a24 (seeds 1 to 1,064 of both forms in both counts, and seeds 1 to 200 of (e) reading oldest first and banks in turn) meet every goal, and no run has more than three copies in progress at once.
+With every fourth packet over all ports mirrored, four copies rarely overlap, so the state of four running copies with one BNK at a low free level is not reached by these inputs, and the forms do not show the causes below.
+Form (b) reaches four copies at once (7,734 edges over its 192 runs), and its losses are the ones described above.
+
+Displaced chains, tried and not kept
+------------------------------------
+
+In form (c) a calm mover that does not continue its packet can take the open slot of another calm chain, and the displaced chain lands in the mover's BNK.
+Where that BNK has no bank for the displaced chain's kind, the chain finds no pointer at its port's next first cell and its copy is skipped.
+A rule that lets a mover displace only a chain that needs its pointer later than the mover, and lets a calm mover that does not continue displace a chain only into a BNK whose registered bank tables serve that chain's kind, was tried (``runs/trials/displaced_chains.patch`` on 6bf2016, with the allocation round's text in the specification).
+Applied to every mover that does not continue, the BNK test left the waiting copies of form (a) without a target, and (a) missed on 46 of 64 runs, so movers that are not calm are exempt in the patch.
+
+``make sustained-forms SUSTAINED_JOBS=4`` with the patch left (a), (b), (d) and (e) as they were and changed (c) as follows:
+
+.. list-table:: form (c), 48 runs
+   :header-rows: 1
+
+   * - figure
+     - round of 6bf2016
+     - with the patch
+   * - runs that miss
+     - 6
+     - 3
+   * - original packets dropped
+     - 1
+     - 1
+   * - originals truncated
+     - 0
+     - 1
+   * - conflict truncations
+     - 0
+     - 2
+   * - copy cells missing
+     - 140
+     - 50
+   * - copies not started
+     - 6
+     - 1
+
+``test=stranded`` of the top bench fails its idle-target check with the patch: the continuing original of port 0 leaves BNK 0 at edge 5920 for 4b6 in BNK 1 instead of c81, the pointer of port 2's idle copy in BNK 3.
+The later-need rule alone fails the check, without the BNK test.
+SCH's worst path without wires went from 860.1 ps to 862.6 ps (``u_descriptor.orig_ready[1]`` into ``u_alloc.slot_owner[23]``, slack 36.2 ps).
+The patch leaves (c) with a truncated original and two conflict truncations that it did not have, and breaks a directed check, so it was not taken into the RTL.
+
+A balance of copies between BNKs was tried as well.
+An idle copy whose port starts it in the next round changed slots, both keeping their pointers, with a calm idle copy in a BNK of a higher free level.
+With a margin of two free levels (c) still missed on 2 of 48 runs.
+With one level (c) met every goal while (b) missed on 31 of 192 runs with 33 conflict truncations and 512 copy cells missing, and the choice put the edge register's session lookup into the slot owners at 919.8 ps without wires (slack -22.8 ps, ``cell_session[0]`` into ``u_alloc.slot_owner[44]``).
+Taking calm from the previous round's quiet kept it to 896.9 ps (slack -1.3 ps), but (b) then missed on 38 of 192 runs with 39 conflict truncations and 619 copy cells missing, and (c) dropped an original packet.
+
+In the losing rounds of (b) all eight chains are inside packets, so no slot is open and no copy is idle, and a move can only take a pointer that another chain needs.
+Both slots of the copy's BNK write in every round and keep 10 of its 12 credits away at ``WR_STAGE_DEPTH`` 3, and the copy then needs a serving bank beside the one that the continuing original takes (specification, Staging credits).
+A change of slots before the copy starts moves it toward free cells but not toward credits, which is why the balance gains in (c), where the ports idle together, and loses in (b).
+
 Open
 ----
 
