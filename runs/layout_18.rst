@@ -199,7 +199,7 @@ The placement of the write data explains the crossing (``4_cts.odb``, cell origi
 Each write-data register of slots 4 to 7 takes a four-way choice among the take registers, so the placer pulls it west beside them, and its 1,024 output nets then run east across the block to BNK 2's and BNK 3's pins, through the allocation logic.
 SCH's route therefore does not fit a session as the block is placed now, and the east-bound write data is the next work, ahead of its timing.
 
-.. image:: ../doc/images/imc_sch_place.png
+.. image:: ../doc/images/imc_sch_place_sch_flow_20.png
 
 The placed block (``make sch-image`` on sch-flow-20, registers blue, buffers green, other logic orange) shows the logic densest in the upper middle, where six of the seven overflowed edges lie (y = 44 to 71 um).
 
