@@ -84,7 +84,7 @@ Its launching leaf buffer drives 23 registers and arrives at 333.1 ps, while the
 After placement and after the tree's repair the worst endpoint was a parity bit of a write link (``g_slot[2].u_write.wr_link[31]`` and ``g_slot[1].u_write.wr_link[31]``), whose register now sits at its pin, far from the round. At the global route the round's own registers lead again.
 
 A trial fixed only the 2,048 write-data registers and left the link, bank, index and valid registers free.
-It placed at -121.5 ps after repair (worst into ``u_alloc.has_ptr[0]``), against -107.5 ps with every write register fixed, so the flow fixes them all.
+It placed at -125.6 ps (TNS -41.9 ns, worst after repair into ``u_alloc.has_ptr[0]``), against -113.4 ps (TNS -35.9 ns) with every write register fixed, so the flow fixes them all.
 
 Not done
 --------
