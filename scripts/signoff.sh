@@ -89,8 +89,8 @@ bnk_inputs="$flow_common flow/imc_bnk constraints/imc_bnk.sdc rtl/bnk"
 sch_inputs="$flow_common flow/imc_sch constraints/imc_sch.sdc rtl/sch"
 view_inputs="scripts/views.mk flow/imc_top/targets.mk"
 # the sign-off's record check reads runs/signoff.csv, so only the records
-# and the table of runs are left out
-everything=". :!doc :!README.md :!runs/*.rst :!runs/runs.csv"
+# and the table of runs, and the trials beside the records, are left out
+everything=". :!doc :!README.md :!runs/*.rst :!runs/runs.csv :!runs/trials"
 
 # a partition's sign-off runs in the background, beside the next level's
 # flow (eight threads and four)
