@@ -86,8 +86,75 @@ After placement and after the tree's repair the worst endpoint was a parity bit 
 A trial fixed only the 2,048 write-data registers and left the link, bank, index and valid registers free.
 It placed at -125.6 ps (TNS -41.9 ns, worst after repair into ``u_alloc.has_ptr[0]``), against -113.4 ps (TNS -35.9 ns) with every write register fixed, so the flow fixes them all.
 
+Detailed route
+--------------
+
+sch-flow-21's detailed route ran at ten threads on its guides, beside a CI check of four threads for its first three passes, at up to 22.9 GB (sch-flow-20 was stopped in its fourth pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - sch-flow-20, violations
+     - time
+     - sch-flow-21, violations
+     - time
+   * - 0
+     - 60,390
+     - 31 min
+     - 48,772
+     - 31 min
+   * - 1
+     - 25,683
+     - 44 min
+     - 19,034
+     - 34 min
+   * - 2
+     - 24,157
+     - 41 min
+     - 17,528
+     - 31 min
+   * - 3
+     -
+     -
+     - 2,848
+     - 24 min
+   * - 4
+     -
+     -
+     - 969
+     - 12 min
+   * - 5
+     -
+     -
+     - 530
+     - 9 min
+   * - 6
+     -
+     -
+     - 386
+     - 6 min
+   * - 7
+     -
+     -
+     - 260
+     - 7 min
+   * - 8
+     -
+     -
+     - 204
+     - 8 min
+   * - 9
+     -
+     -
+     - 183
+     - 8 min
+
+The ten passes took 2 h 51 min and left 183 violations, against 77 left by sch-flow-17's route, which its ECO's route again cleared.
+The antenna rounds, the timing ECO and the route again had not finished when this record was written.
+
 Not done
 --------
 
 sch-flow-21 is a layout of the flow change on the allocation round of 6bf2016.
-Its detailed route, ECOs, views and sign-off, and the top on them, were not finished, and the round's depth and the skew inside the ungated branch remain the causes of its setup misses.
+Its antenna rounds, ECOs, views and sign-off, and the top on them, were not finished, and the round's depth and the skew inside the ungated branch remain the causes of its setup misses.

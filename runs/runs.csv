@@ -89,5 +89,5 @@ sch-grt-19b,imc_sch,efb0f6b,sch-flow-19's tree routed globally with the critical
 sch-flow-20,imc_sch,19ba190,from synthesis to global route (8 threads to placement and 10 from the tree; setup repair after the tree capped at 30 rounds: 582 s and -155.3 ps; 2189 hold buffers) and detailed route stopped in its fourth pass (24157 violations after three at about 40 min each),-315.3,-107334,-2.1,7,24157,,55351,layout_18.rst
 sch-grt-20b,imc_sch,19ba190,sch-flow-20's tree routed globally then setup repair on global-route parasitics (60 rounds; 43 min) and incremental route (33 min) (trial at 3 threads; not taken into the flow),-282.4,-97628,-2.1,,,,,layout_18.rst
 sch-cts-20c,imc_sch,19ba190,sch-flow-20's placement with leaf clusters of at most 12 registers within 25 um to global route (trial at 4 threads; 2244 hold buffers; not taken into the flow),-309.9,-123752,-22.7,8,,,55538,layout_18.rst
-sch-flow-21,imc_sch,6bf2016,from synthesis to global route with every write-port register fixed beside its pin for global placement (8 threads to placement and 10 from the tree; placed -113.4 ps; 2263 hold buffers),-170.9,-74372,-2.3,0,,,56118,layout_19.rst
+sch-flow-21,imc_sch,6bf2016,from synthesis to global route with every write-port register fixed beside its pin for global placement (8 threads to placement and 10 from the tree; placed -113.4 ps; 2263 hold buffers) and ten detailed-route passes (2 h 51 min; 183 violations left; antenna rounds not finished in the record),-170.9,-74372,-2.3,0,183,,56118,layout_19.rst
 sch-place-21b,imc_sch,6bf2016,sch-flow-21's floorplan placed with only the 2048 write-data registers fixed at their pins (trial at 4 threads; not taken into the flow),-125.6,-41937,,,,,,layout_19.rst
