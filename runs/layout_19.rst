@@ -151,7 +151,7 @@ sch-flow-21's detailed route ran at ten threads on its guides, beside a CI check
      - 8 min
 
 The ten passes took 2 h 51 min and left 183 violations, against 77 left by sch-flow-17's route, which its ECO's route again cleared.
-The antenna rounds, the timing ECO and the route again had not finished when this record was written.
+The antenna rounds were still running when this record was written, and the timing ECO and its route again were not started.
 
 Not done
 --------
