@@ -1828,6 +1828,12 @@ module imc_tb;
         generator_mirror_all = 4;
         order = "random";
       end
+      // (f) as (a) with every fourth packet of each port mirrored, which runs four copies at once
+      "f": begin
+        port_pattern = PATTERN_THREE_OF_FOUR;
+        for (int p = 0; p < PORTS; p++) generator_mirror_every[p] = 4;
+        order = "oldest";
+      end
       default: fail($sformatf("unknown form %s", form));
     endcase
     void'($value$plusargs("order=%s", order));
