@@ -761,6 +761,49 @@ module imc_sch_tb;
     run_cycles(20);
   endtask
 
+  // BNK 2 hands out no new pointers, so after the original of port 2 has left it only one bank serves there
+  // and the copy rule gives a copy none. The copies of ports 2 and 0 stay in BNK 2 without pointers. Port 3
+  // then sends two mirrored packets one idle edge apart, and at the first one's last cell the copy of port 0
+  // takes the open slot of port 3's copy, which lands in BNK 2 and must still start the second copy
+  task automatic run_displaced();
+    int starts;
+    int skips;
+    int cells;
+    for (int k = 0; k < BNKS; k++) begin
+      level[k] = (k == 2) ? 0 : 5;
+      for (int b = 0; b < BANKS; b++) supply[k][b] = (k != 2);
+    end
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+
+    push_packet(2, 40, 0, 0);
+    wait_queues_empty(200);
+    run_cycles(10);
+    if (last_slot[2] / 2 == 2) fail($sformatf("displaced: the original of port 2 stayed in BNK 2 (slot %0d), so the case was not reached", last_slot[2]));
+
+    // the copy of port 0 writes at its held pointer and gets none back
+    push_packet(0, 1, 1, 1);
+    wait_queues_empty(200);
+    run_cycles(10);
+    if (copy_starts[0] != 1 || last_slot[4] != 5) fail("displaced: the copy of port 0 did not write in slot 5, so the case was not reached");
+
+    // the round order rotates every cycle; from this phase the copy of port 0 is the mover at the first
+    // packet's last cell and the copy of port 2 comes before port 3's in the next round
+    while (edge_count % 4 != 3) run_cycles(1);
+    starts = copy_starts[3];
+    skips = copy_skips[3];
+    cells = writes_of[7];
+    push_packet(3, 7, 1, 1);
+    push_gap(3, 1);
+    push_packet(3, 7, 1, 1);
+    wait_queues_empty(100);
+    run_cycles(20);
+    if (copy_starts[3] - starts != 2 || writes_of[7] - cells != 14) begin
+      fail($sformatf("displaced: port 3 started %0d of 2 copies (%0d skipped) and wrote %0d of 14 copy cells",
+                     copy_starts[3] - starts, copy_skips[3] - skips, writes_of[7] - cells));
+    end
+  endtask
+
   initial begin
     running = 0;
     if (!$value$plusargs("test=%s", test)) test = "drain";
@@ -807,6 +850,7 @@ module imc_sch_tb;
       "shared": run_shared();
       "ranks": run_ranks();
       "open": run_open();
+      "displaced": run_displaced();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
