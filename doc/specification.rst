@@ -247,7 +247,7 @@ In the sustained run (Sustained run) every port writes in three cycles of four, 
 Two credits in one bank outside the other slot's bank are then rare, which is why the copy rule counts serving banks across the BNK instead (Dual-write scheduler).
 An edge register on ``crd_return`` would add a round to the loop and leave about three credits, with which the copy rule refuses a running copy often enough to lose copies in the sustained run.
 A depth of 2 (8 credits) does not cover the loop.
-The loop is not covered when both slots of a BNK write in every round for several rounds, as when all four ports are busy while four copies run and the ports' idle edges fall unevenly.
+The loop is not covered when both slots of a BNK write in most rounds for several rounds, as when all four ports are busy while four copies run, whether the ports' idle edges are staggered or fall at random.
 Ten credits are then away, and a continuing copy whose BNK has no second serving bank for the original ends early, marked truncated, when no open slot or idle copy is left to exchange with.
 
 Pointer caches

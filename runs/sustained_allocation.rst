@@ -152,9 +152,112 @@ In the losing rounds of (b) all eight chains are inside packets, so no slot is o
 Both slots of the copy's BNK write in every round and keep 10 of its 12 credits away at ``WR_STAGE_DEPTH`` 3, and the copy then needs a serving bank beside the one that the continuing original takes (specification, Staging credits).
 A change of slots before the copy starts moves it toward free cells but not toward credits, which is why the balance gains in (c), where the ports idle together, and loses in (b).
 
+Form (f) and test=displaced
+---------------------------
+
+Two inputs were added that fail on the round of 6bf2016, one for each cause that forms (d) and (e) did not show.
+
+Form (f) keeps form (a)'s staggered idle edges and mirrors every fourth packet of each port, as form (b) does.
+Neither count of every fourth packet over all ports gets past three copies at once (form (d), seeds 1 to 150 in both counts), while (f) has all four ports in a copy at 9,749 edges over seeds 1 to 256.
+On seed 61 at edge 1797 every chain is inside a packet, the slots are still as reset left them, and the free levels are 6, 6, 7 and 7.
+Port 3's copy writes its 14th cell in BNK 1, whose bank credits are 0, 0, 0 and 2 with the original of port 1 holding bank 1.
+Bank 3 alone can serve, so the copy rule gives the copy no bank, no slot is open and no copy is idle, and the copy ends truncated with 18 cells missing.
+Seeds 82 and 147 end a copy in the same way.
+So the credit loop is not covered when four copies run with every port busy, also with the idle edges of the project's own workload (Staging credits).
+
+Form (c) now runs seeds 1 to 64 in each read order.
+13 of its 16 copies that are not started follow one displacement, traced on each.
+On seed 2 read in random order, at edge 8214 BNK 2 holds the copies of ports 2 and 1 without pointers at free level 1 with one serving bank.
+Port 3's copy writes the last cell of a two-cell packet in BNK 1 and is served in its own slot, which is open and calm.
+The copy of port 1 is the mover and takes that slot with its fresh pointer, and port 3's copy lands in BNK 2 without a pointer.
+Edge 8215 is idle on every port and the copy of port 2 moves first, so at edge 8216 port 3's mirrored first cell finds no pointer and 31 copy cells are missing.
+The other three are a copy left without a pointer in its own BNK after its last cell (seed 28 in random order, seed 64 banks in turn) and a dropped original (seed 16 banks in turn).
+
+SCH's bench builds the same displacement as ``test=displaced`` (``make sch-directed``).
+BNK 2 is left with one serving bank and the copies of ports 2 and 0 without pointers, and port 3 sends two mirrored packets of 7 cells one idle edge apart.
+The test fails on the round as it stands:
+
+::
+
+   ERROR edge 114: displaced: port 3 started 1 of 2 copies (1 skipped) and wrote 7 of 14 copy cells
+
+It is not in the sign-off bench list, whose five SCH tests pass in the same build.
+
+``make sustained-forms`` at fc0daf4, 960 runs (the round of 6bf2016):
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - runs
+     - runs that miss
+     - original cells not written
+     - packets dropped
+     - originals truncated
+     - conflict truncations
+     - copy cells missing
+     - copies not started
+   * - (a)
+     - 64
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - (b)
+     - 192
+     - 28
+     - 0
+     - 0
+     - 0
+     - 25
+     - 430
+     - 4
+   * - (c)
+     - 192
+     - 17
+     - 64
+     - 2
+     - 2
+     - 3
+     - 387
+     - 16
+   * - (d)
+     - 128
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - (e)
+     - 128
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - (f)
+     - 256
+     - 3
+     - 0
+     - 0
+     - 0
+     - 3
+     - 33
+     - 0
+
+Form (c) read oldest first meets every goal on its 64 seeds, in random order 8 runs miss and banks in turn 9.
+The larger (c) figures against the 48 runs before come from its 48 new seeds.
+
 Open
 ----
 
-* Form (b) loses copies under bursts that the credit loop does not cover, and form (c) dropped one original packet in 48 runs.
+* Forms (b) and (f) lose copies under bursts that the credit loop does not cover, and form (c) drops originals and skips copies after displacements into a BNK that serves no copy (``test=displaced``).
 * The added depth in the round.
 * The new layout of SCH and the top, sign-off and flat timing on it.

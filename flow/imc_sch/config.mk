@@ -41,6 +41,14 @@ export PRE_GLOBAL_PLACE_TCL = $(SCH_FLOW)/place_pre.tcl
 # waits for the constraints to be read again in POST_CTS_TCL, where
 # SDC_FILE is no longer set
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# on sch-flow-21's placement the stock tree put its level-four and leaf
+# buffers under loads from 9 to 17 sinks, whose delays differed by 10 to
+# 13 ps a level, so the worst path lost 48 ps to skew. Buffers every 30 um
+# on the tree's wires and leaf clusters of at most 12 sinks within 20 um
+# took setup before repair from -161.3 to -135.9 ps (sch-cts-22d)
+export CTS_BUF_DISTANCE = 30
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
