@@ -408,7 +408,10 @@ module imc_sch_alloc
         assign reach[t] = 1'b0;
         assign idle_copy[t] = 1'b0;
       end else begin : g_other
-        assign reach[t] = (kind[s] ? open_copy[t] : open_orig[t]) && (first[s] || slot_calm[t]);
+        // the displaced chain lands in the mover's BNK without a pointer, so a calm mover that does not
+        // continue takes the slot only where that BNK has a bank for the chain's kind
+        assign reach[t] = (kind[s] ? open_copy[t] : open_orig[t]) && (first[s] || slot_calm[t])
+                          && (first[s] || !slot_calm[s] || best_ok[s/2][kind[t]]);
         assign idle_copy[t] = idle[t] && !relabel[t] && (first[s] || (slot_calm[t] && !slot_calm[s]))
                               && !(swap_can[t^1] && (t^1) != s) && !(pair_can[t^2] && (t^2) != s);
       end
