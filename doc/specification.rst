@@ -211,6 +211,7 @@ The round runs as follows:
 A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session with a truncation length above 0 for a copy).
 A calm chain is also quiet when that cell continues a packet past the next round, so that its port starts none of the chain's packets in the next two rounds.
 A mover that does not continue its packet displaces only a calm chain, because it needs its pointer only for its next packet, and it exchanges with an idle copy only when it is not calm itself.
+A quiet mover that does not continue displaces only a quiet chain, so that no such mover takes a slot from a chain whose port starts a packet sooner than its own.
 A calm mover that does not continue also displaces a chain only when the registered bank tables give the mover's BNK a best bank for the displaced chain's kind.
 The displaced chain lands in that BNK without a pointer, and would otherwise find none there when its port starts its next packet.
 A displaced chain needs a round or more to preallocate afresh, so among the targets of a mover the best is, in this order:

@@ -411,6 +411,7 @@ module imc_sch_alloc
         // the displaced chain lands in the mover's BNK without a pointer, so a calm mover that does not
         // continue takes the slot only where that BNK has a bank for the chain's kind
         assign reach[t] = (kind[s] ? open_copy[t] : open_orig[t]) && (first[s] || slot_calm[t])
+                          && (first[s] || !slot_quiet[s] || slot_quiet[t])
                           && (first[s] || !slot_calm[s] || best_ok[s/2][kind[t]]);
         assign idle_copy[t] = idle[t] && !relabel[t] && (first[s] || (slot_calm[t] && !slot_calm[s]))
                               && !(swap_can[t^1] && (t^1) != s) && !(pair_can[t^2] && (t^2) != s);
@@ -430,7 +431,8 @@ module imc_sch_alloc
     end
 
     // a move or an exchange first displaces a quiet chain, then a calm one, because the displaced chain holds
-    // no pointer for at least a round; a mover that does not continue its packet displaces only a calm chain.
+    // no pointer for at least a round; a mover that does not continue its packet displaces only a calm chain,
+    // and a quiet one only a quiet chain.
     // An open slot is one that needs a pointer, an idle copy one that does not, so need orders them off the round.
     for (genvar t = 0; t < 8; t++) begin : g_displaces
       for (genvar u = 0; u < 8; u++) begin : g_other
