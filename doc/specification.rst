@@ -217,12 +217,13 @@ The displaced chain lands in that BNK without a pointer, and would otherwise fin
 A displaced chain needs a round or more to preallocate afresh, so among the targets of a mover the best is, in this order:
 
 * a quiet chain, then a calm chain, then any other,
-* an open slot, then an idle copy,
-* in a BNK that holds no other original (for an original) or not the same port's original (for a copy),
+* for an original, in a BNK that holds no other original, and then an open slot before an idle copy,
+* for a copy, an open slot before an idle copy, and then in a BNK that does not hold the same port's original,
 * ranked higher by free level of the BNK, then by the credits of the best bank for originals,
 * the lower slot number.
 
 An open slot is one that needs a pointer and an idle copy one that does not, so this order is known before the round.
+An original mover keeps out of a BNK that holds another original before it weighs open slots against idle copies, because two originals in one BNK at a low free level can both find no bank in the same round, and only one of them can move.
 A continuing mover therefore takes the pointer of a calm idle copy before the fresh pointer of an open slot whose port's next first cell is already waiting.
 An exchange lets a continuing chain go on at the cost of an idle copy, which misses the start of its next copy only when no quiet or calm copy is available.
 A continuing chain that is neither served in its own slot nor moves to another slot ends early (Chain ends).

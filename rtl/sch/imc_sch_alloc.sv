@@ -390,6 +390,8 @@ module imc_sch_alloc
 
   for (genvar s = 0; s < 8; s++) begin : g_move
     logic [7:0]      prefer;
+    logic [7:0]      major;
+    logic [7:0]      minor;
     logic [7:0][7:0] loses;
     logic [7:0]      reach;
     logic [7:0]      idle_copy;
@@ -418,13 +420,19 @@ module imc_sch_alloc
       end
     end
 
-    // target t loses to u when u is preferred, or equally preferred and ranked higher
+    // an original mover first keeps out of a BNK with another original, and only then takes an open slot
+    // before an idle copy. Two originals in a BNK at a low free level can both be left without a bank in one
+    // round, and only one of them moves.
+    assign major = kind[s] ? need : prefer;
+    assign minor = kind[s] ? prefer : need;
+
+    // target t loses to u on the second key, then on the ranking
     for (genvar t = 0; t < 8; t++) begin : g_loses
       for (genvar u = 0; u < 8; u++) begin : g_other
         if (u == t) begin : g_self
           assign loses[t][u] = 1'b0;
         end else begin : g_pair
-          assign loses[t][u] = (prefer[u] && !prefer[t]) || (prefer[u] == prefer[t] && !beats[t][u]);
+          assign loses[t][u] = (minor[u] && !minor[t]) || (minor[u] == minor[t] && !beats[t][u]);
         end
       end
       assign move_to[s][t] = (reach[t] || idle_copy[t]) && !(|((reach | idle_copy) & displaces[t]));
@@ -438,7 +446,7 @@ module imc_sch_alloc
       for (genvar u = 0; u < 8; u++) begin : g_other
         assign displaces[t][u] = (slot_quiet[u] && !slot_quiet[t]) || (slot_calm[u] && !slot_calm[t])
                                  || (slot_quiet[u] == slot_quiet[t] && slot_calm[u] == slot_calm[t]
-                                     && ((need[u] && !need[t]) || (need[u] == need[t] && loses[t][u])));
+                                     && ((major[u] && !major[t]) || (major[u] == major[t] && loses[t][u])));
       end
     end
 
