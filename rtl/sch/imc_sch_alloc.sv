@@ -751,6 +751,18 @@ module imc_sch_alloc
       !(target[s] && mover_copy && !kind[s]));
   end
 
+  // a mover that does not continue and is calm sends the chain it displaces only into a BNK with a bank
+  // for that chain's kind, and one that is quiet displaces only a quiet chain
+  for (genvar s = 0; s < 8; s++) begin : g_move_check
+    for (genvar t = 0; t < 8; t++) begin : g_target
+      calm_mover_lands_served: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        !(mover[s] && target[t] && !first[s] && slot_calm[s]) || best_ok[s/2][kind[t]]);
+
+      quiet_mover_displaces_quiet: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        !(mover[s] && target[t] && !first[s] && slot_quiet[s]) || slot_quiet[t]);
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_bnk_check
     slots_hold_two_banks: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(held[2*k] && held[2*k+1] && held_bank[2*k] == held_bank[2*k+1]));
