@@ -255,9 +255,101 @@ It is not in the sign-off bench list, whose five SCH tests pass in the same buil
 Form (c) read oldest first meets every goal on its 64 seeds, in random order 8 runs miss and banks in turn 9.
 The larger (c) figures against the 48 runs before come from its 48 new seeds.
 
+Displacement rules
+------------------
+
+Three rules were added to the mover's choice of target (specification, Dual-write scheduler).
+
+* A calm mover that does not continue its packet displaces a chain only when the registered bank tables give the mover's BNK a best bank for the displaced chain's kind, because the displaced chain lands there without a pointer.
+  In all of (c)'s skipped copies traced before, such a mover (often the copy of port 0, whose port mirrors nothing in (c) and so is always calm) took the open slot of port 3's calm copy, which then found no copy bank in the mover's BNK.
+  Continuing movers and movers that are not calm are exempt, as in the trial before (runs/trials/displaced_chains.patch), where holding them to it made (a) miss on 46 of 64 runs.
+* A quiet mover that does not continue displaces only a quiet chain, so no such mover takes a slot from a chain whose port starts a packet sooner.
+  This changes no figure of the six forms.
+* An original mover keeps out of a BNK that holds another original before it weighs an open slot against an idle copy.
+  The one drop left in (c) after the first rule (seed 16, banks in turn) came from a continuing original that took an open slot in BNK 2 at free level 1 beside another original, over the idle copy in its own BNK, so that both originals found no bank in one round and only one could move.
+  Copies keep the former order, since the same order for copies left (b) at 29 missing runs against 28.
+
+Two assertions of the round hold the first two rules, and the first fails on the former round in (c), seed 12.
+
+``make sustained-forms`` at 6e20007, 960 runs, against fc0daf4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - runs that miss, before
+     - after
+     - original cells not written, before
+     - after
+     - packets dropped, before
+     - after
+     - conflict truncations, before
+     - after
+     - copy cells missing, before
+     - after
+     - copies not started, before
+     - after
+   * - (b)
+     - 28
+     - 28
+     - 0
+     - 0
+     - 0
+     - 0
+     - 25
+     - 25
+     - 430
+     - 430
+     - 4
+     - 4
+   * - (c)
+     - 17
+     - 2
+     - 64
+     - 5
+     - 2
+     - 1
+     - 3
+     - 0
+     - 387
+     - 25
+     - 16
+     - 1
+   * - (f)
+     - 3
+     - 3
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3
+     - 3
+     - 33
+     - 33
+     - 0
+     - 0
+
+Forms (a), (d) and (e) meet every goal before and after, and (c) truncates no original after (2 before).
+The two runs of (c) that still miss missed before: seed 28 in random order, where port 3's copy writes its last cell in its own BNK, which has no bank for a copy, and seed 48 in random order, an original packet dropped.
+``test=displaced`` of SCH's bench passes, and so do SCH's five sign-off tests and both sign-off bench lists (``--only bench``, 15 of 15 at SCH and 16 of 16 at the top).
+test=stranded's idle-target check still reads the pointer of port 2's idle copy at edge 5920.
+
+SCH synthesized with the flow and timed without wires at SS by OpenSTA reads 845.2 ps (``g_port[3].u_port.orig_start`` into ``u_alloc.slot_owner[30]``, slack 54.1 ps) against 860.1 ps, with 46,560 cells against 45,681.
+Two equivalent forms of the first rule timed 828.6 and 859.2 ps, inside the spread of about 50 ps that equivalent forms show, so the figure says the round is not slower and no more.
+
+Balance of credits, tried and not kept
+--------------------------------------
+
+In the losing rounds of (b) and (f) every BNK holds one original and one copy while all eight chains write, and the copy's BNK has two credits (1, 0, 0, 1 or 0, 0, 0, 2 across its banks) where the others have 5 to 7.
+A continuing copy without a bank, while four copies run, was let take the slot and pick of a continuing original in BNK k XOR 1 whose pick also serves a copy, with the original going on in the copy's slot on its registered candidate.
+(b) then missed on 18 of 192 runs with 20 conflict truncations and 377 copy cells missing, but 4 originals were truncated and 79 original cells not written.
+Limited to originals whose port idles or ends its packet in the next round, (b) missed on 26 of 192 with one original truncated, 28 conflict truncations and 514 copy cells missing.
+Any exchange that lets the copy go on puts a second original into the starving BNK, where the copy rule no longer keeps a bank, so the shortage moves onto an original.
+Neither variant was kept, and neither was synthesized.
+
 Open
 ----
 
-* Forms (b) and (f) lose copies under bursts that the credit loop does not cover, and form (c) drops originals and skips copies after displacements into a BNK that serves no copy (``test=displaced``).
+* Forms (b) and (f) lose copies under bursts that the credit loop does not cover, and form (c) still misses on 2 of 192 runs (a copy left without a pointer in its own BNK, an original packet dropped).
 * The added depth in the round.
 * The new layout of SCH and the top, sign-off and flat timing on it.

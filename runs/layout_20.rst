@@ -1,0 +1,112 @@
+SCH's tree with buffered wires and small leaf clusters (sch-flow-22)
+=====================================================================
+
+sch-flow-22 was built from synthesis at 792dec5 on a new machine, with an empty build folder, at eight threads to placement and ten from the tree on.
+Its synthesis and placement repeat sch-flow-21's exactly (45,681 cells, placed -113.4 ps, TNS -35.9 ns, the same worst endpoint ``g_slot[2].u_write.wr_link[31]``), so the placement picture of runs/layout_19.rst stands for it.
+BNK was built again beside it at four threads (bnk-flow-18).
+
+Tree
+----
+
+In sch-flow-21 the worst path at the global route lost 61 ps to skew between two leaf buffers of the ungated branch (runs/layout_19.rst).
+On its placement the stock tree shows why: the level-four and leaf buffers of one branch drive 9 to 17 sinks, with delays of 34.5 to 47.4 ps at level four and 31.7 to 41.5 ps at the leaves, so two registers of one branch arrive up to 48 ps apart before derating.
+
+Five trees were built on sch-flow-21's repaired placement and timed before any repair, with placement parasitics at SS (trial script outside the repository, two threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree options beside the flow's
+     - ungated registers, ps
+     - port registers from their mean, ps
+     - setup before repair
+     - TNS
+   * - sch-cts-22a
+     - none (sch-flow-21's tree)
+     - 302.5 to 342.8
+     -
+     - -161.3 ps
+     - -56.4 ns
+   * - sch-cts-22b
+     - ``-balance_levels``
+     - the same tree as 22a
+     -
+     - -161.3 ps
+     - -56.4 ns
+   * - sch-cts-22c
+     - buffers every 30 um
+     - 271.7 to 306.0
+     - -34.4 to +29.3
+     - -146.3 ps
+     - -59.5 ns
+   * - sch-cts-22d
+     - buffers every 30 um, leaf clusters of at most 12 sinks within 20 um
+     - 277.5 to 321.2
+     - -36.0 to +24.7
+     - -135.9 ps
+     - -54.7 ns
+   * - sch-cts-22e
+     - buffers every 30 um replaced by 50 um
+     - 301.3 to 329.7
+     - -25.5 to +27.3
+     - -166.1 ps
+     - -57.0 ns
+
+The flow takes 22d (``CTS_BUF_DISTANCE``, ``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` in ``flow/imc_sch/config.mk``).
+It has 904 clock buffers against 730, and its port registers stay inside the sign-off bar of 47.15 ps from their mean at SS.
+Leaf clusters of at most 12 within 25 um without the buffered wires were tried on sch-flow-20 (sch-cts-20c, runs/layout_18.rst) and lost TNS at the global route.
+
+Tree and global route in the flow
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sch-flow-21
+     - sch-flow-22
+   * - register arrivals at SS, tree estimate
+     - 302.6 to 351.1 ps
+     - 277.5 to 338.2 ps
+   * - port registers from their mean, SS
+     - -26.1 to +22.0 ps
+     - -36.0 to +24.7 ps
+   * - setup after the tree's repair (30 rounds)
+     - -144.7 ps
+     - -130.1 ps
+   * - hold buffers after the tree
+     - 2,263
+     - 2,255
+   * - cells after the tree
+     - 56,118
+     - 56,282
+   * - setup at the global route, SS
+     - -170.9 ps, TNS -74.4 ns
+     - -155.9 ps, TNS -65.1 ns
+   * - hold at the global route, FF
+     - -2.3 ps
+     - +5.3 ps
+   * - overflow
+     - 0
+     - 0
+   * - wire length at the global route
+     - 737,787 um
+     - 746,726 um
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              313521        224684           71.66%             0 /  0 /  0
+   M4              377265        279289           74.03%             0 /  0 /  0
+   M6              242254        175285           72.36%             0 /  0 /  0
+   Total          1722785       1076639           62.49%             0 /  0 /  0
+
+The worst path at the global route runs from ``u_alloc.slot_owner[18]`` into ``u_alloc.slot_owner[55]`` through the allocation round.
+Its launching register arrives at 306.9 ps and its capturing one at 245.8 ps, with 25.0 ps of the difference given back as common path pessimism, so it loses 36 ps to skew (61 ps in sch-flow-21).
+Both branches part below level four: the launching level-five buffer drives ten leaves on 37.6 fF and the capturing one seven on 17.2 fF, which is most of what is left.
+
+Not done
+--------
+
+The detailed route, ECOs, views and sign-off of sch-flow-22 follow in the next sections as they finish.
