@@ -181,7 +181,7 @@ The test fails on the round as it stands:
 
    ERROR edge 114: displaced: port 3 started 1 of 2 copies (1 skipped) and wrote 7 of 14 copy cells
 
-It is not in the sign-off bench list, whose five SCH tests pass in the same build.
+At fc0daf4 it stayed out of the sign-off bench list, whose five SCH tests passed in the same build, and with the displacement rules below it passes and joins them.
 
 ``make sustained-forms`` at fc0daf4, 960 runs (the round of 6bf2016):
 

@@ -1,7 +1,6 @@
 .PHONY: sch-directed
 
-# test=displaced fails on the RTL as it stands, so it stays out of the sign-off bench list
-SCH_DIRECTED_TESTS ?= displaced
+SCH_DIRECTED_TESTS ?= drain moves shared ranks open displaced
 SCH_DIRECTED_JOBS ?= 2
 SCH_DIRECTED_OUT ?= $(BUILD)/sch_directed
 
