@@ -1,7 +1,7 @@
 SCH's tree with buffered wires and small leaf clusters (sch-flow-22)
 =====================================================================
 
-sch-flow-22 was built from synthesis at 792dec5 on a new machine, with an empty build folder, at eight threads to placement and ten from the tree on.
+sch-flow-22 was built from synthesis on a new machine, to placement at 395e599 and from the tree on at 792dec5 (whose tree settings are the only flow change between them), with an empty build folder, at eight threads to placement and ten from the tree on.
 Its synthesis and placement repeat sch-flow-21's exactly (45,681 cells, placed -113.4 ps, TNS -35.9 ns, the same worst endpoint ``g_slot[2].u_write.wr_link[31]``), so the placement picture of runs/layout_19.rst stands for it.
 BNK was built again beside it at four threads (bnk-flow-18).
 
@@ -105,6 +105,30 @@ Tree and global route in the flow
 The worst path at the global route runs from ``u_alloc.slot_owner[18]`` into ``u_alloc.slot_owner[55]`` through the allocation round.
 Its launching register arrives at 306.9 ps and its capturing one at 245.8 ps, with 25.0 ps of the difference given back as common path pessimism, so it loses 36 ps to skew (61 ps in sch-flow-21).
 Both branches part below level four: the launching level-five buffer drives ten leaves on 37.6 fF and the capturing one seven on 17.2 fF, which is most of what is left.
+
+BNK built again (bnk-flow-18)
+-----------------------------
+
+BNK's RTL and flow are unchanged since bnk-flow-16, and bnk-flow-18 rebuilt it from synthesis at four threads on the new machine (bnk-flow-16 and bnk-flow-17 ran at eight), in 3 h 17 min beside SCH.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bnk-flow-18
+   * - hold buffers after the tree
+     - 3,637
+   * - overflow at the global route
+     - 0 (926,295 um of wire)
+   * - detailed route
+     - 0 violations after 1 h 47 min, 19.7 GB at its peak
+   * - setup after the route, before the threshold voltage ECO
+     - -83.7 ps
+   * - final report after the ECO (584 cells swapped)
+     - setup -29.0 ps (TNS -0.62 ns), hold -1.4 ps
+
+The flow's final report of the eight-thread runs read -27.3 ps and -0.6 ps, so the four-thread route differs in detail and not in kind.
+BNK's sign-off was not run again on it, so the figures at sign-off stay those of bnk-flow-17.
 
 Not done
 --------

@@ -91,8 +91,9 @@ sch-grt-20b,imc_sch,19ba190,sch-flow-20's tree routed globally then setup repair
 sch-cts-20c,imc_sch,19ba190,sch-flow-20's placement with leaf clusters of at most 12 registers within 25 um to global route (trial at 4 threads; 2244 hold buffers; not taken into the flow),-309.9,-123752,-22.7,8,,,55538,layout_18.rst
 sch-flow-21,imc_sch,6bf2016,from synthesis to global route with every write-port register fixed beside its pin for global placement (8 threads to placement and 10 from the tree; placed -113.4 ps; 2263 hold buffers) and ten detailed-route passes (2 h 51 min; 183 violations left; antenna rounds not finished in the record),-170.9,-74372,-2.3,0,183,,56118,layout_19.rst
 sch-place-21b,imc_sch,6bf2016,sch-flow-21's floorplan placed with only the 2048 write-data registers fixed at their pins (trial at 4 threads; not taken into the flow),-125.6,-41937,,,,,,layout_19.rst
-sch-cts-22a,imc_sch,792dec5,sch-flow-21's placement with the stock tree before repair (trial at 2 threads),-161.3,-56400,-52.8,,,,,layout_20.rst
-sch-cts-22b,imc_sch,792dec5,sch-flow-21's placement with -balance_levels before repair (trial at 2 threads; the same tree as sch-cts-22a),-161.3,-56400,-52.8,,,,,layout_20.rst
-sch-cts-22c,imc_sch,792dec5,sch-flow-21's placement with tree buffers every 30 um before repair (trial at 2 threads),-146.3,-59500,-40.2,,,,,layout_20.rst
-sch-cts-22d,imc_sch,792dec5,sch-flow-21's placement with tree buffers every 30 um and leaf clusters of at most 12 sinks within 20 um before repair (trial at 2 threads; taken into the flow),-135.9,-54700,-43.6,,,,,layout_20.rst
-sch-cts-22e,imc_sch,792dec5,sch-flow-21's placement with tree buffers every 50 um before repair (trial at 2 threads),-166.1,-57000,-45.0,,,,,layout_20.rst
+sch-cts-22a,imc_sch,395e599,sch-flow-21's placement with the stock tree before repair (trial at 2 threads),-161.3,-56400,-52.8,,,,,layout_20.rst
+sch-cts-22b,imc_sch,395e599,sch-flow-21's placement with -balance_levels before repair (trial at 2 threads; the same tree as sch-cts-22a),-161.3,-56400,-52.8,,,,,layout_20.rst
+sch-cts-22c,imc_sch,395e599,sch-flow-21's placement with tree buffers every 30 um before repair (trial at 2 threads),-146.3,-59500,-40.2,,,,,layout_20.rst
+sch-cts-22d,imc_sch,395e599,sch-flow-21's placement with tree buffers every 30 um and leaf clusters of at most 12 sinks within 20 um before repair (trial at 2 threads; taken into the flow),-135.9,-54700,-43.6,,,,,layout_20.rst
+sch-cts-22e,imc_sch,395e599,sch-flow-21's placement with tree buffers every 50 um before repair (trial at 2 threads),-166.1,-57000,-45.0,,,,,layout_20.rst
+bnk-flow-18,imc_bnk,395e599,from synthesis to GDS again on a new machine (4 threads; 3637 hold buffers; detailed route 0 violations in 1 h 47 min; threshold voltage ECO of 584 cells; final report; not signed off again),-29.0,-622,-1.4,0,0,,,layout_20.rst
