@@ -130,6 +130,78 @@ BNK's RTL and flow are unchanged since bnk-flow-16, and bnk-flow-18 rebuilt it f
 The flow's final report of the eight-thread runs read -27.3 ps and -0.6 ps, so the four-thread route differs in detail and not in kind.
 BNK's sign-off was not run again on it, so the figures at sign-off stay those of bnk-flow-17.
 
+Detailed route
+--------------
+
+sch-flow-22's detailed route ran at ten threads on its guides, beside the BNK flow at four threads and a CI check, at up to 23.0 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - sch-flow-21, violations
+     - time
+     - sch-flow-22, violations
+     - time
+   * - 0
+     - 48,772
+     - 31 min
+     - 50,430
+     - 22 min
+   * - 1
+     - 19,034
+     - 34 min
+     - 20,622
+     - 29 min
+   * - 2
+     - 17,528
+     - 31 min
+     - 18,209
+     - 25 min
+   * - 3
+     - 2,848
+     - 24 min
+     - 2,948
+     - 16 min
+   * - 4
+     - 969
+     - 12 min
+     - 1,115
+     - 8 min
+   * - 5 to 9
+     - 530 to 183
+     - 39 min
+     - 626 to 173
+     - 22 min
+   * - 10
+     - not reached
+     -
+     - 99
+     - 7 min
+
+The route ended after 2 h 7 min with 99 violations (48 end-of-line keep-outs, 21 shorts, 15 metal spacing, 12 end-of-line spacing, 2 cut spacing and 1 cut short) and no antenna violation in its two checks.
+The timing ECO and its route again, which cleared sch-flow-17's violations, take about another two hours at this size and were not run.
+
+``make sch-final SCH_ECO=0`` took the routed block to GDS as it is, with the flow's final report on its extracted parasitics:
+
+::
+
+   finish report_wns
+   wns max -212.03
+   finish report_tns
+   tns max -102301.53
+   setup violation count 1033
+   hold violation count 0
+   max slew violation count 382
+
+Setup reads 56 ps worse than at the global route (-155.9 ps) and hold is met at FF (+0.3 ps).
+The worst path runs from ``u_alloc.slot_owner[7]`` into ``u_alloc.has_ptr[5]``.
+sch-flow-17, on the round before the exchanges, read -57.4 ps at its global route and was signed off at -96.6 ps after its two ECOs, so the same ECOs on sch-flow-22 are not expected to reach the sign-off figure of sch-flow-17.
+
+.. image:: ../doc/images/imc_sch_route.png
+
+The routed block (``make sch-route-image``; sch-flow-17's picture is kept as ``doc/images/imc_sch_route_sch_flow_17.png``) shows the write registers along the west, north and east edges and the take registers along the south edge, as placed.
+
 Not done
 --------
 

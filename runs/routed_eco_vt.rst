@@ -196,4 +196,4 @@ The top was built on the new views to its global route (top-flow-14, 4 threads, 
 Not run on these blocks: ``make check-vt-mix`` (the build folder held no top database when it was wanted; the ECO's own count gives BNK 15.8% and SCH 21.4% SLVT), flat timing and the top's route. The partitions' views were written from both final databases before the hold pass (SCH's views therefore lack its 5 slower cells).
 The threshold voltage ECO's choices were made at 4 threads; ``make bnk-eco`` runs at the level's thread count, which need not repeat them exactly.
 
-The layout pictures of the routed blocks are ``doc/images/imc_bnk_route.png`` and ``doc/images/imc_sch_route.png``.
+The layout pictures of the routed blocks are ``doc/images/imc_bnk_route.png`` and ``doc/images/imc_sch_route_sch_flow_17.png``.
