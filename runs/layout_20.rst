@@ -202,7 +202,41 @@ sch-flow-17, on the round before the exchanges, read -57.4 ps at its global rout
 
 The routed block (``make sch-route-image``; sch-flow-17's picture is kept as ``doc/images/imc_sch_route_sch_flow_17.png``) shows the write registers along the west, north and east edges and the take registers along the south edge, as placed.
 
+The round with the displacement rules (sch-flow-23)
+---------------------------------------------------
+
+sch-flow-23 lays out the allocation round with the displacement rules (6e20007, runs/sustained_allocation.rst) in the same flow, at four threads.
+Its synthesis has 46,560 cells against 45,681.
+A copy placed at eight threads (sch-place-23b) gave the same figures to the picosecond, so the difference below comes from the netlist and not from the thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sch-flow-22
+     - sch-flow-23
+   * - placed, ideal clock
+     - -113.4 ps, TNS -35.9 ns
+     - -159.9 ps, TNS -72.1 ns
+   * - register arrivals at SS, tree estimate
+     - 277.5 to 338.2 ps
+     - 266.2 to 341.8 ps
+   * - port registers from their mean, SS
+     - -36.0 to +24.7 ps
+     - -31.5 to +25.2 ps
+   * - setup after the tree's repair
+     - -130.1 ps
+     - -185.5 ps
+   * - hold buffers after the tree
+     - 2,255
+     - 2,165
+
+The worst endpoints after placement are the write links and ``has_ptr`` as before, and the new terms of the mover's targets (the BNK test, the quiet test and the order of keys for originals) lie on the paths from the slot owners through the mover's targets into them.
+A synthesis timed without wires put the round at 845.2 ps against 860.1 ps, so that figure did not foresee the placed result, and the placed figure is the one this record goes by.
+The rules' cost in timing is open: their terms must come off the path of the mover's targets before this round can be laid out to sign-off.
+
 Not done
 --------
 
-The detailed route, ECOs, views and sign-off of sch-flow-22 follow in the next sections as they finish.
+sch-flow-22 was not given its ECOs, views or sign-off, and the top was not built on it, because the displacement rules change SCH's netlist again.
+BNK's views were written from bnk-flow-18 (``make bnk-views``); BNK was not signed off again.
