@@ -231,9 +231,13 @@ A copy placed at eight threads (sch-place-23b) gave the same figures to the pico
      - 2,255
      - 2,165
 
+Its global route did not converge and was stopped after 60 extra rounds: every fifth round's report held 587 to 662 overflowed gcells, 533 of the last report's 619 at x above 160 um and y from 51 to 71 um, the north-east corner where BNK 3's write ports leave (374 horizontal, 245 vertical).
+sch-flow-22's reports held 44, 16, 4 and 1 and then none.
+The placement's trial route already showed it: 14 overflowed edges and 713,669 um of wire against 2 and 691,219 um.
+
 The worst endpoints after placement are the write links and ``has_ptr`` as before, and the new terms of the mover's targets (the BNK test, the quiet test and the order of keys for originals) lie on the paths from the slot owners through the mover's targets into them.
 A synthesis timed without wires put the round at 845.2 ps against 860.1 ps, so that figure did not foresee the placed result, and the placed figure is the one this record goes by.
-The rules' cost in timing is open: their terms must come off the path of the mover's targets before this round can be laid out to sign-off.
+The rules' cost in timing and routing room is open: their terms must come off the path of the mover's targets, and the north-east corner must be made to route, before this round can be laid out to sign-off.
 
 Not done
 --------
