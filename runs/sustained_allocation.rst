@@ -175,7 +175,7 @@ The other three are a copy left without a pointer in its own BNK after its last 
 
 SCH's bench builds the same displacement as ``test=displaced`` (``make sch-directed``).
 BNK 2 is left with one serving bank and the copies of ports 2 and 0 without pointers, and port 3 sends two mirrored packets of 7 cells one idle edge apart.
-The test fails on the round as it stands:
+The test fails on the round of fc0daf4:
 
 ::
 

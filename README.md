@@ -65,7 +65,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Top (top-flow-16, built from top-flow-15's placement with the clock wires estimated from its extraction): port-register skew and routing now pass at sign-off. Setup misses by 92.3 ps (411 endpoints), led by the header inputs from the west pin, whose stems carry three hold delay cells (420 ps at SS), and by the `dsc_ready` lanes (-87.0 ps); hold misses by 23.6 ps at FF on 584 endpoints, led by BNK's read data into the egress registers. The input ports count from the clock pin of a register near the mean arrival, and the timer removes no common path pessimism between that pin and the capturing register (100.8 ps of the 116.7 ps between them on the lanes at SS in top-flow-15), so hold repair loads the input stems with delay cells that then break setup. The tree stage estimated the top's own mean at 694.2 ps and it came out at 715.9 ps, so the partitions' registers (661.4 to 688.0 ps) run ahead of the top's and paths from them lose hold at FF (review row S3). The estimate from extraction (`CLOCK_WIRE_RC`) brought the trunk-fed egress gates from 20 to 53 ps early to within 30 ps; its record is runs/top_flow_16.rst. Detailed routing left 2 M5 spacing violations between the clock's double-spacing wire and the ingress pins beside the clock pin, which the sign-off does not hold to that rule; the pin script now keeps those tracks empty (not yet routed). Slew breaks the limit on 26 pins (0.3918 ns). Static drop reads 4.91% on VDD (34.4 mV at the clock's buffers at the south edge under SCH) and 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current); the drop at the partitions' supply pins is not measured.
 - Flat timing (flat-18) misses setup on the outer write port into `u_bnk3` (-106.9 ps), where BNK's own write-port inputs already miss at its sign-off with two hold delay cells on each stem, and hold at `dsc_ready` as at the top. SCH's `b0_*` and `b3_*` pins at the north ends of its side edges (review row S4) are not built.
 - BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-15 leaves it 14.5 to 65.8 ps at FF (50.8 ps mean; 53.9 ps in bnk-flow-14) against 15 ps of tolerance. BNK's flop insertion stays near 500 ps (512.5 ps mean in bnk-flow-15, 397.6 ps on one placement in bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
-- SCH: the sustained run misses in forms (b) and (c) (32dcb04). Form (b), with each port's idle edge at a random place in its group of four, truncates copies on 28 of 192 runs: in the losing rounds all eight chains are inside packets and the copy's BNK has one or two serving banks, too few for the copy rule beside a continuing original, with no open slot or idle copy left to exchange with (specification, Staging credits). Form (c) misses on 2 of 192 runs, one with a copy left without a pointer in its own BNK and one with an original packet dropped (17 of 192 before the displacement rules of 6e20007). The allocation round's exchanges added 71.8 ps to SCH's worst path without wires (860.1 ps against 788.3 ps, a synthesis timed by OpenSTA), on a path that missed by 96.6 ps at sign-off. SCH's new layout reads -138.6 ps placed (sch-flow-18 to sch-flow-20) against -4.9 ps in sch-flow-17. With the critical third of the nets on the layers of least resistance its global route reads -302.6 ps with an overflow of 1 on sch-flow-19's tree and -315.3 ps with an overflow of 7 on sch-flow-20's, against -348.5 ps and 4 with a tenth and -57.4 ps in sch-flow-17 (runs/layout_16.rst to runs/layout_18.rst). The worst paths lose 46 to 59 ps to clock skew, and a repair at the global route gained 33 ps in 76 minutes (runs/layout_18.rst). sch-flow-20's global route had seven overflowed edges in the middle of the block, where the write data of BNK 2 and BNK 3 crossed from registers beside the take registers to pins 60 to 120 um further east, and its detailed route took about 40 minutes a pass. With every write-port register placed beside its pin for global placement, sch-flow-21 reads -113.4 ps placed and -170.9 ps at the global route (TNS -74.4 ns) with no overflow, and its worst path, into `u_alloc.slot_owner[18]`, still loses 61 ps to skew inside the ungated branch. Its ten detailed-route passes took 2 h 51 min and left 183 violations (runs/layout_19.rst). sch-flow-22 rebuilt it on a new machine with a tree of buffered wires and leaf clusters of at most 12 sinks within 20 um: the worst path's skew fell from 61 to 36 ps, setup after the tree's repair from -144.7 to -130.1 ps and at the global route to -155.9 ps (TNS -65.1 ns, hold met, no overflow), and eleven detailed-route passes took 2 h 7 min to 99 violations. Routed without its ECOs it reads -212.0 ps on extracted parasitics (runs/layout_20.rst). The displacement rules (6e20007) place at -159.9 ps against -113.4 ps and read -185.5 ps after the tree's repair against -130.1 ps (sch-flow-23), and its global route did not converge (about 600 overflowed gcells, 533 of them at the north-east corner where BNK 3's write ports leave, after 60 extra rounds; 14 edges overflowed in the placement's trial route against 2), so the round's targets must be taken off the critical path and its area found before it is laid out to sign-off. Forms (d) and (e), with every fourth packet over all ports mirrored, meet every goal on 3,744 runs and never run four copies at once, so they do not show the causes of (b)'s losses. Form (f), with form (a)'s staggered idle edges and every fourth packet of each port mirrored, runs four copies at once and truncates a copy on a conflict on 3 of 256 runs, so the loss is not tied to idle edges that fall unevenly. SCH's test=displaced builds the displacement behind 13 of form (c)'s 16 copies not started at fc0daf4, where a calm copy without a pointer takes the open slot of port 3's calm copy, which lands in a BNK that serves no copy. It failed at fc0daf4 and passes with the displacement rules, while form (f) still fails. An exchange of a starving copy with a continuing original in another BNK reached 18 of 192 missing runs in (b) but truncated 4 originals, and was not kept. The displacement rules read 845.2 ps without wires against 860.1 ps, within the spread of equivalent forms, and SCH's layout of that round (sch-flow-23) has not been routed. A move that balances writes between BNKs and a rule on which chain a mover may displace were tried and not kept: the balance made (b) and the round's timing worse, and the rule left (c) with a truncated original and two conflict truncations and broke the stranded-BNK test's idle-target check (runs/trials/displaced_chains.patch). runs/sustained_allocation.rst is the record.
+- SCH: the sustained run misses in forms (b), (c) and (f) (6e20007). Form (b), with each port's idle edge at a random place in its group of four, truncates copies on 28 of 192 runs: in the losing rounds all eight chains are inside packets and the copy's BNK has one or two serving banks, too few for the copy rule beside a continuing original, with no open slot or idle copy left to exchange with (specification, Staging credits). Form (c) misses on 2 of 192 runs, one with a copy left without a pointer in its own BNK and one with an original packet dropped (17 of 192 before the displacement rules of 6e20007). The allocation round's exchanges added 71.8 ps to SCH's worst path without wires (860.1 ps against 788.3 ps, a synthesis timed by OpenSTA), on a path that missed by 96.6 ps at sign-off. SCH's new layout reads -138.6 ps placed (sch-flow-18 to sch-flow-20) against -4.9 ps in sch-flow-17. With the critical third of the nets on the layers of least resistance its global route reads -302.6 ps with an overflow of 1 on sch-flow-19's tree and -315.3 ps with an overflow of 7 on sch-flow-20's, against -348.5 ps and 4 with a tenth and -57.4 ps in sch-flow-17 (runs/layout_16.rst to runs/layout_18.rst). The worst paths lose 46 to 59 ps to clock skew, and a repair at the global route gained 33 ps in 76 minutes (runs/layout_18.rst). sch-flow-20's global route had seven overflowed edges in the middle of the block, where the write data of BNK 2 and BNK 3 crossed from registers beside the take registers to pins 60 to 120 um further east, and its detailed route took about 40 minutes a pass. With every write-port register placed beside its pin for global placement, sch-flow-21 reads -113.4 ps placed and -170.9 ps at the global route (TNS -74.4 ns) with no overflow, and its worst path, into `u_alloc.slot_owner[18]`, still loses 61 ps to skew inside the ungated branch. Its ten detailed-route passes took 2 h 51 min and left 183 violations (runs/layout_19.rst). sch-flow-22 rebuilt it on a new machine with a tree of buffered wires and leaf clusters of at most 12 sinks within 20 um: the worst path's skew fell from 61 to 36 ps, setup after the tree's repair from -144.7 to -130.1 ps and at the global route to -155.9 ps (TNS -65.1 ns, hold met, no overflow), and eleven detailed-route passes took 2 h 7 min to 99 violations. Routed without its ECOs it reads -212.0 ps on extracted parasitics (runs/layout_20.rst). The displacement rules (6e20007) place at -159.9 ps against -113.4 ps and read -185.5 ps after the tree's repair against -130.1 ps (sch-flow-23), and its global route did not converge (about 600 overflowed gcells, 533 of them at the north-east corner where BNK 3's write ports leave, after 60 extra rounds; 14 edges overflowed in the placement's trial route against 2), so the round's targets must be taken off the critical path and its area found before it is laid out to sign-off. Forms (d) and (e), with every fourth packet over all ports mirrored, meet every goal on 3,744 runs and never run four copies at once, so they do not show the causes of (b)'s losses. Form (f), with form (a)'s staggered idle edges and every fourth packet of each port mirrored, runs four copies at once and truncates a copy on a conflict on 3 of 256 runs, so the loss is not tied to idle edges that fall unevenly. SCH's test=displaced builds the displacement behind 13 of form (c)'s 16 copies not started at fc0daf4, where a calm copy without a pointer takes the open slot of port 3's calm copy, which lands in a BNK that serves no copy. It failed at fc0daf4 and passes with the displacement rules, while form (f) still fails. An exchange of a starving copy with a continuing original in another BNK reached 18 of 192 missing runs in (b) but truncated 4 originals, and was not kept. The displacement rules read 845.2 ps without wires against 860.1 ps, within the spread of equivalent forms, and SCH's layout of that round (sch-flow-23) has not been routed. A move that balances writes between BNKs and a rule on which chain a mover may displace were tried and not kept: the balance made (b) and the round's timing worse, and the rule left (c) with a truncated original and two conflict truncations and broke the stranded-BNK test's idle-target check (runs/trials/displaced_chains.patch). runs/sustained_allocation.rst is the record.
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
 - Mutants at SCH on the new allocation round: by the top bench alone (`signoff run signoff/imc_sch.toml --release`, where SCH's own bench does not count) 26 of 30 (86.7%) and 18 of 20 in control logic are caught at 1652bdd, against 25 of 30 before, and with SCH's own bench (`tb/imc_sch_tb.sv`) beside it 27 of 30 and 18 of 20 (`signoff run signoff/imc_sch.toml --only bench,mutants`), where its test=ranks also catches the credit bit of slot (0, 1). The target at slot (3, 0) of slot (0, 0)'s idle-copy choice (`first[0]` in `idle_copy`) is now caught by test=stranded, where the continuing original of port 0, out of pointers in BNK 0 with the idle copy of port 2 in BNK 3 as its only target, must take that copy's pointer and go on. The other moves added to test=stranded and test=packet_format (the original of port 3 leaving BNK 3 and then BNK 1, a continuing original that leaves its BNK inside its packet, and the choice among quiet idle copies by the credits of their best banks) catch none of the drawn survivors, and were seen to fail on changes made by hand to the idle-copy choice and to the slot merit. The six survivors of that run are these.
