@@ -128,7 +128,17 @@ BNK's RTL and flow are unchanged since bnk-flow-16, and bnk-flow-18 rebuilt it f
      - setup -29.0 ps (TNS -0.62 ns), hold -1.4 ps
 
 The flow's final report of the eight-thread runs read -27.3 ps and -0.6 ps, so the four-thread route differs in detail and not in kind.
-BNK's sign-off was not run again on it, so the figures at sign-off stay those of bnk-flow-17.
+``signoff run signoff/imc_bnk.toml`` on bnk-flow-18 (at c719157, 27 min at ten jobs) reads SIGNOFF OPEN with 26 checks passed and ir, slack and electrical open, as bnk-flow-17 did:
+
+::
+
+   fail setup/func/SS: -0.037317 ns (at least 0), wr0_data[126] to wr0_data_q[126]$_DFF_P_/D; 118 of 14659 endpoints miss, by 1.33 ns in all
+   fail hold/func/FF: -0.001362 ns (at least 0), ... 3 of 14659 endpoints miss, by 0.002343 ns in all
+   fail slew/func/SS: 134 pins over; worst g_bank[3].u_bank.g_entry[0].u_gate.u_icg/SE 0.5302 ns (at most 0.32)
+   fail drop/VDD: 0.59971 % (at most 0.5), 4.2 mV at g_bank[2].u_free_list.u_fifo.u_macro (54.886, 214.8)
+   fail drop/VSS: 0.58714 % (at most 0.5), 4.11 mV at g_bank[0].u_free_list.u_fifo.u_macro (54.886, 115.44)
+
+Against bnk-flow-17 (-34.0 ps on 112 endpoints, hold -0.6 ps on 2, 103 slew pins at 0.510 ns) the four-thread build is a few picoseconds worse in each, with the same worst endpoints, so the README keeps bnk-flow-17 as BNK's signed-off figures.
 
 Detailed route
 --------------
@@ -243,4 +253,4 @@ Not done
 --------
 
 sch-flow-22 was not given its ECOs, views or sign-off, and the top was not built on it, because the displacement rules change SCH's netlist again.
-BNK's views were written from bnk-flow-18 (``make bnk-views``); BNK was not signed off again.
+BNK's views were written from bnk-flow-18 (``make bnk-views``) for the top's next build.

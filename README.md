@@ -10,7 +10,7 @@ The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 Since then SCH's credit returns reach its bank tables without an edge register (review row P1, a failing sustained run), a hand-out's set wins over a free's clear of one allocated bit (review row P2) and each BNK bank registers its readiness for the pointer choice (BNK's worst path at sign-off); runs/function_p1_p2.rst records the runs.
 The allocation round now exchanges chains with idle copies beside its one mover, so that originals are not dropped in the sustained run's forms, and a mover that does not continue its packet no longer displaces a chain into a BNK that cannot serve it (runs/sustained_allocation.rst).
-That change needs a new layout of SCH and the top. BNK, whose RTL is unchanged, has been built again from synthesis and signed off by `make signoff` (bnk-flow-17, the same netlist and figures as bnk-flow-16), and built again at four threads on a new machine with no route violations (bnk-flow-18). SCH's new layout places every write-port register beside its pin for global placement and builds its tree with buffers every 30 um and leaf clusters of at most 12 sinks within 20 um. On the round before the displacement rules it reads -155.9 ps at its global route without overflow and -212.0 ps routed, with 99 route violations and no ECO (sch-flow-22). With the displacement rules it places at -159.9 ps against -113.4 ps and its global route does not converge (sch-flow-23), so those rules cost timing and routing room that the round must win back (runs/layout_20.rst). The signed-off SCH and top figures below come from layouts of the allocation before the change (sch-flow-17 and top-flow-16, at e80f4cc and earlier; runs/layout_17.rst, runs/layout_18.rst).
+That change needs a new layout of SCH and the top. BNK, whose RTL is unchanged, has been built again from synthesis and signed off by `make signoff` (bnk-flow-17, the same netlist and figures as bnk-flow-16), and built again at four threads on a new machine with no route violations, where its sign-off reads OPEN with the same 26 checks passed and setup a few picoseconds worse (-37.3 ps; bnk-flow-18). SCH's new layout places every write-port register beside its pin for global placement and builds its tree with buffers every 30 um and leaf clusters of at most 12 sinks within 20 um. On the round before the displacement rules it reads -155.9 ps at its global route without overflow and -212.0 ps routed, with 99 route violations and no ECO (sch-flow-22). With the displacement rules it places at -159.9 ps against -113.4 ps and its global route does not converge (sch-flow-23), so those rules cost timing and routing room that the round must win back (runs/layout_20.rst). The signed-off SCH and top figures below come from layouts of the allocation before the change (sch-flow-17 and top-flow-16, at e80f4cc and earlier; runs/layout_17.rst, runs/layout_18.rst).
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 379.08 um (specification, Floorplan, Outlines).
 BNK was built again from synthesis on the changed RTL (bnk-flow-15, 06c0a49), routed clean, given a timing ECO that changes threshold voltages alone on the routed block, and run through the whole sign-off, again at 517bff0 (SIGNOFF OPEN, 25 checks passed, with slack, drop and slew open; runs/routed_eco_vt.rst, runs/signoff.csv).
 SCH was routed on sch-flow-17's guides to 77 violations, then routed again to none by its timing ECO, given the same threshold voltage ECO and run through the whole sign-off (SIGNOFF OPEN, 24 checks passed among them routing, DRC, LVS, gatesim and drop, with slack, port-register skew and slew open).
