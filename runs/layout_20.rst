@@ -128,7 +128,7 @@ BNK's RTL and flow are unchanged since bnk-flow-16, and bnk-flow-18 rebuilt it f
      - setup -29.0 ps (TNS -0.62 ns), hold -1.4 ps
 
 The flow's final report of the eight-thread runs read -27.3 ps and -0.6 ps, so the four-thread route differs in detail and not in kind.
-``signoff run signoff/imc_bnk.toml`` on bnk-flow-18 (at c719157, 27 min at ten jobs) reads SIGNOFF OPEN with 26 checks passed and ir, slack and electrical open, as bnk-flow-17 did:
+``signoff run signoff/imc_bnk.toml`` on bnk-flow-18 (at 7e46e63, 27 min at ten jobs) reads SIGNOFF OPEN with 26 checks passed and ir, slack and electrical open, as bnk-flow-17 did:
 
 ::
 

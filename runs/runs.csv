@@ -96,7 +96,7 @@ sch-cts-22b,imc_sch,395e599,sch-flow-21's placement with -balance_levels before 
 sch-cts-22c,imc_sch,395e599,sch-flow-21's placement with tree buffers every 30 um before repair (trial at 2 threads),-146.3,-59500,-40.2,,,,,layout_20.rst
 sch-cts-22d,imc_sch,395e599,sch-flow-21's placement with tree buffers every 30 um and leaf clusters of at most 12 sinks within 20 um before repair (trial at 2 threads; taken into the flow),-135.9,-54700,-43.6,,,,,layout_20.rst
 sch-cts-22e,imc_sch,395e599,sch-flow-21's placement with tree buffers every 50 um before repair (trial at 2 threads),-166.1,-57000,-45.0,,,,,layout_20.rst
-bnk-flow-18,imc_bnk,395e599,from synthesis to GDS again on a new machine (4 threads; 3637 hold buffers; detailed route 0 violations in 1 h 47 min; threshold voltage ECO of 584 cells; signed off at c719157: OPEN with 26 passed; setup -37.3 ps on 118 endpoints; hold -1.4 ps on 3),-37.3,-1330,-1.4,0,0,,,layout_20.rst
+bnk-flow-18,imc_bnk,395e599,from synthesis to GDS again on a new machine (4 threads; 3637 hold buffers; detailed route 0 violations in 1 h 47 min; threshold voltage ECO of 584 cells; signed off at 7e46e63: OPEN with 26 passed; setup -37.3 ps on 118 endpoints; hold -1.4 ps on 3),-37.3,-1330,-1.4,0,0,,,layout_20.rst
 sch-flow-22,imc_sch,792dec5,from synthesis to GDS on a new machine with the tree of sch-cts-22d (8 threads to placement and 10 from the tree; placed -113.4 ps; 2255 hold buffers; global route -155.9 ps and TNS -65.1 ns with no overflow; 11 detailed-route passes in 2 h 7 min to 99 violations; no ECO; final report on extracted parasitics; the round before the displacement rules),-212.0,-102302,0.3,0,99,,56282,layout_20.rst
 sch-place-23b,imc_sch,6e20007,sch-flow-23's netlist placed at 8 threads (trial; the same figures as at 4 threads),-159.9,-72078,,,,,,layout_20.rst
 sch-flow-23,imc_sch,6e20007,the displacement rules in sch-flow-22's flow (4 threads; placed -159.9 ps; 2165 hold buffers; -185.5 ps after the tree's repair; global route stopped after 60 extra rounds with about 600 overflowed gcells),-185.5,-48338,,619,,,,layout_20.rst
