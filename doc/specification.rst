@@ -193,6 +193,7 @@ The round runs as follows:
    Where both slots of a BNK need a pointer, the slot whose chain comes first in the order picks first.
 2. Of the chains that need a pointer and are not served in their own slot, the first in the order is the mover.
    Chains without an exchange at a fixed place (step 3) come first, so the mover has one only when every such chain has one.
+   Among those, a chain that continues its packet or is not calm comes before a calm one, and the round order decides the rest.
    It takes the best of the open slots and idle copies that it may take, ranked as below.
    A slot is open when its chain was served there in this round and does not continue a packet (it writes its last cell or holds no pointer).
    An original may take any open slot.
@@ -201,22 +202,24 @@ The round runs as follows:
    An idle copy is a copy chain that holds a pointer, is not inside a packet and does not need a pointer in this round.
    In an exchange the mover takes over that chain's pointer, credit and reservation, and the copy chain takes the mover's old slot and holds no pointer.
 3. Every other chain that is not served in its own slot exchanges with a calm idle copy at a fixed place, if there is one, in every BNK of the round at once.
-   A chain that continues its packet or is not calm exchanges with the copy in the other slot of its BNK.
-   Failing that, a continuing chain exchanges with the copy in the slot of the same port number in the neighbouring BNK (BNK k exchanges with BNK k XOR 1), unless the other slot of that copy's BNK claims it first.
+   A chain that continues its packet or is not quiet exchanges with the copy in the other slot of its BNK.
+   Failing that, a chain that continues its packet or is not calm exchanges with the copy in the slot of the same port number in the neighbouring BNK (BNK k exchanges with BNK k XOR 1), unless the other slot of that copy's BNK claims it first.
    The mover never takes a copy that such an exchange of another chain needs, and its own exchange partners stay among its targets.
 4. An idle copy in the BNK of its own port's original changes slots with an idle copy in another BNK whose other slot does not hold that original, at most once in a round.
    Both keep their pointers, so the copy does not start its next packet in step with its original in one BNK.
    A copy stays where an exchange of the round could need it, and a copy that changes slots is not a target in that round.
+   No copy changes slots in a round in which a chain that needs a pointer lacks a candidate bank in a case that the round can choose, because the mover could then need any idle copy.
 
 A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session with a truncation length above 0 for a copy).
 A calm chain is also quiet when that cell continues a packet past the next round, so that its port starts none of the chain's packets in the next two rounds.
-A mover that does not continue its packet displaces only a calm chain, because it needs its pointer only for its next packet, and it exchanges with an idle copy only when it is not calm itself.
+A mover that does not continue its packet displaces only a calm chain, because it needs its pointer only for its next packet, and it exchanges with an idle copy only when it is not quiet itself.
 A quiet mover that does not continue displaces only a quiet chain, so that no such mover takes a slot from a chain whose port starts a packet sooner than its own.
 A calm mover that does not continue also displaces a chain only when the registered bank tables give the mover's BNK a best bank for the displaced chain's kind.
 The displaced chain lands in that BNK without a pointer, and would otherwise find none there when its port starts its next packet.
 A displaced chain needs a round or more to preallocate afresh, so among the targets of a mover the best is, in this order:
 
 * a quiet chain, then a calm chain, then any other,
+* a chain that lands in a BNK whose registered bank tables have a best bank for its kind,
 * for an original, in a BNK that holds no other original, and then an open slot before an idle copy,
 * for a copy, an open slot before an idle copy, and then in a BNK that does not hold the same port's original,
 * ranked higher by free level of the BNK, then by the credits of the best bank for originals,

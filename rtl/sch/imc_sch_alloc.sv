@@ -294,6 +294,17 @@ module imc_sch_alloc
   logic [7:0] spare_copy;
   logic [7:0] beside;
   logic [7:0] relabel;
+  logic [7:0] lacking;
+  logic       settled;
+
+  // no copy changes places in a round where a chain that needs a pointer lacks a candidate that the
+  // round may choose, because the mover may then need any idle copy. The candidates stand in for own_ok
+  // to keep the order of the round off this path.
+  for (genvar s = 0; s < 8; s++) begin : g_lacking
+    assign lacking[s] = need[s] && (need[s^1] ? !(cand_ok[s][1] && cand_ok[s][2]) : !cand_ok[s][0]);
+  end
+
+  assign settled = !(|lacking);
 
   for (genvar s = 0; s < 8; s++) begin : g_idle
     assign idle[s] = kind[s] && !slot_busy[s] && !need[s];
@@ -305,7 +316,7 @@ module imc_sch_alloc
     relabel = '0;
     for (int s = 7; s >= 0; s--) begin
       for (int u = 7; u >= 0; u--) begin
-        if (beside[s] && spare_copy[u] && (u / 2 != s / 2) && !(|(owner[u^1][3:0] & owner[s][7:4]))) begin
+        if (settled && beside[s] && spare_copy[u] && (u / 2 != s / 2) && !(|(owner[u^1][3:0] & owner[s][7:4]))) begin
           relabel = (8'b1 << s) | (8'b1 << u);
         end
       end
@@ -313,9 +324,9 @@ module imc_sch_alloc
   end
 
   // exchanges beside the mover, in every BNK of the round at once: a chain that its own slot cannot serve,
-  // and that continues its packet or is not calm, takes the pointer of a calm idle copy in the other slot
-  // of its BNK, and a continuing chain left unserved takes that of the slot with its port number in the
-  // neighbouring BNK. The mover keeps its own choice, so the copy it would take stays free for it.
+  // and that continues its packet or is not quiet, takes the pointer of a calm idle copy in the other slot
+  // of its BNK, and a chain left unserved that continues or is not calm takes that of the slot with its
+  // port number in the neighbouring BNK. The mover keeps its own choice, so the copy it would take stays free for it.
   logic [7:0] idle_held;
   logic [7:0] swap_can;
   logic [7:0] pair_can;
@@ -328,8 +339,8 @@ module imc_sch_alloc
 
   for (genvar s = 0; s < 8; s++) begin : g_swap
     assign idle_held[s] = idle[s] && slot_calm[s] && !relabel[s];
-    assign swap_can[s] = need[s] && !cand_ok[s][0] && idle_held[s^1] && (first[s] || !slot_calm[s]);
-    assign pair_can[s] = first[s] && !own_ok[s] && !swap_can[s] && idle_held[s^2] && !swap_can[s^3];
+    assign swap_can[s] = need[s] && !cand_ok[s][0] && idle_held[s^1] && (first[s] || !slot_quiet[s]);
+    assign pair_can[s] = (first[s] || !slot_calm[s]) && need[s] && !own_ok[s] && !swap_can[s] && idle_held[s^2] && !swap_can[s^3];
     assign swap_in[s] = swap_can[s] && !mover[s];
     assign swap_out[s] = swap_in[s^1];
     assign pair_in[s] = pair_can[s] && !mover[s];
@@ -396,6 +407,7 @@ module imc_sch_alloc
     logic [7:0]      reach;
     logic [7:0]      idle_copy;
     logic [7:0][7:0] displaces;
+    logic [7:0]      lands;
 
     for (genvar t = 0; t < 8; t++) begin : g_target
       always_comb begin
@@ -406,6 +418,9 @@ module imc_sch_alloc
         end
       end
 
+      // a chain displaced into a BNK without a bank for its kind may find none before its next packet
+      assign lands[t] = best_ok[s/2][kind[t]];
+
       if (t == s) begin : g_self
         assign reach[t] = 1'b0;
         assign idle_copy[t] = 1'b0;
@@ -415,7 +430,8 @@ module imc_sch_alloc
         assign reach[t] = (kind[s] ? open_copy[t] : open_orig[t]) && (first[s] || slot_calm[t])
                           && (first[s] || !slot_quiet[s] || slot_quiet[t])
                           && (first[s] || !slot_calm[s] || best_ok[s/2][kind[t]]);
-        assign idle_copy[t] = idle[t] && !relabel[t] && (first[s] || (slot_calm[t] && !slot_calm[s]))
+        assign idle_copy[t] = idle[t] && !relabel[t]
+                              && (first[s] || (slot_calm[t] && !slot_quiet[s] && (!slot_calm[s] || best_ok[s/2][1])))
                               && !(swap_can[t^1] && (t^1) != s) && !(pair_can[t^2] && (t^2) != s);
       end
     end
@@ -446,7 +462,9 @@ module imc_sch_alloc
       for (genvar u = 0; u < 8; u++) begin : g_other
         assign displaces[t][u] = (slot_quiet[u] && !slot_quiet[t]) || (slot_calm[u] && !slot_calm[t])
                                  || (slot_quiet[u] == slot_quiet[t] && slot_calm[u] == slot_calm[t]
-                                     && ((major[u] && !major[t]) || (major[u] == major[t] && loses[t][u])));
+                                     && ((lands[u] && !lands[t])
+                                         || (lands[u] == lands[t]
+                                             && ((major[u] && !major[t]) || (major[u] == major[t] && loses[t][u])))));
       end
     end
 
@@ -462,6 +480,11 @@ module imc_sch_alloc
   assign bare = unserved & ~swap_can & ~pair_can;
   assign pool = (|bare) ? bare : unserved;
 
+  // a chain that needs its pointer in this round or the next goes ahead of a calm one
+  logic [7:0] hurry;
+
+  assign hurry = first | ~slot_calm;
+
   for (genvar s = 0; s < 8; s++) begin : g_mover
     logic [7:0] earlier;
 
@@ -469,7 +492,7 @@ module imc_sch_alloc
       if (u == s) begin : g_self
         assign earlier[u] = 1'b0;
       end else begin : g_other
-        assign earlier[u] = pool[u] && ahead[u][s];
+        assign earlier[u] = pool[u] && ((hurry[u] && !hurry[s]) || (hurry[u] == hurry[s] && ahead[u][s]));
       end
     end
 
@@ -595,6 +618,24 @@ module imc_sch_alloc
     end
   end
 
+  // the ways a slot changes owner exclude one another, so the new owner is an OR of them
+  logic            mover_copy;
+  logic [7:0]      change;
+  logic [7:0][7:0] owner_next;
+  logic [7:0]      kind_next;
+  logic [7:0][4:0] way;
+
+  assign mover_copy = |(mover & kind);
+
+  for (genvar s = 0; s < 8; s++) begin : g_owner_next
+    assign way[s] = {mover[s] && moves[s], target[s], relabel[s], pair_in[s] || pair_out[s], swap_in[s] || swap_out[s]};
+    assign change[s] = |way[s];
+    assign owner_next[s] = ({8{way[s][0]}} & owner[s^1]) | ({8{way[s][1]}} & owner[s^2]) | ({8{way[s][2]}} & relabel_owner[s])
+                           | ({8{way[s][3]}} & mover_owner) | ({8{way[s][4]}} & dest_owner[s]);
+    assign kind_next[s] = (way[s][0] && kind[s^1]) || (way[s][1] && kind[s^2]) || (way[s][2] && kind[s])
+                          || (way[s][3] && mover_copy) || (way[s][4] && (|dest_owner[s][7:4]));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -626,20 +667,9 @@ module imc_sch_alloc
           held_index[s] <= own_ptr[s][INDEX_W-1:0];
           held_parity[s] <= own_parity[s];
         end
-        if (swap_in[s] || swap_out[s]) begin
-          owner[s] <= owner[s^1];
-          kind[s] <= kind[s^1];
-        end else if (pair_in[s] || pair_out[s]) begin
-          owner[s] <= owner[s^2];
-          kind[s] <= kind[s^2];
-        end else if (relabel[s]) begin
-          owner[s] <= relabel_owner[s];
-        end else if (target[s]) begin
-          owner[s] <= mover_owner;
-          kind[s] <= |mover_owner[7:4];
-        end else if (mover[s] && moves[s]) begin
-          owner[s] <= dest_owner[s];
-          kind[s] <= |dest_owner[s][7:4];
+        if (change[s]) begin
+          owner[s] <= owner_next[s];
+          kind[s] <= kind_next[s];
         end
       end
       for (int c = 0; c < 8; c++) begin
@@ -721,10 +751,7 @@ module imc_sch_alloc
   end
 
   // a copy leaves a bank for an original, and never takes the slot of an original
-  logic        mover_copy;
   logic [15:0] spare;
-
-  assign mover_copy = |(mover & kind);
 
   always_ff @(posedge clk) begin
     spare <= table_spare;
@@ -762,6 +789,15 @@ module imc_sch_alloc
         !(mover[s] && target[t] && !first[s] && slot_quiet[s]) || slot_quiet[t]);
     end
   end
+
+  for (genvar s = 0; s < 8; s++) begin : g_way_check
+    one_way_to_change: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (way[s] & (way[s] - 5'd1)) == 5'd0);
+  end
+
+  // copies change places only in a round that serves every chain in its own slot
+  copies_stay_for_mover: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    relabel == 8'd0 || unserved == 8'd0);
 
   for (genvar k = 0; k < 4; k++) begin : g_bnk_check
     slots_hold_two_banks: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
