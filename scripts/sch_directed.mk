@@ -1,6 +1,9 @@
 .PHONY: sch-directed
 
-SCH_DIRECTED_TESTS ?= drain moves shared ranks open displaced
+SCH_DIRECTED_TESTS ?= drain moves shared ranks open displaced relabel landing
+# tests that draw their timing from +seed run on every seed, the others once
+SCH_DIRECTED_SEEDED ?= relabel landing
+SCH_DIRECTED_SEEDS ?= $(shell seq 1 16)
 SCH_DIRECTED_JOBS ?= 2
 SCH_DIRECTED_OUT ?= $(BUILD)/sch_directed
 
@@ -19,12 +22,29 @@ $(SCH_DIRECTED_OUT)/obj/bench: designs/imc_sch.json models/*.sv $(wildcard rtl/c
 sch-directed: $(SCH_DIRECTED_OUT)/obj/bench
 	@failed=""; \
 	for test in $(SCH_DIRECTED_TESTS); do \
-		log=$(SCH_DIRECTED_OUT)/$$test.log; \
-		timeout 300 $(SCH_DIRECTED_OUT)/obj/bench +test=$$test > $$log 2>&1; \
-		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-		echo "$$test: $${verdict:-no BENCH verdict}"; \
-		grep '^ERROR' $$log | head -n 5 | sed 's/^/  /'; \
-		if [ "$$verdict" != "BENCH PASS" ]; then failed="$$failed $$test"; fi; \
+		seeds=1; \
+		case " $(SCH_DIRECTED_SEEDED) " in *" $$test "*) seeds="$(SCH_DIRECTED_SEEDS)";; esac; \
+		missed=""; runs=0; shown=""; \
+		for seed in $$seeds; do \
+			log=$(SCH_DIRECTED_OUT)/$$test-$$seed.log; \
+			timeout 300 $(SCH_DIRECTED_OUT)/obj/bench +test=$$test +seed=$$seed > $$log 2>&1; \
+			verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+			runs=$$((runs + 1)); \
+			if [ "$$verdict" != "BENCH PASS" ]; then \
+				missed="$$missed $$seed"; \
+				if [ -z "$$shown" ]; then shown=$$log; fi; \
+			fi; \
+		done; \
+		if [ -z "$$missed" ] && [ $$runs -eq 1 ]; then \
+			echo "$$test: BENCH PASS"; \
+		elif [ -z "$$missed" ]; then \
+			echo "$$test: BENCH PASS on all $$runs seeds"; \
+		else \
+			echo "$$test: fails on $$(echo $$missed | wc -w) of $$runs seeds ($${missed# }), the first:"; \
+			grep -E '^(ERROR|BENCH)' $$shown | head -n 5 | sed 's/^/  /'; \
+			grep -q '^BENCH' $$shown || echo "  no BENCH verdict"; \
+			failed="$$failed $$test"; \
+		fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "SCH DIRECTED FAIL:$$failed"; exit 1; fi; \
 	echo "SCH DIRECTED PASS: $(SCH_DIRECTED_TESTS)"

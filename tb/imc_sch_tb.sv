@@ -17,6 +17,18 @@ module imc_sch_tb;
     logic [7:0]           index;
   } cell_t;
 
+  typedef struct {
+    int at;
+    int slot;
+    int chain;
+    int serial;
+    int index;
+    int ptr;
+    int next;
+    bit last;
+    bit trunc;
+  } write_t;
+
   logic clk;
   logic rst_n;
   real  period_ns;
@@ -168,6 +180,8 @@ module imc_sch_tb;
   int watchdog_cycles = 20000;
   bit running;
   bit trace = 0;
+  int seed;
+  logic [31:0] rng;
 
   // ingress
   cell_t cell_queue [PORTS][$];
@@ -179,6 +193,8 @@ module imc_sch_tb;
   bit supply [BNKS][BANKS];
   int spare [BNKS][BANKS];
   bit hold_credit [BNKS][BANKS];
+  int passed_credits [BNKS][BANKS];
+  int credits [BNKS][BANKS];
   int requested [BNKS][BANKS];
   int next_index [BNKS][BANKS];
   int owed [BNKS][BANKS];
@@ -204,7 +220,10 @@ module imc_sch_tb;
   // what the runs look at
   int last_slot [8];
   int last_ptr [8];
+  int last_next [8];
   int writes_of [8];
+  int orig_truncs [PORTS];
+  write_t write_log [$];
   int copy_starts [PORTS];
   int copy_skips [PORTS];
   int drops [PORTS];
@@ -217,6 +236,17 @@ module imc_sch_tb;
   function automatic void fail(string msg);
     errors++;
     if (errors <= 30) $display("ERROR edge %0d: %s", edge_count, msg);
+  endfunction
+
+  function automatic logic [31:0] rnd();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int pick(int lo, int hi);
+    return lo + int'(rnd() % 32'(hi - lo + 1));
   endfunction
 
   function automatic logic [31:0] tag(int p, int ser, int k);
@@ -274,6 +304,7 @@ module imc_sch_tb;
         owed[k][b] = 0;
         returning[k][b] = 0;
         fill[k][b] = 4;
+        credits[k][b] = (b < 2) ? WR_STAGE_DEPTH - 1 : WR_STAGE_DEPTH;
         next_index[k][b] = (b < 2) ? 5 : 4;
         for (int i = 0; i < 4; i++) status[pointer(k, b, ((b < 2) ? 1 : 0) + i)] = HANDED;
         for (int h = 0; h < HISTORY; h++) pushed[k][b][h] = 0;
@@ -286,6 +317,7 @@ module imc_sch_tb;
       expect_valid[c] = 0;
       last_slot[c] = -1;
       last_ptr[c] = -1;
+      last_next[c] = -1;
       writes_of[c] = 0;
     end
     for (int l = 0; l < DSC_LANES; l++) lane_owed[l] = 0;
@@ -346,6 +378,8 @@ module imc_sch_tb;
       if (trace) $display("WRITE %0d %s next %03h end %0b trunc %0b fills %p", edge_count, where, next, link[LINK_END], link[LINK_TRUNC], fill);
       last_slot[c] = s;
       last_ptr[c] = ptr;
+      last_next[c] = next;
+      write_log.push_back('{edge_count, s, c, ser, k, int'(ptr), int'(next), link[LINK_END], link[LINK_TRUNC]});
       writes_of[c]++;
     end
   endfunction
@@ -397,6 +431,7 @@ module imc_sch_tb;
       if (evt_copy_start[p]) copy_starts[p]++;
       if (evt_copy_skip[p]) copy_skips[p]++;
       if (evt_drop[p]) drops[p]++;
+      if (evt_orig_trunc[p] || evt_orig_full[p]) orig_truncs[p]++;
     end
   endfunction
 
@@ -407,6 +442,7 @@ module imc_sch_tb;
         if (fp_req[k][b]) begin
           requested[k][b]++;
           fill[k][b]--;
+          credits[k][b]--;
         end
         fill[k][b] += pushed[k][b][2];
         for (int h = HISTORY - 1; h > 0; h--) pushed[k][b][h] = pushed[k][b][h-1];
@@ -422,8 +458,12 @@ module imc_sch_tb;
       fp_addr[k] = '0;
       lane = 0;
       for (int b = 0; b < BANKS; b++) begin
-        crd_return[k][b] = owed[k][b] > 0 && !hold_credit[k][b];
-        if (crd_return[k][b]) owed[k][b]--;
+        crd_return[k][b] = owed[k][b] > 0 && (!hold_credit[k][b] || passed_credits[k][b] > 0);
+        if (crd_return[k][b]) begin
+          owed[k][b]--;
+          credits[k][b]++;
+          if (hold_credit[k][b]) passed_credits[k][b]--;
+        end
         owed[k][b] += returning[k][b];
         returning[k][b] = 0;
         if (lane < 2 && (supply[k][b] || spare[k][b] > 0) && requested[k][b] > 0) begin
@@ -804,9 +844,276 @@ module imc_sch_tb;
     end
   endtask
 
+  function automatic int find_write(int c, int ser, int k);
+    foreach (write_log[i]) begin
+      if (write_log[i].chain == c && write_log[i].serial == ser && write_log[i].index == k) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic string credit_text(int k);
+    return $sformatf("%0d %0d %0d %0d", credits[k][0], credits[k][1], credits[k][2], credits[k][3]);
+  endfunction
+
+  // credits of BNK k left in bank kept alone
+  function automatic bit drained(int k, int kept, int left);
+    for (int b = 0; b < BANKS; b++) begin
+      if (credits[k][b] != ((b == kept) ? left : 0)) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic settle(int n);
+    wait_queues_empty(400);
+    run_cycles(n);
+  endtask
+
+  // the original of port 1 runs out of credits in BNK 3 at the fourth cell of 39, in the round in which the
+  // only idle copies with pointers, port 0's beside its original in BNK 0 and port 1's in BNK 1, change slots
+  task automatic run_relabel();
+    int spin;
+    int head;
+    int kept;
+    int length;
+    int lead;
+    int serial_copy;
+    int serial_long;
+    int serial_first;
+    int fourth;
+    int copy_last;
+    int orig_last;
+    int copy_first;
+    int displaced;
+    int busy;
+    int held;
+    int whole;
+    int start;
+    int from;
+    level = '{5, 5, 5, 1};
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+
+    // BNK 1 down to the bank of port 3's copy
+    for (int b = 0; b < BANKS; b++) hold_credit[1][b] = 1;
+    push_packet(1, 8, 0, 0);
+    settle(pick(8, 16));
+    if (!drained(1, 1, WR_STAGE_DEPTH - 1)) fail($sformatf("relabel: BNK 1 drained to credits %s, so the case was not reached", credit_text(1)));
+
+    // the original of port 1 moves to BNK 3 at its first cell, into the open slot of port 3's last cell.
+    // Port 2's copy stays busy meanwhile, so the copies of ports 3, 0 and 1 change slots among themselves
+    // until port 0's copy sits in BNK 3 and port 1's in BNK 1
+    spin = pick(12, 20);
+    push_packet(2, spin + pick(10, 18), 1, 1);
+    push_gap(1, 3);
+    push_packet(1, spin, 1, 1);
+    push_gap(3, 3);
+    push_packet(3, 1, 0, 0);
+    start = cycle;
+    from = writes_of[1];
+    while (writes_of[1] < from + 2 && cycle - start < 100) @(negedge clk);
+    for (int b = 0; b < BANKS; b++) hold_credit[1][b] = 0;
+    settle(pick(8, 16));
+    if (last_slot[1] != 6 || last_slot[5] != 7) begin
+      fail($sformatf("relabel: port 1 wrote its mirrored packet in slots %0d and %0d, not 6 and 7, so the case was not reached", last_slot[1], last_slot[5]));
+    end
+    head = last_next[5];
+
+    // port 1's copy writes once in BNK 1
+    push_packet(1, 1, 1, 1);
+    settle(pick(8, 16));
+    held = last_next[5];
+    if (last_slot[5] != 3 || held == 0) fail($sformatf("relabel: the copy of port 1 wrote in slot %0d with next %03h, not in slot 3 with a pointer, so the case was not reached", last_slot[5], held));
+
+    // BNK 3 down to the bank of port 0's copy, which then loses its pointer
+    kept = (head >> INDEX_W) & 3;
+    for (int b = 0; b < BANKS; b++) hold_credit[3][b] = 1;
+    push_packet(1, 8, 0, 0);
+    settle(pick(8, 16));
+    if (!drained(3, kept, WR_STAGE_DEPTH - 1)) fail($sformatf("relabel: BNK 3 drained to credits %s, so the case was not reached", credit_text(3)));
+    push_packet(0, 1, 1, 1);
+    settle(10);
+    if (last_slot[4] != 7 || last_ptr[4] != head || last_next[4] != 0) begin
+      fail($sformatf("relabel: the copy of port 0 wrote %03h in slot %0d with next %03h, not %03h in slot 7 without a next pointer, so the case was not reached",
+                     last_ptr[4], last_slot[4], last_next[4], head));
+    end
+
+    // three preallocations left in BNK 3
+    passed_credits[3][kept] = 1;
+    run_cycles(4);
+    if (!drained(3, kept, WR_STAGE_DEPTH)) fail($sformatf("relabel: BNK 3 keeps credits %s, so the case was not reached", credit_text(3)));
+
+    // port 0's copy, not calm while its port's mirrored first cell waits, takes the open slot of port 2's
+    // last copy cell in BNK 0. Port 0's packet ends one round before port 1's fourth cell, and port 3's
+    // copy stays busy in BNK 2, so that it is no target
+    length = pick(4, 8);
+    lead = pick(1, 4);
+    push_packet(3, lead + length + pick(4, 12), 1, 1);
+    push_gap(2, lead);
+    serial_first = serial[2];
+    push_packet(2, 1, 1, 1);
+    push_gap(0, lead + 1);
+    serial_copy = serial[0];
+    push_packet(0, length, 1, 1);
+    push_gap(1, lead + length - 2);
+    serial_long = serial[1];
+    push_packet(1, 39, 0, 0);
+    settle(20);
+
+    // state at the fourth cell
+    fourth = find_write(1, serial_long, 3);
+    copy_last = find_write(4, serial_copy, length - 1);
+    orig_last = find_write(0, serial_copy, length - 1);
+    copy_first = find_write(4, serial_copy, 0);
+    displaced = find_write(6, serial_first, 0);
+    if (fourth < 0 || write_log[fourth].slot != 6) begin
+      fail("relabel: the original of port 1 wrote no fourth cell in slot 6, so the case was not reached");
+    end else begin
+      busy = 0;
+      foreach (write_log[i]) begin
+        if (write_log[i].chain == 7 && write_log[i].at == write_log[fourth].at && !write_log[i].last) busy = 1;
+        if (write_log[i].ptr == held && write_log[i].at <= write_log[fourth].at) held = 0;
+      end
+      if (displaced < 0 || copy_first < 0 || write_log[displaced].slot != 1 || write_log[displaced].next != 0 || write_log[copy_first].slot != 1
+          || write_log[copy_first].at != write_log[displaced].at + 1) begin
+        fail("relabel: the copy of port 0 did not take the slot of port 2's copy in BNK 0, so the case was not reached");
+      end
+      if (copy_last < 0 || orig_last < 0 || write_log[copy_last].slot != 1 || write_log[orig_last].slot != 0 || write_log[copy_last].next == 0
+          || write_log[copy_last].at != write_log[fourth].at - 1) begin
+        fail("relabel: port 0's mirrored packet did not end in BNK 0 with a pointer one round before port 1's fourth cell, so the case was not reached");
+      end
+      if (held == 0) fail("relabel: the pointer of the copy of port 1 was written before port 1's fourth cell, so the case was not reached");
+      if (!busy) fail("relabel: the copy of port 3 was not busy at port 1's fourth cell, so the case was not reached");
+    end
+
+    // outcome
+    whole = find_write(1, serial_long, 38);
+    if (whole < 0 || !write_log[whole].last) begin
+      for (int k = 38; k >= 0; k--) begin
+        whole = find_write(1, serial_long, k);
+        if (whole >= 0) begin
+          fail($sformatf("relabel: port 1's packet of 39 cells ended at cell %0d%s, so %0d original cells were lost",
+                         k + 1, write_log[whole].trunc ? ", truncated" : "", 38 - k));
+          break;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (orig_truncs[p] != 0) fail($sformatf("relabel: port %0d truncated %0d original packets", p, orig_truncs[p]));
+      if (drops[p] != 0) fail($sformatf("relabel: port %0d dropped %0d packets", p, drops[p]));
+    end
+  endtask
+
+  // the original of port 0 runs out of credits in BNK 0 and takes the open slot of port 1's last cell in
+  // BNK 2, so port 1's original lands in BNK 0 without a pointer. In the idle round after, both idle copies
+  // with pointers change slots, and port 1's mirrored packet of 14 cells comes one round later
+  task automatic run_landing();
+    int served;
+    int rest;
+    int length;
+    int serial_port0;
+    int serial_last;
+    int serial_next;
+    int stop;
+    int ended;
+    int orig_whole;
+    int copy_whole;
+    int copy_from;
+    int drop_from;
+    // BNK 2 ranks above BNK 3, so that a mover passing over the open slot takes port 0's copy rather than
+    // port 1's, which the next packet needs
+    level = '{1, 5, 6, 4};
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+
+    // BNK 0 down to the bank of port 2's copy, which then loses its pointer
+    for (int b = 0; b < BANKS; b++) hold_credit[0][b] = 1;
+    push_packet(0, 8, 0, 0);
+    settle(pick(8, 16));
+    if (!drained(0, 1, WR_STAGE_DEPTH - 1)) fail($sformatf("landing: BNK 0 drained to credits %s, so the case was not reached", credit_text(0)));
+    push_packet(2, 1, 1, 1);
+    settle(pick(8, 16));
+    if (last_slot[6] != 1 || last_next[6] != 0) fail("landing: the copy of port 2 kept a pointer in BNK 0, so the case was not reached");
+
+    // BNK 1 down to the bank of port 3's copy
+    for (int b = 0; b < BANKS; b++) hold_credit[1][b] = 1;
+    push_packet(1, 8, 0, 0);
+    settle(pick(8, 16));
+    if (!drained(1, 1, WR_STAGE_DEPTH - 1)) fail($sformatf("landing: BNK 1 drained to credits %s, so the case was not reached", credit_text(1)));
+
+    // the original of port 1 moves at its first cell into the open slot of port 2's last cell in BNK 2,
+    // beside port 0's idle copy. Port 3's mirrored first cell waits, so its copy is not calm and takes no
+    // exchange; in the next round port 2's original takes a credit of that bank ahead of it
+    push_packet(1, 2, 0, 0);
+    push_packet(2, 1, 0, 0);
+    push_gap(3, 1);
+    push_packet(3, 1, 1, 1);
+    settle(pick(8, 16));
+    if (last_slot[1] != 4) fail($sformatf("landing: the original of port 1 wrote its last cell in slot %0d, not 4, so the case was not reached", last_slot[1]));
+    if (last_slot[7] != 3 || last_next[7] != 0) fail("landing: the copy of port 3 kept a pointer in BNK 1, so the case was not reached");
+    if (!drained(1, 1, WR_STAGE_DEPTH - 2)) fail($sformatf("landing: BNK 1 kept credits %s, so the original of port 2 took none and the case was not reached", credit_text(1)));
+
+    // two or three preallocations left in BNK 0
+    served = pick(WR_STAGE_DEPTH - 1, WR_STAGE_DEPTH);
+    passed_credits[0][1] = served - (WR_STAGE_DEPTH - 1);
+    run_cycles(4);
+    if (!drained(0, 1, served)) fail($sformatf("landing: BNK 0 keeps credits %s, so the case was not reached", credit_text(0)));
+
+    // port 0's cell without a credit comes with port 1's last cell, then an idle edge on every port
+    rest = pick(3, 10);
+    length = pick(1, served + 1);
+    serial_port0 = serial[0];
+    for (int k = 0; k <= served; k++) push_cell(0, k == 0, 0, CELL_BYTES, 0, 0, k);
+    push_gap(0, 1);
+    for (int k = 0; k < rest; k++) push_cell(0, 0, k == rest - 1, (k == rest - 1) ? 20 : CELL_BYTES, 0, 0, served + 1 + k);
+    serial[0]++;
+    push_gap(1, served + 1 - length);
+    serial_last = serial[1];
+    push_packet(1, length, 0, 0);
+    push_gap(1, 1);
+    serial_next = serial[1];
+    copy_from = copy_starts[1];
+    drop_from = drops[1];
+    push_packet(1, 14, 1, 1);
+    settle(20);
+
+    // state at port 0's cell without a credit
+    stop = find_write(0, serial_port0, served);
+    ended = find_write(1, serial_last, length - 1);
+    if (stop < 0 || write_log[stop].slot != 0) begin
+      fail($sformatf("landing: the original of port 0 wrote no cell %0d in slot 0, so the case was not reached", served + 1));
+    end else if (ended < 0 || write_log[ended].slot != 4 || write_log[ended].at != write_log[stop].at || !write_log[ended].last) begin
+      fail("landing: the original of port 1 wrote no last cell in slot 4 beside port 0's cell without a credit, so the case was not reached");
+    end else begin
+      foreach (write_log[i]) begin
+        if ((write_log[i].ptr == pointer(2, 1, 0) || write_log[i].ptr == pointer(3, 1, 0)) && write_log[i].at <= write_log[stop].at + 1) begin
+          fail($sformatf("landing: the pointer %03h of an idle copy was written before the idle round, so the case was not reached", write_log[i].ptr));
+        end
+      end
+    end
+
+    // outcome
+    orig_whole = find_write(1, serial_next, 13);
+    copy_whole = find_write(5, serial_next, 13);
+    if (drops[1] != drop_from) begin
+      fail($sformatf("landing: port 1's mirrored packet of 14 cells was dropped whole (%0d drop counted) and its copy %s",
+                     drops[1] - drop_from, (copy_starts[1] == copy_from) ? "not started" : "started"));
+    end else if (orig_whole < 0 || !write_log[orig_whole].last || write_log[orig_whole].trunc) begin
+      fail("landing: port 1's packet of 14 cells was not written whole");
+    end
+    if (drops[1] == drop_from && (copy_starts[1] != copy_from + 1 || copy_whole < 0 || !write_log[copy_whole].last || write_log[copy_whole].trunc)) begin
+      fail($sformatf("landing: port 1's copy of 14 cells was not written whole (%0d started)", copy_starts[1] - copy_from));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (orig_truncs[p] != 0) fail($sformatf("landing: port %0d truncated %0d original packets", p, orig_truncs[p]));
+      if (p != 1 && drops[p] != 0) fail($sformatf("landing: port %0d dropped %0d packets", p, drops[p]));
+    end
+  endtask
+
   initial begin
     running = 0;
     if (!$value$plusargs("test=%s", test)) test = "drain";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = 32'h2545_f491 ^ 32'(seed);
     if ($test$plusargs("trace")) trace = 1;
     rst_n = 0;
     rb_valid = 0;
@@ -833,6 +1140,7 @@ module imc_sch_tb;
       copy_starts[p] = 0;
       copy_skips[p] = 0;
       drops[p] = 0;
+      orig_truncs[p] = 0;
     end
     for (int k = 0; k < BNKS; k++) begin
       level[k] = 7;
@@ -840,6 +1148,7 @@ module imc_sch_tb;
         supply[k][b] = 1;
         spare[k][b] = 0;
         hold_credit[k][b] = 0;
+        passed_credits[k][b] = 0;
       end
     end
     for (int l = 0; l < DSC_LANES; l++) hold_lane[l] = 0;
@@ -851,6 +1160,8 @@ module imc_sch_tb;
       "ranks": run_ranks();
       "open": run_open();
       "displaced": run_displaced();
+      "relabel": run_relabel();
+      "landing": run_landing();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

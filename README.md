@@ -133,7 +133,7 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation of the top in Icarus Verilog 13, and the planted faults that it must reject (outside CI) |
 | `make workload-seeds` | `test=workload` of the top bench on seeds 1 to 9, two at a time and outside sign-off, with each seed's figures; fails when a seed misses a goal of the sustained run (`WORKLOAD_SEEDS`, `WORKLOAD_JOBS` and `WORKLOAD_OUT` narrow it, results in `build/workload_seeds`) |
 | `make sustained-forms` | `test=sustained` of the top bench in six forms of the sustained run, 12,000 edges each with every copy a full copy: (a) one port idle at each edge, every packet of port 3 mirrored, egress reading the oldest taken chain first, (b) each port's idle edge at a random place in its group of four, every fourth packet of each port mirrored, (c) as (a) with every port idle at the same edge, (d) as (a) and (e) as (c) with every fourth packet over all ports mirrored, (e) reading in random order, and (f) as (a) with every fourth packet of each port mirrored. (d) and (e) run twice, with the fourth packet counted in the order the packets start and in the order they are generated into the port queues (`+count=start` or `+count=generated`). (b) and (c) run with egress reading the oldest chain first, in random order and banks in turn, since neither fixes an order. The idle phases are drawn from the seed, and egress frees a chain's cells after its last read. Packets have 2 to 47 cells, or 1 to 8 in (a)'s second set. Form (f) takes the place of every fourth packet over all ports with staggered idle edges, because neither count of (d) runs four copies at once, while (f) does with every port busy and truncates a copy on a conflict on seeds 61, 82 and 147 of its 256, which is a known miss. Form (c) read in random order (seeds 2, 7, 12, 16, 37 and 55 of 64) or banks in turn (seeds 11, 27, 53, 55 and 61) showed a calm copy displaced into a BNK that serves no copy, whose next copy was then not started, before the displacement rules of the allocation round. Four runs at a time, with each run's figures and the totals of each form, read order and count order, among them the most copies in progress at once; fails when a run drops or truncates an original, truncates on a conflict, misses a copy cell or a copy start, or gives no verdict (`SUSTAINED_FORMS`, `SUSTAINED_A_SEEDS`, `SUSTAINED_A_LENGTHS`, `SUSTAINED_A_ORDERS` and the like for b to f, `SUSTAINED_D_COUNTS` and `SUSTAINED_E_COUNTS`, `SUSTAINED_JOBS`, `SUSTAINED_ARGS`, results in `build/sustained_forms`) |
-| `make sch-directed` | SCH's own bench (`tb/imc_sch_tb.sv`) on the tests named in `SCH_DIRECTED_TESTS` (by default all six of its sign-off list), outside sign-off and CI, with results in `build/sch_directed`. Its test=displaced leaves BNK 2 with one serving bank and the copies of ports 2 and 0 without pointers, and port 3 sends two mirrored packets of 7 cells one idle edge apart; before the displacement rules of the allocation round the copy of port 0 took the open slot of port 3's copy at the first packet's last cell, which landed in BNK 2, so the second copy was not started (`ERROR edge 114: displaced: port 3 started 1 of 2 copies (1 skipped) and wrote 7 of 14 copy cells` at fc0daf4) |
+| `make sch-directed` | SCH's own bench (`tb/imc_sch_tb.sv`) on the tests named in `SCH_DIRECTED_TESTS` (by default all eight of its sign-off list), outside sign-off and CI, with results in `build/sch_directed`. Tests named in `SCH_DIRECTED_SEEDED` (test=relabel and test=landing) draw their timing from `+seed` and run on every seed of `SCH_DIRECTED_SEEDS` (1 to 16), the others once. Its test=displaced leaves BNK 2 with one serving bank and the copies of ports 2 and 0 without pointers, and port 3 sends two mirrored packets of 7 cells one idle edge apart; before the displacement rules of the allocation round the copy of port 0 took the open slot of port 3's copy at the first packet's last cell, which landed in BNK 2, so the second copy was not started (`ERROR edge 114: displaced: port 3 started 1 of 2 copies (1 skipped) and wrote 7 of 14 copy cells` at fc0daf4). Test=relabel runs port 1's original out of credits in BNK 3 at the fourth cell of a 39-cell packet, in the round in which the only idle copies with pointers (port 0's beside its original in BNK 0, port 1's in BNK 1) change slots, so the mover has no target; test=landing lets port 0's continuing original take the open slot of port 1's last cell in BNK 2, which lands port 1's original in BNK 0 without a pointer, and in the idle round after both idle copies change slots, so port 1's mirrored packet two rounds later finds no pointer. Each checks through SCH's ports that its state was reached. Both fail on every seed on the round of a0d80f8 (`ERROR edge 193: relabel: port 1's packet of 39 cells ended at cell 4, truncated, so 35 original cells were lost` and `ERROR edge 120: landing: port 1's mirrored packet of 14 cells was dropped whole (1 drop counted) and its copy not started`, seed 1) |
 | `make scan-shift`, `make scan-shift-bad` | traces every scan chain in the latest stitched netlist of each level and shifts a pattern through it in Verilator, with the length and result of each chain. The bad target leaves one SI of a BNK chain open in a copy of the netlist, which must be rejected (outside CI, results in `build/scan`) |
 | `make slack-imc_bnk-cts` (and `-place`, `-route`, `imc_sch`) | every endpoint's worst setup and hold slack at one stage, into `build/LEVEL/slack_STAGE.csv`; the global route stage writes its own table, and `scripts/slack_compare.py` sets two tables side by side |
 | `make clock-wire-rc-imc_top` (and `imc_bnk`, `imc_sch`) | resistance and capacitance per micron of a routed level's clock nets by kind (trunk, riser, tree, leaf), from its sign-off extraction at SS; fails on a SPEF that lacks any of the database's clock nets |
