@@ -5,7 +5,8 @@ SUSTAINED_A_SEEDS ?= $(shell seq 1 32)
 SUSTAINED_A_LENGTHS ?= long short
 SUSTAINED_B_SEEDS ?= $(shell seq 1 64)
 SUSTAINED_B_LENGTHS ?= long
-SUSTAINED_C_SEEDS ?= $(shell seq 1 64)
+# (c) loses originals on about one run in 50 read in random order or banks in turn, mostly past seed 64
+SUSTAINED_C_SEEDS ?= $(shell seq 1 512)
 SUSTAINED_C_LENGTHS ?= long
 SUSTAINED_D_SEEDS ?= $(shell seq 1 64)
 SUSTAINED_D_LENGTHS ?= long

@@ -1954,6 +1954,17 @@ module imc_tb;
     $display("INFO at most %0d copies at once, all %0d ports in a copy at %0d edges", copies_open_max, PORTS, edges_four_copies);
     $display("INFO copies asked by port %0d %0d %0d %0d", copies_asked_port[0], copies_asked_port[1], copies_asked_port[2], copies_asked_port[3]);
 
+    // each original lost, for tracing
+    for (int pid = u_model.epoch_first_packet; pid < u_model.packet_count; pid++) begin
+      if (u_model.packet_orig[pid] < 0) begin
+        $display("INFO original lost: port %0d packet of %0d cells from edge %0d dropped whole", u_model.packet_port[pid], u_model.packet_cells[pid],
+                 u_model.packet_edge[pid]);
+      end else if (u_model.chain_trunc[u_model.packet_orig[pid]]) begin
+        $display("INFO original lost: port %0d packet of %0d cells from edge %0d truncated after %0d cells", u_model.packet_port[pid],
+                 u_model.packet_cells[pid], u_model.packet_edge[pid], u_model.chain_length[u_model.packet_orig[pid]]);
+      end
+    end
+
     // a stimulus short of three cells per cycle would measure nothing
     if (orig_cells_offered < 3 * SUSTAINED_CYCLES - PORTS) fail($sformatf("sustained: only %0d cells offered", orig_cells_offered));
 
