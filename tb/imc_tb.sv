@@ -1373,10 +1373,21 @@ module imc_tb;
     end
   endtask
 
+  // one cell every gap + 1 cycles
+  function automatic void push_spaced_packet(int p, int ncells, int gap, bit mirror, int session, int dest);
+    for (int k = 0; k < ncells; k++) begin
+      push_cell(p, k == 0, k == ncells - 1, CELL_BYTES, dest, mirror, session, cell_data(p, serial[p], k));
+      if (k < ncells - 1) push_gap(p, gap);
+    end
+    serial[p]++;
+  endfunction
+
   // the original of port 0 runs out of pointers in BNK 0 inside a mirrored packet whose copy runs, while
   // ports 1 and 3 run mirrored packets too and port 2 a long packet without a copy. No slot is open, and the
   // only idle copy is that of port 2, which stands in BNK 3 after check_moves(3), so the original must take
-  // its pointer and go on
+  // its pointer and go on. A packet without a copy first fills BNK 0 to some 50 cells short of the end, and
+  // ports 1 and 3 write every fifth cycle. A running copy that its BNK refuses takes the idle copy itself, and
+  // the copy of port 1 writes in BNK 0, so the race has to be short and light on the copies.
   task automatic check_idle_target();
     int start;
     int ptr;
@@ -1388,19 +1399,75 @@ module imc_tb;
     run_cycles(200);
     u_egress.hold_free[0] = 1;
     start = u_model.edge_num;
-    push_packet(1, 700, 32, 1, 1, 1);
+    push_packet(0, 600, 32, 0, 0, 0);
+    wait_queues_empty(2000);
+    run_cycles(20);
+
+    push_spaced_packet(1, 700, 4, 1, 1, 1);
     push_packet(2, 700, 32, 0, 0, 2);
-    push_packet(3, 700, 32, 1, 1, 3);
+    push_spaced_packet(3, 700, 4, 1, 1, 3);
     run_cycles(4);
     push_packet(0, 900, 32, 1, 1, 0);
-    wait_queues_empty(2000);
+    wait_queues_empty(6000);
     u_egress.hold_free[0] = 0;
     wait_reads_done(8000);
     ptr = first_outside(0, 0, start, u_model.edge_num, at_edge);
     $display("INFO idle target: the original of port 0 left BNK 0 for %03h at edge %0d", ptr, at_edge);
+    if (!idle_target_reached(start, (at_edge < 0) ? u_model.edge_num : at_edge)) return;
     if (ptr < 0 || (ptr >> ADDR_W) != 3) fail($sformatf("idle target: the original of port 0 left BNK 0 for %03h at edge %0d, not for BNK 3", ptr, at_edge));
     check_left_inside(0, ptr, at_edge, "idle target");
   endtask
+
+  // the premise of check_idle_target, at the round of the last cell of the original of port 0 in BNK 0: the
+  // originals of ports 1 to 3 and the copies of ports 0, 1 and 3 are inside their packets, so none is idle and
+  // no slot is open, and none has left its BNK, so no mover has taken the idle copy of port 2 before
+  function automatic bit idle_target_reached(int from_edge, int to_edge);
+    int last_edge;
+    int key;
+    int ptr;
+    int bnk;
+    int cells;
+    logic [LINK_W-1:0] link;
+    string chain;
+
+    last_edge = -1;
+    for (int e = from_edge; e < to_edge; e++) begin
+      if (u_model.orig_cell_ptr.exists(e * PORTS)) last_edge = e;
+    end
+    if (last_edge < 0) begin
+      fail("idle target: premise not reached, the original of port 0 wrote no cell");
+      return 0;
+    end
+
+    for (int c = 1; c < 2 * PORTS; c++) begin
+      if (c == PORTS + 2) continue;
+      chain = $sformatf("the %s of port %0d", (c < PORTS) ? "original" : "copy", c % PORTS);
+      bnk = -1;
+      cells = 0;
+      link = '0;
+      for (int e = from_edge; e <= last_edge; e++) begin
+        key = e * PORTS + c % PORTS;
+        if (c < PORTS ? !u_model.orig_cell_ptr.exists(key) : !u_model.copy_cell_ptr.exists(key)) continue;
+        ptr = (c < PORTS) ? u_model.orig_cell_ptr[key] : u_model.copy_cell_ptr[key];
+        if (bnk < 0) bnk = ptr >> ADDR_W;
+        if ((ptr >> ADDR_W) != bnk) begin
+          fail($sformatf("idle target: premise not reached, %s left BNK %0d at edge %0d, before the original of port 0 ran out at edge %0d",
+                         chain, bnk, e, last_edge));
+          return 0;
+        end
+        if (e < last_edge) begin
+          link = (c < PORTS) ? u_model.orig_cell_link[key] : u_model.copy_cell_link[key];
+          cells++;
+        end
+      end
+      if (cells == 0 || link[LINK_END]) begin
+        fail($sformatf("idle target: premise not reached, %s was not inside a packet when the original of port 0 ran out at edge %0d",
+                       chain, last_edge));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   // a continuing chain that its BNK cannot serve goes on at the pointer of an idle copy, so the cell
   // before its first cell outside the BNK is not a last cell and links to that pointer
