@@ -207,8 +207,9 @@ The round runs as follows:
    The mover never takes a copy that such an exchange of another chain needs, and its own exchange partners stay among its targets.
 4. An idle copy in the BNK of its own port's original changes slots with an idle copy in another BNK whose other slot does not hold that original, at most once in a round.
    Both keep their pointers, so the copy does not start its next packet in step with its original in one BNK.
-   A copy stays where an exchange of the round could need it, and a copy that changes slots is not a target in that round.
-   No copy changes slots in a round in which a chain that needs a pointer lacks a candidate bank in a case that the round can choose, because the mover could then need any idle copy.
+   A copy stays where an exchange of the round could need it.
+   No copy changes slots in a round in which a chain that needs a pointer lacks a candidate bank in a case that the round can choose, because the mover could then need any idle copy, so a round that moves copies has no mover and no exchange.
+   The pair is chosen in the round before, and changes slots only when both copies still qualify in the round of the change, so that the choice among pairs stays out of the round.
 
 A chain is calm when the cell in SCH's edge register does not start a packet of that chain in the next round (a first cell for an original, a mirrored first cell of an enabled session with a truncation length above 0 for a copy).
 A calm chain is also quiet when that cell continues a packet past the next round, so that its port starts none of the chain's packets in the next two rounds.

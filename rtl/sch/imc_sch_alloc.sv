@@ -312,16 +312,55 @@ module imc_sch_alloc
     assign beside[s] = spare_copy[s] && (|(owner[s^1][3:0] & owner[s][7:4]));
   end
 
+  // the pair is chosen a round ahead and changes slots only if both copies still qualify, which keeps
+  // the choice among pairs off the round
+  logic [7:0] pick_beside;
+  logic [7:0] pick_partner;
+  logic [7:0] plan_beside;
+  logic [7:0] plan_partner;
+  logic [7:0] plan_copy;
+  logic [3:0] plan_origin;
+  logic       plan_clear;
+
   always_comb begin
-    relabel = '0;
+    pick_beside = '0;
+    pick_partner = '0;
     for (int s = 7; s >= 0; s--) begin
       for (int u = 7; u >= 0; u--) begin
-        if (settled && beside[s] && spare_copy[u] && (u / 2 != s / 2) && !(|(owner[u^1][3:0] & owner[s][7:4]))) begin
-          relabel = (8'b1 << s) | (8'b1 << u);
+        if (beside[s] && spare_copy[u] && (u / 2 != s / 2) && !(|(owner[u^1][3:0] & owner[s][7:4]))) begin
+          pick_beside = 8'b1 << s;
+          pick_partner = 8'b1 << u;
         end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_beside <= '0;
+      plan_partner <= '0;
+    end else begin
+      plan_beside <= pick_beside;
+      plan_partner <= pick_partner;
+    end
+  end
+
+  always_comb begin
+    plan_copy = '0;
+    plan_origin = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (plan_beside[s]) begin
+        plan_copy = plan_copy | owner[s];
+      end
+      if (plan_partner[s]) begin
+        plan_origin = plan_origin | owner[s^1][3:0];
+      end
+    end
+  end
+
+  assign plan_clear = !(|(plan_origin & plan_copy[7:4]));
+  assign relabel = (settled && plan_clear && (|(plan_beside & beside)) && (|(plan_partner & spare_copy)))
+                   ? (plan_beside | plan_partner) : 8'b0;
 
   // exchanges beside the mover, in every BNK of the round at once: a chain that its own slot cannot serve,
   // and that continues its packet or is not quiet, takes the pointer of a calm idle copy in the other slot
@@ -338,7 +377,9 @@ module imc_sch_alloc
   logic [7:0] trade_out;
 
   for (genvar s = 0; s < 8; s++) begin : g_swap
-    assign idle_held[s] = idle[s] && slot_calm[s] && !relabel[s];
+    // copies change slots only in a round that serves every chain in its own slot, so no exchange or
+    // move meets a copy that changes slots
+    assign idle_held[s] = idle[s] && slot_calm[s];
     assign swap_can[s] = need[s] && !cand_ok[s][0] && idle_held[s^1] && (first[s] || !slot_quiet[s]);
     assign pair_can[s] = (first[s] || !slot_calm[s]) && need[s] && !own_ok[s] && !swap_can[s] && idle_held[s^2] && !swap_can[s^3];
     assign swap_in[s] = swap_can[s] && !mover[s];
@@ -430,7 +471,7 @@ module imc_sch_alloc
         assign reach[t] = (kind[s] ? open_copy[t] : open_orig[t]) && (first[s] || slot_calm[t])
                           && (first[s] || !slot_quiet[s] || slot_quiet[t])
                           && (first[s] || !slot_calm[s] || best_ok[s/2][kind[t]]);
-        assign idle_copy[t] = idle[t] && !relabel[t]
+        assign idle_copy[t] = idle[t]
                               && (first[s] || (slot_calm[t] && !slot_quiet[s] && (!slot_calm[s] || best_ok[s/2][1])))
                               && !(swap_can[t^1] && (t^1) != s) && !(pair_can[t^2] && (t^2) != s);
       end
@@ -539,18 +580,12 @@ module imc_sch_alloc
 
   for (genvar s = 0; s < 8; s++) begin : g_next
     assign keep[s] = own_ok[s] && !target[s];
-    always_comb begin
-      if (swap_in[s]) begin
-        slot_next[s*PTR_W +: PTR_W] = held_ptr[s^1];
-        slot_next_parity[s] = held_parity[s^1];
-      end else if (pair_in[s]) begin
-        slot_next[s*PTR_W +: PTR_W] = held_ptr[s^2];
-        slot_next_parity[s] = held_parity[s^2];
-      end else begin
-        slot_next[s*PTR_W +: PTR_W] = mover[s] ? dest_ptr[s] : (keep[s] ? own_ptr[s] : '0);
-        slot_next_parity[s] = mover[s] ? dest_parity[s] : (keep[s] && own_parity[s]);
-      end
-    end
+
+    // an exchange, a move and the own pick exclude one another, so the next pointer is an OR of them
+    assign slot_next[s*PTR_W +: PTR_W] = ({PTR_W{swap_in[s]}} & held_ptr[s^1]) | ({PTR_W{pair_in[s]}} & held_ptr[s^2])
+                                         | ({PTR_W{mover[s]}} & dest_ptr[s]) | ({PTR_W{keep[s]}} & own_ptr[s]);
+    assign slot_next_parity[s] = (swap_in[s] && held_parity[s^1]) || (pair_in[s] && held_parity[s^2])
+                                 || (mover[s] && dest_parity[s]) || (keep[s] && own_parity[s]);
 
     assign got[s] = trade_in[s] || (mover[s] ? moves[s] : keep[s]);
     assign slot_owner[8*s +: 8] = owner[s];
@@ -589,7 +624,7 @@ module imc_sch_alloc
     always_comb begin
       relabel_owner[s] = '0;
       for (int u = 0; u < 8; u++) begin
-        if (relabel[u] && u != s) begin
+        if ((plan_beside[u] || plan_partner[u]) && u != s) begin
           relabel_owner[s] = relabel_owner[s] | owner[u];
         end
       end
@@ -791,8 +826,15 @@ module imc_sch_alloc
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_way_check
+    logic [3:0] source;
+
+    assign source = {keep[s], mover[s], pair_in[s], swap_in[s]};
+
     one_way_to_change: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (way[s] & (way[s] - 5'd1)) == 5'd0);
+
+    one_next_source: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      (source & (source - 4'd1)) == 4'd0);
   end
 
   // copies change places only in a round that serves every chain in its own slot
