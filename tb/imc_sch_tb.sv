@@ -1109,6 +1109,144 @@ module imc_sch_tb;
     end
   endtask
 
+  // BNK 3 keeps one credit in bank 1 and one in bank 2, so neither is spare. The copy of port 1 continues
+  // its packet while the original of port 3 writes its last cell beside it, so the copy picks first and
+  // gets no candidate out of two banks that are not spare: it leaves BNK 3 and the original keeps a bank
+  task automatic run_plain();
+    int serial_copy;
+    int first;
+    int second;
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+
+    // BNK 3 down to the bank of port 1's copy, then one credit of bank 2 back
+    for (int b = 0; b < BANKS; b++) hold_credit[3][b] = 1;
+    push_packet(3, 8, 0, 0);
+    settle(12);
+    if (!drained(3, 1, WR_STAGE_DEPTH - 1)) fail($sformatf("plain: BNK 3 drained to credits %s, so the case was not reached", credit_text(3)));
+    passed_credits[3][2] = 1;
+    run_cycles(4);
+
+    // the copy of port 1 writes once and takes a credit of bank 1, the best bank beside the original's
+    push_packet(1, 1, 1, 1);
+    settle(10);
+    if (last_slot[5] != 7 || (last_next[5] >> INDEX_W) != (pointer(3, 1, 0) >> INDEX_W)) begin
+      fail($sformatf("plain: the copy of port 1 wrote in slot %0d with next %03h, not in slot 7 with a pointer of bank 1, so the case was not reached",
+                     last_slot[5], last_next[5]));
+    end
+    if (credits[3][0] != 0 || credits[3][1] != 1 || credits[3][2] != 1 || credits[3][3] != 0) begin
+      fail($sformatf("plain: BNK 3 keeps credits %s, not 0 1 1 0, so the case was not reached", credit_text(3)));
+    end
+
+    // a mirrored packet on port 1 starts with the last cell of a packet on port 3
+    serial_copy = serial[1];
+    push_packet(1, 3, 1, 1);
+    push_packet(3, 1, 0, 0);
+    settle(20);
+
+    first = find_write(5, serial_copy, 0);
+    second = find_write(5, serial_copy, 1);
+    if (first < 0 || write_log[first].slot != 7) begin
+      fail("plain: the copy of port 1 wrote no first cell in slot 7, so the case was not reached");
+    end else if (second >= 0 && write_log[second].slot / 2 == 3) begin
+      fail($sformatf("plain: the copy of port 1 wrote its second cell at %03h in slot %0d, so it took a bank of BNK 3 that was not spare",
+                     write_log[second].ptr, write_log[second].slot));
+    end
+    if (last_slot[3] != 6 || (last_next[3] >> INDEX_W) != (pointer(3, 1, 0) >> INDEX_W)) begin
+      fail($sformatf("plain: the original of port 3 ended its packet in slot %0d with next %03h, not in slot 6 with a pointer of bank 1",
+                     last_slot[3], last_next[3]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (orig_truncs[p] != 0) fail($sformatf("plain: port %0d truncated %0d original packets", p, orig_truncs[p]));
+      if (drops[p] != 0) fail($sformatf("plain: port %0d dropped %0d packets", p, drops[p]));
+    end
+  endtask
+
+  // the original of port 1 and the copy of port 1 both end a packet without a pointer, BNK 1 keeping only the
+  // bank of port 3's idle copy and BNK 3 only the bank of port 1's copy. Port 1's next packet is dropped, so
+  // while it lasts the original is quiet and must leave the calm idle copy of port 3 its pointer, with which
+  // port 3's next copy starts
+  task automatic run_quiet();
+    int serial_first;
+    int serial_copy;
+    int starts;
+    int dropped;
+    int ended;
+    int copy_ended;
+    int copy_first;
+    hold_lane[0] = 1;
+    hold_lane[2] = 1;
+    hold_lane[3] = 1;
+    reset_block();
+    set_session(1, 1, MAX_LENGTH, 9);
+
+    // lanes 0, 2 and 3 run out of credits, and BNK 3 down to the bank of port 1's copy on the way
+    for (int b = 0; b < BANKS; b++) hold_credit[3][b] = 1;
+    for (int k = 0; k < DSC_FIFO_DEPTH; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != 1) begin
+          push_packet(p, 1, 0, 0);
+          push_gap(p, 1);
+        end
+      end
+    end
+    settle(10);
+    if (!drained(3, 1, WR_STAGE_DEPTH - 1)) fail($sformatf("quiet: BNK 3 drained to credits %s, so the case was not reached", credit_text(3)));
+
+    // ports 0 and 2 offer mirrored first cells that are never admitted, so their copies are never calm
+    flood_session = 1;
+    flood[0] = 1;
+    flood[2] = 1;
+    run_cycles(4);
+
+    // BNK 1 down to the bank of port 3's copy
+    for (int b = 0; b < BANKS; b++) hold_credit[1][b] = 1;
+    push_packet(1, 8, 0, 0);
+    settle(12);
+    if (!drained(1, 1, WR_STAGE_DEPTH - 1)) fail($sformatf("quiet: BNK 1 drained to credits %s, so the case was not reached", credit_text(1)));
+
+    // a mirrored cell of port 1 ends both of its chains without a pointer. The first cell of port 1's next
+    // packet comes with a mirrored first cell of port 3 that is dropped, so that no idle copy is calm then
+    serial_first = serial[1];
+    dropped = drops[1];
+    push_packet(1, 1, 1, 1);
+    push_packet(1, 40, 0, 0);
+    push_gap(3, 1);
+    push_packet(3, 1, 1, 1);
+    run_cycles(8);
+    hold_lane[3] = 0;
+    run_cycles(12);
+
+    // port 3's next mirrored packet comes while port 1's dropped packet goes on
+    starts = copy_starts[3];
+    serial_copy = serial[3];
+    push_packet(3, 1, 1, 1);
+    settle(20);
+
+    ended = find_write(1, serial_first, 0);
+    copy_ended = find_write(5, serial_first, 0);
+    if (ended < 0 || write_log[ended].slot != 2 || write_log[ended].next != 0 || copy_ended < 0 || write_log[copy_ended].slot != 7
+        || write_log[copy_ended].next != 0) begin
+      fail("quiet: port 1's mirrored cell did not leave its original in slot 2 and its copy in slot 7 without pointers, so the case was not reached");
+    end
+    if (drops[1] - dropped != 1) fail($sformatf("quiet: port 1 dropped %0d packets, not 1, so the case was not reached", drops[1] - dropped));
+
+    copy_first = find_write(7, serial_copy, 0);
+    if (copy_starts[3] - starts != 1 || copy_first < 0) begin
+      fail($sformatf("quiet: port 3 started %0d of 1 copies while the original of port 1 was quiet, so that original took the idle copy's pointer",
+                     copy_starts[3] - starts));
+    end else if (write_log[copy_first].slot != 3 || write_log[copy_first].ptr != pointer(1, 1, 0)) begin
+      fail($sformatf("quiet: the copy of port 3 wrote at %03h in slot %0d, not at its held pointer %03h in slot 3",
+                     write_log[copy_first].ptr, write_log[copy_first].slot, pointer(1, 1, 0)));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (orig_truncs[p] != 0) fail($sformatf("quiet: port %0d truncated %0d original packets", p, orig_truncs[p]));
+    end
+    flood[0] = 0;
+    flood[2] = 0;
+    run_cycles(20);
+  endtask
+
   initial begin
     running = 0;
     if (!$value$plusargs("test=%s", test)) test = "drain";
@@ -1162,6 +1300,8 @@ module imc_sch_tb;
       "displaced": run_displaced();
       "relabel": run_relabel();
       "landing": run_landing();
+      "plain": run_plain();
+      "quiet": run_quiet();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
