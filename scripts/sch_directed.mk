@@ -1,6 +1,6 @@
 .PHONY: sch-directed
 
-SCH_DIRECTED_TESTS ?= drain moves shared ranks open displaced relabel landing plain quiet
+SCH_DIRECTED_TESTS ?= drain moves shared ranks open displaced relabel landing plain quiet order
 # tests that draw their timing from +seed run on every seed, the others once
 SCH_DIRECTED_SEEDED ?= relabel landing
 SCH_DIRECTED_SEEDS ?= $(shell seq 1 16)

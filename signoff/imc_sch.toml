@@ -118,4 +118,4 @@ reason = "SCH has no reset synchronizer to bypass; the port keeps its edge of th
 [[extra_bench]]
 top = "imc_sch_tb"
 files = ["tb/imc_sch_tb.sv"]
-plusargs = ["+test=drain", "+test=moves", "+test=shared", "+test=ranks", "+test=open", "+test=displaced", "+test=relabel", "+test=landing", "+test=plain", "+test=quiet"]
+plusargs = ["+test=drain", "+test=moves", "+test=shared", "+test=ranks", "+test=open", "+test=displaced", "+test=relabel", "+test=landing", "+test=plain", "+test=quiet", "+test=order"]

@@ -203,6 +203,7 @@ module imc_sch_tb;
   int level [BNKS];
   int pushed [BNKS][BANKS][HISTORY];
   int level_zero [HISTORY];
+  int took_at [BNKS][BANKS];
 
   // descriptor lanes
   bit hold_lane [DSC_LANES];
@@ -440,6 +441,7 @@ module imc_sch_tb;
     for (int k = 0; k < BNKS; k++) begin
       for (int b = 0; b < BANKS; b++) begin
         if (fp_req[k][b]) begin
+          took_at[k][b] = edge_count;
           requested[k][b]++;
           fill[k][b]--;
           credits[k][b]--;
@@ -1247,6 +1249,46 @@ module imc_sch_tb;
     run_cycles(20);
   endtask
 
+  // the original of port 1 fails its first cell in BNK 1, which keeps only the bank of port 3's idle copy,
+  // and takes that copy's pointer in slot 3. Three banks get one credit back for the round of its last cell,
+  // in which it and the copy, now in slot 2 without a pointer, both need one: the original picks first and
+  // takes bank 1, the bank with the most credits, and the copy takes bank 0
+  task automatic run_order();
+    int serial_pair;
+    int first;
+    int last;
+    reset_block();
+
+    // BNK 1 down to the bank of port 3's copy
+    for (int b = 0; b < BANKS; b++) hold_credit[1][b] = 1;
+    push_packet(1, 8, 0, 0);
+    settle(12);
+    if (!drained(1, 1, WR_STAGE_DEPTH - 1)) fail($sformatf("order: BNK 1 drained to credits %s, so the case was not reached", credit_text(1)));
+
+    // the round order rotates every cycle; from this phase the port order alone would put the copy of
+    // port 3 ahead of the original of port 1 in the round of the last cell
+    while (edge_count % 4 != 2) run_cycles(1);
+    serial_pair = serial[1];
+    push_packet(1, 2, 0, 0);
+
+    // the credits arrive in the round of the first cell, so the round of the last cell is the first to count them
+    run_cycles(2);
+    passed_credits[1][0] = 1;
+    passed_credits[1][2] = 1;
+    passed_credits[1][3] = 1;
+    settle(20);
+
+    first = find_write(1, serial_pair, 0);
+    last = find_write(1, serial_pair, 1);
+    if (first < 0 || last < 0 || write_log[first].slot != 2 || write_log[last].slot != 3 || write_log[last].ptr != pointer(1, 1, 0)) begin
+      fail("order: the original of port 1 did not take the pointer of port 3's copy in slot 3, so the case was not reached");
+    end else if (took_at[1][0] != took_at[1][1]) begin
+      fail($sformatf("order: banks 0 and 1 of BNK 1 were taken at edges %0d and %0d, not in one round, so the case was not reached", took_at[1][0], took_at[1][1]));
+    end else if ((write_log[last].next >> INDEX_W) != (pointer(1, 1, 0) >> INDEX_W)) begin
+      fail($sformatf("order: the original of port 1 took %03h and not bank 1 beside the copy of port 3, so the copy picked first", write_log[last].next));
+    end
+  endtask
+
   initial begin
     running = 0;
     if (!$value$plusargs("test=%s", test)) test = "drain";
@@ -1302,6 +1344,7 @@ module imc_sch_tb;
       "landing": run_landing();
       "plain": run_plain();
       "quiet": run_quiet();
+      "order": run_order();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
