@@ -100,3 +100,5 @@ bnk-flow-18,imc_bnk,395e599,from synthesis to GDS again on a new machine (4 thre
 sch-flow-22,imc_sch,792dec5,from synthesis to GDS on a new machine with the tree of sch-cts-22d (8 threads to placement and 10 from the tree; placed -113.4 ps; 2255 hold buffers; global route -155.9 ps and TNS -65.1 ns with no overflow; 11 detailed-route passes in 2 h 7 min to 99 violations; no ECO; final report on extracted parasitics; the round before the displacement rules),-212.0,-102302,0.3,0,99,,56282,layout_20.rst
 sch-place-23b,imc_sch,6e20007,sch-flow-23's netlist placed at 8 threads (trial; the same figures as at 4 threads),-159.9,-72078,,,,,,layout_20.rst
 sch-flow-23,imc_sch,6e20007,the displacement rules in sch-flow-22's flow (4 threads; placed -159.9 ps; 2165 hold buffers; -185.5 ps after the tree's repair; global route stopped after 60 extra rounds with about 600 overflowed gcells),-185.5,-48338,,619,,,,layout_20.rst
+bnk-flow-19,imc_bnk,a0d80f8,from synthesis to GDS again on a new machine (4 threads; the global route and final report of bnk-flow-18; detailed route 0 violations; final -29.0 ps after the threshold voltage ECO; not signed off again),-29.0,-622,,0,0,,,layout_21.rst
+sch-flow-24,imc_sch,fd86021,the mended round in sch-flow-22's flow to the global route (6 threads; placed -159.1 ps with 2 overflowed edges in the trial route; 2260 hold buffers; -175.4 ps after the tree's repair; global route converged after 13 extra rounds with 735216 um and hold +1.7 ps; not routed),-216.9,-109849,1.7,0,,,57966,layout_21.rst

@@ -347,9 +347,205 @@ Limited to originals whose port idles or ends its packet in the next round, (b) 
 Any exchange that lets the copy go on puts a second original into the starving BNK, where the copy rule no longer keeps a bank, so the shortage moves onto an original.
 Neither variant was kept, and neither was synthesized.
 
+Form (c) on 512 seeds and two losses of the round
+-------------------------------------------------
+
+On its first 64 seeds form (c) dropped one original packet in 192 runs, but read in random order on seeds 97 to 144 it loses an original on 3 of 48 runs: one truncated (seed 113) and two packets dropped whole (seeds 137 and 140).
+Form (c) now runs seeds 1 to 512 in each read order.
+``make sustained-forms SUSTAINED_JOBS=3`` at 639509b (the round of a0d80f8) has 2,304 runs, which took 11 min 35 s once the bench was built (14 min 52 s with the build).
+
+.. list-table:: form (c) at 639509b, 512 runs in each read order
+   :header-rows: 1
+
+   * - read order
+     - runs that miss
+     - runs that lose an original
+     - packets dropped
+     - originals truncated
+     - conflict truncations
+     - copy cells missing
+     - copies not started
+   * - random
+     - 16
+     - 11
+     - 9
+     - 3
+     - 6
+     - 130
+     - 4
+   * - oldest first
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - banks in turn
+     - 14
+     - 9
+     - 5
+     - 4
+     - 9
+     - 163
+     - 3
+
+The other forms keep their figures, so 61 of 2,304 runs miss.
+Each run now prints the port, length and first-cell edge of every original it loses.
+Every lost original of (c) was traced round by round in the allocation round of a0d80f8.
+
+* An original writes the last cell of its packet and is served in its own slot, and a continuing original that has no bank in its BNK takes that open slot, so the displaced original lands there without a pointer.
+  In the next round it is the mover, but the continuing original now sits beside its own idle copy, which changes slots with the other idle copy that holds a pointer, and a copy that changes slots is no target.
+  The port's next first cell, two rounds after its last cell, is dropped with the whole packet.
+  This is the loss of SCH's test=landing: random order seeds 137, 195, 256 (twice), 284 and 405, banks in turn 116, 214, 226 and 304.
+* Two continuing originals in one BNK without a bank: one moves and the other ends early (random 228, banks 246, 497 and 499).
+* An original writes its last cell beside another original in a BNK without a bank, gets no pointer while the other one moves, and its port's first cell in the next round is dropped (random 48, 140 and 330, banks 92).
+* A continuing original is the mover, but no idle copy holds a pointer and no slot is open (random 113 and 249, banks 102).
+
+Seeds 513 to 1,280 read in random order and banks in turn (1,536 runs of the same bench) lose 38 originals on 35 runs: 12 of the first kind, 16 of the second, 3 of the third and 5 of the fourth.
+The other two are a fifth kind: with no calm target left, a continuing original takes the open slot of a chain whose port's first cell comes in the next round, and that packet is dropped (banks 524, random 1050).
+The truncation that SCH's test=relabel builds, a continuing original whose only targets change slots in its own round, was found on none of the 3,072 runs.
+The exclusion behind it is what leaves the displaced original of the first kind without a target.
+Form (e), which is (c) with every fourth packet over all ports mirrored, lost no original on seeds 1 to 160 read in random order in either count (320 runs).
+
+SCH's bench builds both losses through its ports.
+``test=relabel`` holds back credits until BNK 3 at free level 1 gives port 1's original three preallocations inside a packet of 39 cells, beside a copy without a pointer, while port 0's copy ends its packet beside its original in BNK 0 and port 1's copy is idle in BNK 1.
+``test=landing`` leaves BNK 0 at free level 1 with no bank for port 0's continuing original, which takes the open slot of port 1's last cell in BNK 2, beside port 0's idle copy; every port is idle in the next round, and port 1's mirrored packet of 14 cells follows.
+Each checks that its state was reached, varies its timing by ``+seed``, and fails on seeds 1 to 64 at dda6c3c:
+
+::
+
+   ERROR edge 193: relabel: port 1's packet of 39 cells ended at cell 4, truncated, so 35 original cells were lost
+   ERROR edge 120: landing: port 1's mirrored packet of 14 cells was dropped whole (1 drop counted) and its copy not started
+
+
+Copies kept for the mover, landing and urgent chains
+----------------------------------------------------
+
+Besides the losses above, two more were traced on form (c) with a trace of every round bound into ``imc_sch_alloc`` (not kept).
+
+* Seed 10 reading banks in turn: a continuing original took the open slot of port 3's copy, calm but not quiet, ahead of two quiet idle copies, and the copy landed in a BNK that serves no copy one round before its next mirrored packet, which started without it.
+* Seed 28 reading at random: a quiet copy without a pointer was the mover and had no target, while port 3's copy, which needed its pointer in the next round, waited behind it in the rotating order.
+
+The round was changed in two steps, fd86021 and 208f04a.
+
+* No copy changes slots in a round in which a chain that needs a pointer lacks a candidate bank in a case the round can choose. The candidates stand in for the own-slot result, so the order of the round stays off this term. Such a round has no mover and no exchange, so the copies that change slots need no exclusion from their targets. ``copies_stay_for_mover`` asserts that a slot change comes only in a round that serves every chain in its own slot.
+* The pair of copies is chosen from one round's idle copies into a register, and changes slots in the next round only when both still qualify (208f04a).
+* After quiet and calm, the mover ranks first a target whose displaced chain lands in a BNK whose registered tables have a best bank for its kind. Ranked first of all, this key sent an original into the open slot of a port that was not calm and broke SCH's test=open, so it sits below calm.
+* A chain that is not quiet may exchange with the calm idle copy beside it, and one that is not calm also at the fixed place in BNK k XOR 1. A mover that is calm but not quiet may take an idle copy, under the calm mover's landing rule.
+* The mover is chosen among chains that continue or are not calm before calm ones.
+* The owner update and the next pointer of each slot are ORs of their cases, which exclude one another, in place of priority chains. ``one_way_to_change`` and ``one_next_source`` assert that at most one case holds.
+
+A wider quiet test, which counted a port as quiet while its edge register was empty inside a packet, took form (b) from 27 to 35 missing runs and gained nothing in (c), so it was not kept.
+An exchange at the fixed place in BNK k XOR 1 that an original takes only when the other slot there holds no original, to keep two originals out of one BNK, took form (c) read at random and banks in turn from 15 to 40 missing runs of 1,024 on the round of 208f04a, and was not kept.
+test=stranded of the top bench expected a continuing original to reach port 2's idle copy in BNK 3 through the mover; on the new round the copies of that test moved earlier and the case was no longer reached, so the test now fills BNK 0 first, spaces the cells of ports 1 and 3 and checks that its case is reached before it judges the target (37a5add).
+
+.. list-table:: make sustained-forms, 2,304 runs (form (c) on 512 seeds in each read order)
+   :header-rows: 1
+
+   * - form
+     - runs
+     - missing a0d80f8
+     - missing 208f04a
+     - originals lost 208f04a
+     - conflict truncations 208f04a
+     - copy cells missing 208f04a
+     - copies not started 208f04a
+   * - (a)
+     - 64
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - (b)
+     - 192
+     - 28
+     - 27
+     - 0
+     - 25
+     - 415
+     - 3
+   * - (c) at random
+     - 512
+     - 16
+     - 3
+     - 1 dropped, 1 truncated
+     - 2
+     - 63
+     - 1
+   * - (c) oldest first
+     - 512
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - (c) banks in turn
+     - 512
+     - 14
+     - 12
+     - 1 dropped, 6 truncated
+     - 12
+     - 101
+     - 1
+   * - (d), (e)
+     - 256
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - (f)
+     - 256
+     - 3
+     - 3
+     - 0
+     - 3
+     - 33
+     - 0
+
+At 208f04a 45 of 2,304 runs miss against 61, and form (c) loses 9 originals against 21.
+At fd86021, on the 960 runs of the earlier seed ranges, 31 missed against 33 at 6e20007, and (c) kept one run that drops an original (seed 48 at random), which passes at 208f04a.
+SCH's test=relabel and test=landing pass on seeds 1 to 16, and make sch-directed, make workload-seeds (seeds 1 to 9) and make reset-x pass (fd86021).
+
+SCH synthesized with the flow and timed at SS without wires, by OpenSTA with the flow's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - worst path
+     - arrival
+   * - before the exchanges (the same synthesis and timing, see above)
+     -
+     - 788.3 ps
+   * - 6e20007
+     - ``g_port[3].u_port.orig_start`` into ``u_alloc.slot_owner[30]``
+     - 845.2 ps
+   * - fd86021
+     - ``g_port[0].u_port.orig_start`` into ``u_alloc.has_ptr[3]``
+     - 867.9 ps
+   * - fd86021 with the next pointer as an OR
+     - ``g_port[2].u_port.orig_start`` into ``u_alloc.slot_owner[60]``
+     - 860.6 ps
+   * - the same with no copy ever changing slots (trial)
+     - ``u_descriptor.orig_ready[3]`` into ``u_alloc.after[7]``
+     - 800.5 ps
+   * - 208f04a
+     - ``u_descriptor.orig_ready[0]`` into ``u_alloc.slot_owner[61]``
+     - 798.0 ps
+
+The trial without slot changes showed that step 4 lay on the worst path through the exchanges and the mover, which 208f04a removed.
+With the wider quiet test and without the OR form of the owner update the round read 978.1 ps, into ``u_alloc.slot_owner[8]``, ending in three OA211 stages of the priority chain.
+
 Open
 ----
 
-* Forms (b) and (f) lose copies under bursts that the credit loop does not cover, and form (c) still misses on 2 of 192 runs (a copy left without a pointer in its own BNK, an original packet dropped).
-* The added depth in the round.
+* Forms (b) and (f) lose copies under bursts that the credit loop does not cover, with no balance of writes between BNKs.
+* Form (c) loses 9 originals in 1,536 runs at 208f04a, most where two originals share a BNK at a low free level and only one can move in a round.
+* The round is 9.7 ps slower without wires than before the exchanges (798.0 against 788.3 ps), within the spread of about 50 ps between equivalent forms; its layout is in runs/layout_21.rst.
 * The new layout of SCH and the top, sign-off and flat timing on it.

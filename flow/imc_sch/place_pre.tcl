@@ -3,8 +3,11 @@
 # registers, 60 to 120 um west of their pins, and their 1,024 data nets
 # overflowed the block's upper middle at the global route (sch-flow-20).
 # Each register that drives a write port is fixed near its pin for global
-# placement only, at half density so that its inverter and data select can
-# sit beside it, and place_post.tcl releases it.
+# placement only, at a third density so that its inverter and data select
+# can sit beside it, and place_post.tcl releases it. At half density the
+# north-east corner, where the registers of BNK 2's and BNK 3's four ports
+# meet, was placed at 88% and its global route did not converge
+# (sch-flow-25).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -104,12 +107,12 @@ foreach bterm [$block getBTerms] {
   lappend targets [list $register $x $y]
 }
 
-# nearest legal place, each register holding twice its width
+# nearest legal place, each register holding three times its width
 set fixed 0
 foreach target $targets {
   lassign $target register target_x target_y
   set width [[$register getMaster] getWidth]
-  set hold [expr {2 * $width}]
+  set hold [expr {3 * $width}]
   set best ""
   set best_cost 0
   set nearby [lsort -integer -index 0 [lmap row $rows {
