@@ -21,7 +21,7 @@ Placement
 The 72 constant bits are the link word's reserved field, which ties drive.
 After placement the registers of slots 4 to 7 lie at a median x of 161.6 to 178.0 um (62.6 to 64.3 um in sch-flow-20), and the take registers stay near the ingress pins at the south edge (median x 35.2 to 72.2 um, y 8.1 to 11.3 um), so the east-bound data now crosses the block on the take registers' nets to the data selects.
 
-.. image:: ../doc/images/imc_sch_place.png
+.. image:: ../doc/images/imc_sch_place_sch_flow_21.png
 
 The placed block (``make sch-image``, registers blue, buffers green, other logic orange) shows the write registers in bands along the west edge, the north edge's two pin groups and the east edge, and the take registers along the south edge.
 

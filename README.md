@@ -9,8 +9,9 @@ It is built in ASAP7 at 1.06 GHz (943 ps) as four placements of one buffer parti
 The design is not signed off.
 RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, a review row or a failing test.
 Since then SCH's credit returns reach its bank tables without an edge register (review row P1, a failing sustained run), a hand-out's set wins over a free's clear of one allocated bit (review row P2) and each BNK bank registers its readiness for the pointer choice (BNK's worst path at sign-off); runs/function_p1_p2.rst records the runs.
-The allocation round now exchanges chains with idle copies beside its one mover, so that originals are not dropped in the sustained run's forms, and a mover that does not continue its packet no longer displaces a chain into a BNK that cannot serve it (runs/sustained_allocation.rst).
-That change needs a new layout of SCH and the top. BNK, whose RTL is unchanged, has been built again from synthesis and signed off by `make signoff` (bnk-flow-17, the same netlist and figures as bnk-flow-16), and built again at four threads on a new machine with no route violations, where its sign-off reads OPEN with the same 26 checks passed and setup a few picoseconds worse (-37.3 ps; bnk-flow-18). SCH's new layout places every write-port register beside its pin for global placement and builds its tree with buffers every 30 um and leaf clusters of at most 12 sinks within 20 um. On the round before the displacement rules it reads -155.9 ps at its global route without overflow and -212.0 ps routed, with 99 route violations and no ECO (sch-flow-22). With the displacement rules it places at -159.9 ps against -113.4 ps and its global route does not converge (sch-flow-23), so those rules cost timing and routing room that the round must win back (runs/layout_20.rst). The signed-off SCH and top figures below come from layouts of the allocation before the change (sch-flow-17 and top-flow-16, at e80f4cc and earlier; runs/layout_17.rst, runs/layout_18.rst).
+The allocation round exchanges chains with idle copies beside its one mover, keeps in place every idle copy that the mover could need, and ranks a mover's targets so that a displaced chain lands where it can be served (specification, Dual-write scheduler; runs/sustained_allocation.rst).
+The last finished layouts are sch-flow-17 (a5711c8) for SCH and top-flow-16 (9de9ff9) for the top, both of the allocation round before the exchanges, and bnk-flow-17 (efb0f6b) for BNK, whose RTL has not changed since; the signed-off figures below come from them.
+SCH's layout of the current round (sch-flow-26, at e0a011e on the round of 208f04a) has reached its global route, and its figures are given as such (runs/layout_21.rst).
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 379.08 um (specification, Floorplan, Outlines).
 BNK was built again from synthesis on the changed RTL (bnk-flow-15, 06c0a49), routed clean, given a timing ECO that changes threshold voltages alone on the routed block, and run through the whole sign-off, again at 517bff0 (SIGNOFF OPEN, 25 checks passed, with slack, drop and slew open; runs/routed_eco_vt.rst, runs/signoff.csv).
 SCH was routed on sch-flow-17's guides to 77 violations, then routed again to none by its timing ECO, given the same threshold voltage ECO and run through the whole sign-off (SIGNOFF OPEN, 24 checks passed among them routing, DRC, LVS, gatesim and drop, with slack, port-register skew and slew open).
@@ -28,9 +29,9 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -34.0 ps (112 endpoints, 1.20 ns in all, worst write-port inputs into their port registers), hold at FF -0.6 ps (2 endpoints, modes func and shift); -37.3 ps (117 endpoints) in bnk-flow-15 | bnk-flow-17 (`make signoff`, signed off at efb0f6b), as bnk-flow-16 (16cff30); bnk-flow-15 |
-| main clock at SS, SCH | as above | at sign-off: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -1.4 ps (2 endpoints); -215.7 ps, -244.6 ps and -71.4 ps in sch-flow-15; the layout of the round with exchanges, routed without its ECOs, reads -212.0 ps (1,033 endpoints, 102.3 ns in all) and hold met in the flow's final report on extracted parasitics (sch-flow-22, runs/layout_20.rst) | sch-flow-17 (1a72833, its ECOs at b85b6ed and a5711c8); sch-flow-15; sch-flow-22 (792dec5) |
+| main clock at SS, SCH | as above | at sign-off, on the round before the exchanges: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -1.4 ps (2 endpoints). On the current round (unfinished layout): -70.5 ps placed, -96.6 ps after the tree's repair and -110.7 ps (TNS -37.9 ns) at the global route with hold met (+8.3 ps) (sch-flow-26, runs/layout_21.rst); without wires 798.0 ps on the worst path against 788.3 ps before the exchanges | sch-flow-17 (1a72833, its ECOs at b85b6ed and a5711c8); sch-flow-26 (e0a011e) |
 | main clock at SS, top | as above | at sign-off: setup -92.3 ps (411 endpoints, 16.64 ns in all, worst `hdr_in_data[245]` into `u_hdr_west.out_data[245]` through three hold delay cells; the `dsc_ready` lanes to -87.0 ps), hold at FF -23.6 ps (584 endpoints, 6.38 ns, worst `u_bnk2/rd_data[157]` into an egress register) and at SS -18.4 ps (6 scan paths); -83.4 ps and -27.4 ps (5 endpoints) in top-flow-15, where of the 116.7 ps between the `dsc_ready` reference register and a lane register at SS 100.8 ps was derating on their shared clock path | top-flow-16 (c8b34d3 from top-flow-15's placement at 2e7f3a1); top-flow-15 (2e7f3a1, routed at e13ba3c) |
-| global route overflow | none left to detailed routing | BNK 0; SCH 0 (also 0 in sch-flow-22; sch-flow-23, with the displacement rules, kept about 600 overflowed gcells at the north-east corner after 60 extra rounds and was stopped); top 0 | bnk-flow-15, sch-flow-17, top-flow-16 |
+| global route overflow | none left to detailed routing | BNK 0; SCH 0 at sign-off, and 0 on the current round after 12 extra rounds (sch-flow-26; sch-flow-25, with the write registers at half density, kept 2,783 overflowed edges at the north-east corner); top 0 | bnk-flow-19, sch-flow-17, top-flow-16; sch-flow-26, sch-flow-25 |
 | port-register skew, clock slew | sign-off's bars | BNK passes (50.2 ps and 2 over in bnk-flow-14); SCH 76.9 ps at SS against 47.15 ps (19 of 4,164 over, worst `g_slot[3].u_write.wr_link[6]`), and 10 clock pins up to 79.3 ps of slew at TT against 60 ps (176.9 ps and 306 over in sch-flow-15); top passes, with the clock wires estimated from extraction (59.6 ps and 325 of 3,426 over in top-flow-15, whose egress data registers came up to 59.6 ps early behind the trunk to the north strip, whose wires the tree's estimate gave twice their extracted capacitance) | bnk-flow-15, sch-flow-17, top-flow-16; top-flow-15 |
 | static IR, partitions | 0.5% per partition | BNK 0.60% on VDD, 0.59% on VSS (4.2 mV at a free-list register file); SCH passes | bnk-flow-17, as bnk-flow-16; sch-flow-17 |
 | static IR, top | 2.5%, bumps every 40 um per rail | 4.91% on VDD (34.4 mV at the clock's buffers at the south edge under SCH), 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current; 4.50% and 4.86% in top-flow-15); the drop at the partitions' supply pins is not measured | top-flow-16 |
@@ -38,14 +39,14 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | sustained run, original cells | 3,000 per 1000 cycles, on the workload of the specification (Sustained run) | 3,000 in the project's workload (ports idle at fixed, staggered phases, packets of 1 to 8 cells, every fourth packet of each port mirrored); the forms below miss | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
-| sustained run in forms (a) to (f) (specification, Sustained run) | every original cell written, no packet dropped, no conflict truncation, no copy cell missing, every copy started | fails: 33 of 960 runs miss, (a) none of 64, (d) and (e) none of 128 each (both counts of the mirrored fourth), (b) 28 of 192 with 25 copies truncated on a conflict, 430 copy cells missing and 4 copies not started, (c) 2 of 192 with one original packet dropped (5 cells), 25 copy cells missing and one copy not started, (f) 3 of 256 with 3 conflict truncations and 33 copy cells missing; before the displacement rules 48 of 960 missed, (c) 17 of 192 with 2 original packets dropped, 2 originals truncated, 3 conflict truncations, 387 copy cells missing and 16 copies not started, and SCH's test=displaced failed, which now passes | `make sustained-forms`, `make sch-directed` (6e20007; before at fc0daf4) |
+| sustained run in forms (a) to (f) (specification, Sustained run) | every original cell written, no packet dropped, no conflict truncation, no copy cell missing, every copy started | fails: 45 of 2,304 runs miss. (a), (d) and (e) meet every goal, and so does (c) read oldest first. (b) misses on 27 of 192 runs with 25 copies truncated on a conflict, 415 copy cells missing and 3 copies not started, (c) read at random on 3 of 512 and banks in turn on 12 of 512, with 2 original packets dropped, 7 originals truncated and 14 conflict truncations in all, and (f) on 3 of 256 with 3 conflict truncations and 33 copy cells missing. SCH's test=displaced, test=relabel and test=landing pass, the latter two on seeds 1 to 16 | `make sustained-forms`, `make sch-directed` (208f04a) |
 | header bus stages | exactly 6 | 6 in the bench, and 6 on every bit of the netlists | as above; `make check-header-stages` |
 | egress read latency | at most 7 cycles | 5 | as above |
 | bench runs | all pass | 12 of 12, and the gate simulation from random starts on both partitions' netlists | as above; gatesim at sign-off of bnk-flow-15 and sch-flow-17 |
-| mutants | 26 of 30 and 14 of 20 caught | pass at every level; at `signoff --release`, where only the top bench counts, SCH passes with 26 of 30 and 18 of 20 in control logic on the new allocation round (25 of 30 before the top bench's directed moves), BNK passes (517bff0); the top passes at top-flow-15's sign-off | `signoff --release` at SCH (1652bdd) and BNK (517bff0); top-flow-15's sign-off (e13ba3c) |
+| mutants | 26 of 30 and 14 of 20 caught | SCH with its own bench beside the top bench 27 of 30 and 19 of 20 (`u_alloc`'s mover against a copy that another chain's fixed-place exchange needs, slot (3, 0), survives); the top passes both bars on the same round; BNK passes at `--release` (517bff0); SCH by the top bench alone (`--release`) is not run on the current round (26 of 30 at 1652bdd) | `signoff run --only bench,mutants` at SCH (83e7783's tests) and at the top (208f04a); `--release` at BNK (517bff0) |
 | coverage, lines and branches | 90% each, in CI from RTL freeze | BNK 100% and 100%, SCH 100% and 100%, top 99.8% and 99.4% | `signoff --only coverage` (6e2daa8) |
 | cells, BNK | about 26,000 (estimate, as revised after the first synthesis) | 26,710 synthesized (sign-off's count); 37,070 after the tree with 3,637 hold buffers (9.8%) | bnk-flow-17, as bnk-flow-15 and bnk-flow-16 |
-| cells, SCH | about 45,000 (estimate, as revised) | 45,391 synthesized; 54,621 after the tree with 2,136 hold buffers (3.9%); 54,676 routed in sch-flow-15; on the new round 45,681 synthesized and 56,282 after the tree with 2,255 hold buffers (sch-flow-22), and 46,560 synthesized with the displacement rules (sch-flow-23) | sch-flow-17; sch-flow-15; sch-flow-22, sch-flow-23 |
+| cells, SCH | about 45,000 (estimate, as revised) | 45,391 synthesized and 54,621 after the tree with 2,136 hold buffers (3.9%) at sign-off; the current round 46,246 synthesized, with 2,157 hold buffers after the tree | sch-flow-17; sch-flow-26 |
 | cells, top's own | about 32,000 own (estimate, as revised; ceiling 64,000) | 30,964 synthesized (sign-off's count), within the ceiling; 53,485 after the tree with 3,595 hold buffers (54,197 and 3,294 in top-flow-15, 57,995 and 8,095 in top-flow-14) | top-flow-16 |
 | outlines | rectangular, 52% utilization | BNK 51.92%, SCH 51.12% by `make check-utilization` on the floorplan databases; 56.00% and 59.23% routed | bnk-flow-10, sch-flow-15 |
 | top channels and strips | at most 12 um | channel 11.856 um, strips 10.368 to 11.904 um | `make check-channels` on top-flow-13 |
@@ -55,7 +56,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | no control output unknown after reset | every reset | passes after power-on, a clk reset and a reg_clk reset | `make reset-x` |
 | flat timing, every mode and corner | clean | fails: setup at SS -106.9 ps into `u_bnk3`'s `wr0_*` inputs from SCH's `b3_*` outputs, now over buffered nets (-462.2 ps over single wires in flat-17); hold at FF -27.4 ps at `dsc_ready` (func) and -20.7 ps (shift), with the partitions' own -2.0 ps (BNK) and -1.4 ps (SCH); mode shift at SS passes; every net annotated; partition mean arrivals 695.6 to 702.9 ps against the top's 691.0 ps | flat-18 on top-flow-15, bnk-flow-15, sch-flow-17 (e13ba3c) |
 | budget record | both versions | fails: 12 of the 24 port groups use more than their revised budget (runs/budget_table.rst), BNK `fp_valid`, `fp_addr`, `fp_level` and `crd_return` out 610 ps of 470 (`u_bnk0`), `fp_req` in 310 of 290 (`u_bnk0`), `wr1_*` in 553 of 550 (`u_bnk3`), SCH `b0_*` in 383 of 290, `b1_*` in 238 of 190 and out 574 of 550, `b2_*` in 231 of 200 and out 635 of 550, `b3_*` in 323 of 320 and out 758 of 550, `evt_*` out 278 of 120, `rb_*` in 558 of 430; the revised header pair (340 ps in, 540 ps out) leaves two abutted BNK halves 950 ps inside against 915 ps, which the header rule rejects | flat-18 (`make budget-record`) |
-| sign-off | SIGNOFF PASS at every level | BNK OPEN: 26 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage and the record among them), slack, ir and electrical open; SCH OPEN: 24 passed (routing, DRC, LVS, ir, gatesim among them), slack, clocks and electrical open; top OPEN: 26 passed (DRC, LVS, routing, clocks, crossings, parasitics, equivalence, gatesim, mutants, faults among them), slack, ir, electrical and levels open (FAIL with 23 passed in top-flow-15). With `--release` BNK (26 passed) and SCH (25 passed) fail only on their open rows; figures in runs/signoff.csv | bnk-flow-17 (efb0f6b), sch-flow-17 (a5711c8), top-flow-16 (9de9ff9), both `--record`; `--release` at 517bff0 |
+| sign-off | SIGNOFF PASS at every level | not signed off. BNK reads OPEN with 26 checks passed (routing, DRC, LVS, parasitics, equivalence, gatesim, mutants, coverage and the record among them) and slack, ir and electrical open; bnk-flow-18 reads the same. SCH reads OPEN with 24 checks passed (routing, DRC, LVS, ir and gatesim among them) and slack, clocks and electrical open, on the round before the exchanges. The top reads OPEN with 26 checks passed (DRC, LVS, routing, clocks, crossings, parasitics, equivalence, gatesim, mutants and faults among them) and slack, ir, electrical and levels open (FAIL with 23 passed in top-flow-15). SCH's and the top's sign-offs are older than the constraints of 16cff30, so `scan_en` in mode shift at the 10 ns shift period is not timed at SCH or the top, and the top's crossing check has not run on the current `read_data` and `rb_rdata` exceptions; BNK's sign-off times `scan_en` in mode shift with setup met. With `--release` BNK (26 passed) and SCH (25 passed) fail only on their open rows; figures in runs/signoff.csv | BNK bnk-flow-17 (efb0f6b), bnk-flow-18 (7e46e63); SCH sch-flow-17 (a5711c8); top top-flow-16 (9de9ff9); `--release` at 517bff0 |
 
 ## What is open
 
@@ -65,7 +66,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Top (top-flow-16, built from top-flow-15's placement with the clock wires estimated from its extraction): port-register skew and routing now pass at sign-off. Setup misses by 92.3 ps (411 endpoints), led by the header inputs from the west pin, whose stems carry three hold delay cells (420 ps at SS), and by the `dsc_ready` lanes (-87.0 ps); hold misses by 23.6 ps at FF on 584 endpoints, led by BNK's read data into the egress registers. The input ports count from the clock pin of a register near the mean arrival, and the timer removes no common path pessimism between that pin and the capturing register (100.8 ps of the 116.7 ps between them on the lanes at SS in top-flow-15), so hold repair loads the input stems with delay cells that then break setup. The tree stage estimated the top's own mean at 694.2 ps and it came out at 715.9 ps, so the partitions' registers (661.4 to 688.0 ps) run ahead of the top's and paths from them lose hold at FF (review row S3). The estimate from extraction (`CLOCK_WIRE_RC`) brought the trunk-fed egress gates from 20 to 53 ps early to within 30 ps; its record is runs/top_flow_16.rst. Detailed routing left 2 M5 spacing violations between the clock's double-spacing wire and the ingress pins beside the clock pin, which the sign-off does not hold to that rule; the pin script now keeps those tracks empty (not yet routed). Slew breaks the limit on 26 pins (0.3918 ns). Static drop reads 4.91% on VDD (34.4 mV at the clock's buffers at the south edge under SCH) and 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current); the drop at the partitions' supply pins is not measured.
 - Flat timing (flat-18) misses setup on the outer write port into `u_bnk3` (-106.9 ps), where BNK's own write-port inputs already miss at its sign-off with two hold delay cells on each stem, and hold at `dsc_ready` as at the top. SCH's `b0_*` and `b3_*` pins at the north ends of its side edges (review row S4) are not built.
 - BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-15 leaves it 14.5 to 65.8 ps at FF (50.8 ps mean; 53.9 ps in bnk-flow-14) against 15 ps of tolerance. BNK's flop insertion stays near 500 ps (512.5 ps mean in bnk-flow-15, 397.6 ps on one placement in bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
-- SCH: the sustained run misses in forms (b), (c) and (f) (6e20007). Form (b), with each port's idle edge at a random place in its group of four, truncates copies on 28 of 192 runs: in the losing rounds all eight chains are inside packets and the copy's BNK has one or two serving banks, too few for the copy rule beside a continuing original, with no open slot or idle copy left to exchange with (specification, Staging credits). Form (c) misses on 2 of 192 runs, one with a copy left without a pointer in its own BNK and one with an original packet dropped (17 of 192 before the displacement rules of 6e20007). The allocation round's exchanges added 71.8 ps to SCH's worst path without wires (860.1 ps against 788.3 ps, a synthesis timed by OpenSTA), on a path that missed by 96.6 ps at sign-off. SCH's new layout reads -138.6 ps placed (sch-flow-18 to sch-flow-20) against -4.9 ps in sch-flow-17. With the critical third of the nets on the layers of least resistance its global route reads -302.6 ps with an overflow of 1 on sch-flow-19's tree and -315.3 ps with an overflow of 7 on sch-flow-20's, against -348.5 ps and 4 with a tenth and -57.4 ps in sch-flow-17 (runs/layout_16.rst to runs/layout_18.rst). The worst paths lose 46 to 59 ps to clock skew, and a repair at the global route gained 33 ps in 76 minutes (runs/layout_18.rst). sch-flow-20's global route had seven overflowed edges in the middle of the block, where the write data of BNK 2 and BNK 3 crossed from registers beside the take registers to pins 60 to 120 um further east, and its detailed route took about 40 minutes a pass. With every write-port register placed beside its pin for global placement, sch-flow-21 reads -113.4 ps placed and -170.9 ps at the global route (TNS -74.4 ns) with no overflow, and its worst path, into `u_alloc.slot_owner[18]`, still loses 61 ps to skew inside the ungated branch. Its ten detailed-route passes took 2 h 51 min and left 183 violations (runs/layout_19.rst). sch-flow-22 rebuilt it on a new machine with a tree of buffered wires and leaf clusters of at most 12 sinks within 20 um: the worst path's skew fell from 61 to 36 ps, setup after the tree's repair from -144.7 to -130.1 ps and at the global route to -155.9 ps (TNS -65.1 ns, hold met, no overflow), and eleven detailed-route passes took 2 h 7 min to 99 violations. Routed without its ECOs it reads -212.0 ps on extracted parasitics (runs/layout_20.rst). The displacement rules (6e20007) place at -159.9 ps against -113.4 ps and read -185.5 ps after the tree's repair against -130.1 ps (sch-flow-23), and its global route did not converge (about 600 overflowed gcells, 533 of them at the north-east corner where BNK 3's write ports leave, after 60 extra rounds; 14 edges overflowed in the placement's trial route against 2), so the round's targets must be taken off the critical path and its area found before it is laid out to sign-off. Forms (d) and (e), with every fourth packet over all ports mirrored, meet every goal on 3,744 runs and never run four copies at once, so they do not show the causes of (b)'s losses. Form (f), with form (a)'s staggered idle edges and every fourth packet of each port mirrored, runs four copies at once and truncates a copy on a conflict on 3 of 256 runs, so the loss is not tied to idle edges that fall unevenly. SCH's test=displaced builds the displacement behind 13 of form (c)'s 16 copies not started at fc0daf4, where a calm copy without a pointer takes the open slot of port 3's calm copy, which lands in a BNK that serves no copy. It failed at fc0daf4 and passes with the displacement rules, while form (f) still fails. An exchange of a starving copy with a continuing original in another BNK reached 18 of 192 missing runs in (b) but truncated 4 originals, and was not kept. The displacement rules read 845.2 ps without wires against 860.1 ps, within the spread of equivalent forms, and SCH's layout of that round (sch-flow-23) has not been routed. A move that balances writes between BNKs and a rule on which chain a mover may displace were tried and not kept: the balance made (b) and the round's timing worse, and the rule left (c) with a truncated original and two conflict truncations and broke the stranded-BNK test's idle-target check (runs/trials/displaced_chains.patch). runs/sustained_allocation.rst is the record.
+- SCH: the sustained run misses in forms (b), (c) and (f) at 208f04a (45 of 2,304 runs). In (b) and (f), with four copies running, all eight chains write for several rounds, ten of a BNK's twelve credits are away, and a continuing copy whose BNK has no second serving bank for the original ends early on a conflict, with no open slot or idle copy left to exchange with (specification, Staging credits). The round has no balance of writes between BNKs: an exchange of a starving copy with a continuing original in another BNK and a balance move were tried, moved the shortage onto originals or broke SCH's stranded-BNK test, and were not kept. Form (c) read at random or banks in turn loses 9 originals in 1,024 runs, most where two originals share a BNK at a low free level and only one can move in a round; an exchange at the fixed place that keeps an original out of another original's BNK lost more (40 of 1,024 runs), and was not kept. Without wires the round reads 798.0 ps on its worst path at SS, against 788.3 ps before the exchanges. Its layout is not finished. sch-flow-26 places at -70.5 ps (sch-flow-22 -113.4 ps), reads -96.6 ps after the tree's repair and -110.7 ps (TNS -37.9 ns) at its global route with no overflow and hold met, once the write registers of BNK 2's and BNK 3's four ports hold three times their width for global placement; at twice their width they filled 88% of the north-east corner's cell area and the global route did not converge (sch-flow-25). It has no detailed route, ECO, views or sign-off. runs/sustained_allocation.rst and runs/layout_21.rst are the records.
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
 - Mutants at SCH on the new allocation round: by the top bench alone (`signoff run signoff/imc_sch.toml --release`, where SCH's own bench does not count) 26 of 30 (86.7%) and 18 of 20 in control logic are caught at 1652bdd, against 25 of 30 before, and with SCH's own bench (`tb/imc_sch_tb.sv`) beside it 27 of 30 and 18 of 20 (`signoff run signoff/imc_sch.toml --only bench,mutants`), where its test=ranks also catches the credit bit of slot (0, 1). The target at slot (3, 0) of slot (0, 0)'s idle-copy choice (`first[0]` in `idle_copy`) is now caught by test=stranded, where the continuing original of port 0, out of pointers in BNK 0 with the idle copy of port 2 in BNK 3 as its only target, must take that copy's pointer and go on. The other moves added to test=stranded and test=packet_format (the original of port 3 leaving BNK 3 and then BNK 1, a continuing original that leaves its BNK inside its packet, and the choice among quiet idle copies by the credits of their best banks) catch none of the drawn survivors, and were seen to fail on changes made by hand to the idle-copy choice and to the slot merit. The six survivors of that run are these.
@@ -132,8 +133,8 @@ The header check writes the netlists of the top and of BNK from their databases 
 | `make checks-bad` | each target check on its bad input in `tests/cases/`, which it must reject |
 | `make reset-x`, `make reset-x-bad` | the four-state reset simulation of the top in Icarus Verilog 13, and the planted faults that it must reject (outside CI) |
 | `make workload-seeds` | `test=workload` of the top bench on seeds 1 to 9, two at a time and outside sign-off, with each seed's figures; fails when a seed misses a goal of the sustained run (`WORKLOAD_SEEDS`, `WORKLOAD_JOBS` and `WORKLOAD_OUT` narrow it, results in `build/workload_seeds`) |
-| `make sustained-forms` | `test=sustained` of the top bench in six forms of the sustained run, 12,000 edges each with every copy a full copy: (a) one port idle at each edge, every packet of port 3 mirrored, egress reading the oldest taken chain first, (b) each port's idle edge at a random place in its group of four, every fourth packet of each port mirrored, (c) as (a) with every port idle at the same edge, (d) as (a) and (e) as (c) with every fourth packet over all ports mirrored, (e) reading in random order, and (f) as (a) with every fourth packet of each port mirrored. (d) and (e) run twice, with the fourth packet counted in the order the packets start and in the order they are generated into the port queues (`+count=start` or `+count=generated`). (b) and (c) run with egress reading the oldest chain first, in random order and banks in turn, since neither fixes an order. The idle phases are drawn from the seed, and egress frees a chain's cells after its last read. Packets have 2 to 47 cells, or 1 to 8 in (a)'s second set. Form (f) takes the place of every fourth packet over all ports with staggered idle edges, because neither count of (d) runs four copies at once, while (f) does with every port busy and truncates a copy on a conflict on seeds 61, 82 and 147 of its 256, which is a known miss. Form (c) read in random order (seeds 2, 7, 12, 16, 37 and 55 of 64) or banks in turn (seeds 11, 27, 53, 55 and 61) showed a calm copy displaced into a BNK that serves no copy, whose next copy was then not started, before the displacement rules of the allocation round. Four runs at a time, with each run's figures and the totals of each form, read order and count order, among them the most copies in progress at once; fails when a run drops or truncates an original, truncates on a conflict, misses a copy cell or a copy start, or gives no verdict (`SUSTAINED_FORMS`, `SUSTAINED_A_SEEDS`, `SUSTAINED_A_LENGTHS`, `SUSTAINED_A_ORDERS` and the like for b to f, `SUSTAINED_D_COUNTS` and `SUSTAINED_E_COUNTS`, `SUSTAINED_JOBS`, `SUSTAINED_ARGS`, results in `build/sustained_forms`) |
-| `make sch-directed` | SCH's own bench (`tb/imc_sch_tb.sv`) on the tests named in `SCH_DIRECTED_TESTS` (by default all eight of its sign-off list), outside sign-off and CI, with results in `build/sch_directed`. Tests named in `SCH_DIRECTED_SEEDED` (test=relabel and test=landing) draw their timing from `+seed` and run on every seed of `SCH_DIRECTED_SEEDS` (1 to 16), the others once. Its test=displaced leaves BNK 2 with one serving bank and the copies of ports 2 and 0 without pointers, and port 3 sends two mirrored packets of 7 cells one idle edge apart; before the displacement rules of the allocation round the copy of port 0 took the open slot of port 3's copy at the first packet's last cell, which landed in BNK 2, so the second copy was not started (`ERROR edge 114: displaced: port 3 started 1 of 2 copies (1 skipped) and wrote 7 of 14 copy cells` at fc0daf4). Test=relabel runs port 1's original out of credits in BNK 3 at the fourth cell of a 39-cell packet, in the round in which the only idle copies with pointers (port 0's beside its original in BNK 0, port 1's in BNK 1) change slots, so the mover has no target; test=landing lets port 0's continuing original take the open slot of port 1's last cell in BNK 2, which lands port 1's original in BNK 0 without a pointer, and in the idle round after both idle copies change slots, so port 1's mirrored packet two rounds later finds no pointer. Each checks through SCH's ports that its state was reached. Both fail on every seed on the round of a0d80f8 (`ERROR edge 193: relabel: port 1's packet of 39 cells ended at cell 4, truncated, so 35 original cells were lost` and `ERROR edge 120: landing: port 1's mirrored packet of 14 cells was dropped whole (1 drop counted) and its copy not started`, seed 1) |
+| `make sustained-forms` | `test=sustained` of the top bench in six forms of the sustained run, 12,000 edges each with every copy a full copy: (a) one port idle at each edge, every packet of port 3 mirrored, egress reading the oldest taken chain first, (b) each port's idle edge at a random place in its group of four, every fourth packet of each port mirrored, (c) as (a) with every port idle at the same edge, (d) as (a) and (e) as (c) with every fourth packet over all ports mirrored, (e) reading in random order, and (f) as (a) with every fourth packet of each port mirrored. (d) and (e) run with the fourth packet counted in the order the packets start and in the order they are generated (`+count=start` or `+count=generated`). (b) and (c) run with egress reading the oldest chain first, in random order and banks in turn, since neither fixes an order, and (c) on seeds 1 to 512 in each, since its losses are rare; 2,304 runs in all, about 12 minutes at five jobs. The idle phases are drawn from the seed, and egress frees a chain's cells after its last read. Packets have 2 to 47 cells, or 1 to 8 in (a)'s second set. Form (f) stands for every fourth packet over all ports with staggered idle edges, because neither count of (d) runs four copies at once. Each run prints its figures and every original it lost (port, length and first-cell edge), and the totals of each form, read order and count order, among them the most copies in progress at once; fails when a run drops or truncates an original, truncates on a conflict, misses a copy cell or a copy start, or gives no verdict (`SUSTAINED_FORMS`, `SUSTAINED_A_SEEDS`, `SUSTAINED_A_LENGTHS`, `SUSTAINED_A_ORDERS` and the like for b to f, `SUSTAINED_D_COUNTS` and `SUSTAINED_E_COUNTS`, `SUSTAINED_JOBS`, `SUSTAINED_ARGS`, results in `build/sustained_forms`) |
+| `make sch-directed` | SCH's own bench (`tb/imc_sch_tb.sv`) on the tests named in `SCH_DIRECTED_TESTS` (by default all eleven of its sign-off list), outside sign-off and CI, with results in `build/sch_directed`. Tests named in `SCH_DIRECTED_SEEDED` (test=relabel and test=landing) draw their timing from `+seed` and run on every seed of `SCH_DIRECTED_SEEDS` (1 to 16), the others once. Test=displaced sends a chain into a BNK that serves no copy ahead of its port's next mirrored packet, test=relabel leaves a continuing original without a bank in the round in which the only idle copies with pointers could change slots, test=landing lets a continuing original take the open slot of a port whose mirrored packet follows two rounds later, test=plain has a copy pick first out of two banks of which neither is spare, test=quiet keeps a quiet original without a pointer from the idle copy beside it, and test=order has an original pick before a copy in its BNK. Each checks through SCH's ports that its state was reached |
 | `make scan-shift`, `make scan-shift-bad` | traces every scan chain in the latest stitched netlist of each level and shifts a pattern through it in Verilator, with the length and result of each chain. The bad target leaves one SI of a BNK chain open in a copy of the netlist, which must be rejected (outside CI, results in `build/scan`) |
 | `make slack-imc_bnk-cts` (and `-place`, `-route`, `imc_sch`) | every endpoint's worst setup and hold slack at one stage, into `build/LEVEL/slack_STAGE.csv`; the global route stage writes its own table, and `scripts/slack_compare.py` sets two tables side by side |
 | `make clock-wire-rc-imc_top` (and `imc_bnk`, `imc_sch`) | resistance and capacitance per micron of a routed level's clock nets by kind (trunk, riser, tree, leaf), from its sign-off extraction at SS; fails on a SPEF that lacks any of the database's clock nets |
