@@ -208,7 +208,7 @@ Setup reads 56 ps worse than at the global route (-155.9 ps) and hold is met at 
 The worst path runs from ``u_alloc.slot_owner[7]`` into ``u_alloc.has_ptr[5]``.
 sch-flow-17, on the round before the exchanges, read -57.4 ps at its global route and was signed off at -96.6 ps after its two ECOs, so the same ECOs on sch-flow-22 are not expected to reach the sign-off figure of sch-flow-17.
 
-.. image:: ../doc/images/imc_sch_route.png
+.. image:: ../doc/images/imc_sch_route_sch_flow_22.png
 
 The routed block (``make sch-route-image``; sch-flow-17's picture is kept as ``doc/images/imc_sch_route_sch_flow_17.png``) shows the write registers along the west, north and east edges and the take registers along the south edge, as placed.
 

@@ -156,4 +156,37 @@ The worst path at the global route runs from ``u_alloc.slot_owner[25]`` into the
 
 sch-flow-26 placed: the registers of the east end spread further along the north and east edges, and the corner holds less of the round's logic.
 
-Detailed routing of sch-flow-26 was started at ten threads.
+Detailed routing at ten threads took its eleven passes in 1 h 24 min (peak 23.3 GB), against 2 h 7 min in sch-flow-22, and left 102 violations (99 in sch-flow-22), with no antenna violation:
+
+::
+
+   violations after each pass: 47692 19248 17009 2630 715 330 224 169 148 129 102
+
+``make sch-final SCH_ECO=0`` then took the routed block to GDS as it is, with the flow's final report on its extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sch-flow-22 (792dec5)
+     - sch-flow-26 (e0a011e)
+   * - setup at SS
+     - -212.0 ps, TNS -102.3 ns, 1,033 endpoints
+     - -187.8 ps, TNS -72.1 ns, 959 endpoints
+   * - hold at FF
+     - +0.3 ps
+     - +0.6 ps
+   * - slew violations
+     - 382
+     - 72
+   * - route violations
+     - 99
+     - 102
+
+The worst routed path runs from ``u_alloc.slot_owner[8]`` into ``g_slot[7].u_write.wr_link[19]``, the link word's end flag of BNK 3's second write port, whose value waits for the round's early ends.
+The flow's own drop analysis reads 0.86% and 0.88%.
+Its ECOs (``make sch-eco``), views and sign-off were not run, so neither were SCH's scan shift, the top on its views and flat timing.
+
+.. image:: ../doc/images/imc_sch_route.png
+
+sch-flow-26 routed (``make sch-route-image``; sch-flow-22's picture is kept as ``doc/images/imc_sch_route_sch_flow_22.png``).

@@ -103,4 +103,4 @@ sch-flow-23,imc_sch,6e20007,the displacement rules in sch-flow-22's flow (4 thre
 bnk-flow-19,imc_bnk,a0d80f8,from synthesis to GDS again on a new machine (4 threads; the global route and final report of bnk-flow-18; detailed route 0 violations; final -29.0 ps after the threshold voltage ECO; not signed off again),-29.0,-622,,0,0,,,layout_21.rst
 sch-flow-24,imc_sch,fd86021,the mended round in sch-flow-22's flow to the global route (6 threads; placed -159.1 ps with 2 overflowed edges in the trial route; 2260 hold buffers; -175.4 ps after the tree's repair; global route converged after 13 extra rounds with 735216 um and hold +1.7 ps; not routed),-216.9,-109849,1.7,0,,,57966,layout_21.rst
 sch-flow-25,imc_sch,208f04a,step 4 off the mover's path in sch-flow-22's flow to the global route (6 threads; placed -65.7 ps with TNS -13.8 ns and 4 overflowed edges in the trial route; 2188 hold buffers; -95.6 ps after the tree's repair; global route did not converge at the north-east corner after 59 extra rounds; not routed),-160.9,-58179,-6.0,2783,,,,layout_21.rst
-sch-flow-26,imc_sch,e0a011e,sch-flow-25's netlist with each write register holding three times its width for global placement (6 threads; placed -70.5 ps with TNS -11.8 ns; north-east corner at 77.5% of cell area against 87.7%; 2157 hold buffers; -96.6 ps after the tree's repair; global route converged after 12 extra rounds),-110.7,-37876,8.3,0,,,,layout_21.rst
+sch-flow-26,imc_sch,e0a011e,sch-flow-25's netlist with each write register holding three times its width for global placement (6 threads to the global route and 10 from there; placed -70.5 ps with TNS -11.8 ns; north-east corner at 77.5% of cell area against 87.7%; 2157 hold buffers; -96.6 ps after the tree's repair; global route -110.7 ps with TNS -37.9 ns and hold +8.3 ps after 12 extra rounds; 11 detailed-route passes in 1 h 24 min to 102 violations; no ECO; final report on extracted parasitics with 72 slew violations),-187.8,-72089,0.6,0,102,,,layout_21.rst

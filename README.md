@@ -11,7 +11,7 @@ RTL is frozen at commit e6c9b03; later RTL changes need a reason from a report, 
 Since then SCH's credit returns reach its bank tables without an edge register (review row P1, a failing sustained run), a hand-out's set wins over a free's clear of one allocated bit (review row P2) and each BNK bank registers its readiness for the pointer choice (BNK's worst path at sign-off); runs/function_p1_p2.rst records the runs.
 The allocation round exchanges chains with idle copies beside its one mover, keeps in place every idle copy that the mover could need, and ranks a mover's targets so that a displaced chain lands where it can be served (specification, Dual-write scheduler; runs/sustained_allocation.rst).
 The last finished layouts are sch-flow-17 (a5711c8) for SCH and top-flow-16 (9de9ff9) for the top, both of the allocation round before the exchanges, and bnk-flow-17 (efb0f6b) for BNK, whose RTL has not changed since; the signed-off figures below come from them.
-SCH's layout of the current round (sch-flow-26, at e0a011e on the round of 208f04a) has reached its global route, and its figures are given as such (runs/layout_21.rst).
+SCH's layout of the current round (sch-flow-26, at e0a011e on the round of 208f04a) is routed with 102 violations and no ECO, and its figures are given as such (runs/layout_21.rst).
 The partitions' outlines are fixed at 52% of their cores: BNK 130.032 x 272.16 um, SCH 183.816 x 71.28 um, and the die 542.322 x 379.08 um (specification, Floorplan, Outlines).
 BNK was built again from synthesis on the changed RTL (bnk-flow-15, 06c0a49), routed clean, given a timing ECO that changes threshold voltages alone on the routed block, and run through the whole sign-off, again at 517bff0 (SIGNOFF OPEN, 25 checks passed, with slack, drop and slew open; runs/routed_eco_vt.rst, runs/signoff.csv).
 SCH was routed on sch-flow-17's guides to 77 violations, then routed again to none by its timing ECO, given the same threshold voltage ECO and run through the whole sign-off (SIGNOFF OPEN, 24 checks passed among them routing, DRC, LVS, gatesim and drop, with slack, port-register skew and slew open).
@@ -29,13 +29,13 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 | target | specification | measured | run (commit) |
 |---|---|---|---|
 | main clock at SS, BNK | 943 ps, no negative slack at sign-off | at sign-off: setup -34.0 ps (112 endpoints, 1.20 ns in all, worst write-port inputs into their port registers), hold at FF -0.6 ps (2 endpoints, modes func and shift); -37.3 ps (117 endpoints) in bnk-flow-15 | bnk-flow-17 (`make signoff`, signed off at efb0f6b), as bnk-flow-16 (16cff30); bnk-flow-15 |
-| main clock at SS, SCH | as above | at sign-off, on the round before the exchanges: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -1.4 ps (2 endpoints). On the current round (unfinished layout): -70.5 ps placed, -96.6 ps after the tree's repair and -110.7 ps (TNS -37.9 ns) at the global route with hold met (+8.3 ps) (sch-flow-26, runs/layout_21.rst); without wires 798.0 ps on the worst path against 788.3 ps before the exchanges | sch-flow-17 (1a72833, its ECOs at b85b6ed and a5711c8); sch-flow-26 (e0a011e) |
+| main clock at SS, SCH | as above | at sign-off, on the round before the exchanges: setup -96.6 ps inside (260 endpoints, 10.95 ns in all, worst `u_alloc.slot_owner[46]` into `u_alloc.has_ptr[4]`) and -19.2 ps at the outputs (2 endpoints), hold at FF -1.4 ps (2 endpoints). On the current round (unfinished layout): -70.5 ps placed, -96.6 ps after the tree's repair -110.7 ps (TNS -37.9 ns) at the global route with hold met (+8.3 ps), and routed without its ECOs -187.8 ps (959 endpoints, 72.1 ns in all) with hold met in the flow's final report on extracted parasitics (sch-flow-26, runs/layout_21.rst); without wires 798.0 ps on the worst path against 788.3 ps before the exchanges | sch-flow-17 (1a72833, its ECOs at b85b6ed and a5711c8); sch-flow-26 (e0a011e) |
 | main clock at SS, top | as above | at sign-off: setup -92.3 ps (411 endpoints, 16.64 ns in all, worst `hdr_in_data[245]` into `u_hdr_west.out_data[245]` through three hold delay cells; the `dsc_ready` lanes to -87.0 ps), hold at FF -23.6 ps (584 endpoints, 6.38 ns, worst `u_bnk2/rd_data[157]` into an egress register) and at SS -18.4 ps (6 scan paths); -83.4 ps and -27.4 ps (5 endpoints) in top-flow-15, where of the 116.7 ps between the `dsc_ready` reference register and a lane register at SS 100.8 ps was derating on their shared clock path | top-flow-16 (c8b34d3 from top-flow-15's placement at 2e7f3a1); top-flow-15 (2e7f3a1, routed at e13ba3c) |
 | global route overflow | none left to detailed routing | BNK 0; SCH 0 at sign-off, and 0 on the current round after 12 extra rounds (sch-flow-26; sch-flow-25, with the write registers at half density, kept 2,783 overflowed edges at the north-east corner); top 0 | bnk-flow-19, sch-flow-17, top-flow-16; sch-flow-26, sch-flow-25 |
 | port-register skew, clock slew | sign-off's bars | BNK passes (50.2 ps and 2 over in bnk-flow-14); SCH 76.9 ps at SS against 47.15 ps (19 of 4,164 over, worst `g_slot[3].u_write.wr_link[6]`), and 10 clock pins up to 79.3 ps of slew at TT against 60 ps (176.9 ps and 306 over in sch-flow-15); top passes, with the clock wires estimated from extraction (59.6 ps and 325 of 3,426 over in top-flow-15, whose egress data registers came up to 59.6 ps early behind the trunk to the north strip, whose wires the tree's estimate gave twice their extracted capacitance) | bnk-flow-15, sch-flow-17, top-flow-16; top-flow-15 |
 | static IR, partitions | 0.5% per partition | BNK 0.60% on VDD, 0.59% on VSS (4.2 mV at a free-list register file); SCH passes | bnk-flow-17, as bnk-flow-16; sch-flow-17 |
 | static IR, top | 2.5%, bumps every 40 um per rail | 4.91% on VDD (34.4 mV at the clock's buffers at the south edge under SCH), 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current; 4.50% and 4.86% in top-flow-15); the drop at the partitions' supply pins is not measured | top-flow-16 |
-| DRC, LVS, antennas | clean | BNK clean, LVS passes (0 route violations again in bnk-flow-18); sch-flow-22 left 99 route violations after 11 passes, with no antenna violation, and has no ECO; SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top: routing passes at sign-off (detailed routing left 2 M5 spacing violations between the clock's double-spacing wire and the ingress pins beside the clock pin, which the sign-off holds to the LEF's spacing; 2 at partition pins in top-flow-15), LVS passes with both partitions merged, DRC clean (418 of the die's 2,090 windows; 4 routing violations, 2 shorts and 11 DRC hits in top-flow-13b); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-16 |
+| DRC, LVS, antennas | clean | BNK clean, LVS passes (0 route violations again in bnk-flow-18); on the current round sch-flow-26 left 102 route violations after 11 passes, with no antenna violation, and has no ECO (99 in sch-flow-22); SCH clean, LVS passes, after its ECO's route again (378 violations, 35 DRC hits and 27 shorts in sch-flow-15); top: routing passes at sign-off (detailed routing left 2 M5 spacing violations between the clock's double-spacing wire and the ingress pins beside the clock pin, which the sign-off holds to the LEF's spacing; 2 at partition pins in top-flow-15), LVS passes with both partitions merged, DRC clean (418 of the die's 2,090 windows; 4 routing violations, 2 shorts and 11 DRC hits in top-flow-13b); no antenna rules in the kit | bnk-flow-15, sch-flow-17, top-flow-16; sch-flow-26 |
 | sustained run, original cells | 3,000 per 1000 cycles, on the workload of the specification (Sustained run) | 3,000 in the project's workload (ports idle at fixed, staggered phases, packets of 1 to 8 cells, every fourth packet of each port mirrored); the forms below miss | `signoff --only bench`, test=workload (e830372) |
 | sustained run, conflict truncations | 0 | 0 | as above |
 | sustained run, copy cells missing | 0 | 0 on seeds 1 to 9 (7, 1, 8 and 6 on seeds 4, 6, 7 and 8 before the credit change) | `make workload-seeds` (1a72833; before at ddb11b0) |
@@ -66,7 +66,7 @@ The SRAMs have only a typical Liberty view, so every path through them, and powe
 - Top (top-flow-16, built from top-flow-15's placement with the clock wires estimated from its extraction): port-register skew and routing now pass at sign-off. Setup misses by 92.3 ps (411 endpoints), led by the header inputs from the west pin, whose stems carry three hold delay cells (420 ps at SS), and by the `dsc_ready` lanes (-87.0 ps); hold misses by 23.6 ps at FF on 584 endpoints, led by BNK's read data into the egress registers. The input ports count from the clock pin of a register near the mean arrival, and the timer removes no common path pessimism between that pin and the capturing register (100.8 ps of the 116.7 ps between them on the lanes at SS in top-flow-15), so hold repair loads the input stems with delay cells that then break setup. The tree stage estimated the top's own mean at 694.2 ps and it came out at 715.9 ps, so the partitions' registers (661.4 to 688.0 ps) run ahead of the top's and paths from them lose hold at FF (review row S3). The estimate from extraction (`CLOCK_WIRE_RC`) brought the trunk-fed egress gates from 20 to 53 ps early to within 30 ps; its record is runs/top_flow_16.rst. Detailed routing left 2 M5 spacing violations between the clock's double-spacing wire and the ingress pins beside the clock pin, which the sign-off does not hold to that rule; the pin script now keeps those tracks empty (not yet routed). Slew breaks the limit on 26 pins (0.3918 ns). Static drop reads 4.91% on VDD (34.4 mV at the clock's buffers at the south edge under SCH) and 4.86% on VSS (34 mV at the one node at SCH's centre where the analysis puts all of SCH's current); the drop at the partitions' supply pins is not measured.
 - Flat timing (flat-18) misses setup on the outer write port into `u_bnk3` (-106.9 ps), where BNK's own write-port inputs already miss at its sign-off with two hold delay cells on each stem, and hold at `dsc_ready` as at the top. SCH's `b0_*` and `b3_*` pins at the north ends of its side edges (review row S4) are not built.
 - BNK's memory clock lead is now set and measured at FF (55 ps, specification, Clock trees); its correction rounds still move away from the target, and bnk-flow-15 leaves it 14.5 to 65.8 ps at FF (50.8 ps mean; 53.9 ps in bnk-flow-14) against 15 ps of tolerance. BNK's flop insertion stays near 500 ps (512.5 ps mean in bnk-flow-15, 397.6 ps on one placement in bnk-flow-13) against about 300 ps, and its staging-entry gates drive nets across the block, since each entry's registers spread over it; gate copies for register groups moved the miss to the enables (runs/clock_trees.rst).
-- SCH: the sustained run misses in forms (b), (c) and (f) at 208f04a (45 of 2,304 runs). In (b) and (f), with four copies running, all eight chains write for several rounds, ten of a BNK's twelve credits are away, and a continuing copy whose BNK has no second serving bank for the original ends early on a conflict, with no open slot or idle copy left to exchange with (specification, Staging credits). The round has no balance of writes between BNKs: an exchange of a starving copy with a continuing original in another BNK and a balance move were tried, moved the shortage onto originals or broke SCH's stranded-BNK test, and were not kept. Form (c) read at random or banks in turn loses 9 originals in 1,024 runs, most where two originals share a BNK at a low free level and only one can move in a round; an exchange at the fixed place that keeps an original out of another original's BNK lost more (40 of 1,024 runs), and was not kept. Without wires the round reads 798.0 ps on its worst path at SS, against 788.3 ps before the exchanges. Its layout is not finished. sch-flow-26 places at -70.5 ps (sch-flow-22 -113.4 ps), reads -96.6 ps after the tree's repair and -110.7 ps (TNS -37.9 ns) at its global route with no overflow and hold met, once the write registers of BNK 2's and BNK 3's four ports hold three times their width for global placement; at twice their width they filled 88% of the north-east corner's cell area and the global route did not converge (sch-flow-25). It has no detailed route, ECO, views or sign-off. runs/sustained_allocation.rst and runs/layout_21.rst are the records.
+- SCH: the sustained run misses in forms (b), (c) and (f) at 208f04a (45 of 2,304 runs). In (b) and (f), with four copies running, all eight chains write for several rounds, ten of a BNK's twelve credits are away, and a continuing copy whose BNK has no second serving bank for the original ends early on a conflict, with no open slot or idle copy left to exchange with (specification, Staging credits). The round has no balance of writes between BNKs: an exchange of a starving copy with a continuing original in another BNK and a balance move were tried, moved the shortage onto originals or broke SCH's stranded-BNK test, and were not kept. Form (c) read at random or banks in turn loses 9 originals in 1,024 runs, most where two originals share a BNK at a low free level and only one can move in a round; an exchange at the fixed place that keeps an original out of another original's BNK lost more (40 of 1,024 runs), and was not kept. Without wires the round reads 798.0 ps on its worst path at SS, against 788.3 ps before the exchanges. Its layout is not finished. sch-flow-26 places at -70.5 ps (sch-flow-22 -113.4 ps), reads -96.6 ps after the tree's repair and -110.7 ps (TNS -37.9 ns) at its global route with no overflow and hold met, and -187.8 ps (TNS -72.1 ns) routed on extracted parasitics with hold met, 72 slew violations and 102 route violations, once the write registers of BNK 2's and BNK 3's four ports hold three times their width for global placement; at twice their width they filled 88% of the north-east corner's cell area and the global route did not converge (sch-flow-25). It has no ECO, views or sign-off. runs/sustained_allocation.rst and runs/layout_21.rst are the records.
 - SCH: the sustained run writes every copy on seeds 1 to 60 since SCH's `crd_return` inputs have no edge register (review row P1). Their paths now run from the pins into the bank tables; they have not been reported apart, and sch-flow-17 reads -4.9 ps placed (worst `u_alloc.after[59]`) and -57.4 ps at its global route with critical nets on low-resistance layers (worst `g_slot[3].u_write.wr_link[31]`). SCH's port registers spread over 109 ps after its tree, led by the write ports' gated branches (+40.2 ps).
 - Cell counts are above the plan's estimates at every level; the top's counters (88 of 32 bits) and SCH's eight 256-bit write ports drive them.
 - Mutants at SCH on the new allocation round: by the top bench alone (`signoff run signoff/imc_sch.toml --release`, where SCH's own bench does not count) 26 of 30 (86.7%) and 18 of 20 in control logic are caught at 1652bdd, against 25 of 30 before, and with SCH's own bench (`tb/imc_sch_tb.sv`) beside it 27 of 30 and 18 of 20 (`signoff run signoff/imc_sch.toml --only bench,mutants`), where its test=ranks also catches the credit bit of slot (0, 1). The target at slot (3, 0) of slot (0, 0)'s idle-copy choice (`first[0]` in `idle_copy`) is now caught by test=stranded, where the continuing original of port 0, out of pointers in BNK 0 with the idle copy of port 2 in BNK 3 as its only target, must take that copy's pointer and go on. The other moves added to test=stranded and test=packet_format (the original of port 3 leaving BNK 3 and then BNK 1, a continuing original that leaves its BNK inside its packet, and the choice among quiet idle copies by the credits of their best banks) catch none of the drawn survivors, and were seen to fail on changes made by hand to the idle-copy choice and to the slot merit. The six survivors of that run are these.
